@@ -120,7 +120,7 @@ Top ports
      - in
      - 1
      -
-     - test mode: resets come straight from their ports
+     - test mode: the reset synchronizers are bypassed
    * - ``scan_in``
      - in
      - 9
@@ -142,7 +142,7 @@ A header is transferred at the end of every cycle in which ``hdr_valid`` and ``h
 - while the core is in reset, from the cycle in which the reset takes hold, and after it until every table and the rule table have been cleared (about 270 cycles);
 - while the descriptor queue could not hold a descriptor for every header already in flight;
 - for one cycle, to leave an empty slot for a rule-table access from the register port;
-- for three adjacent cycles, when a shard's maintenance engine has waited 64 cycles for a free slot; two such windows are at least 16 cycles apart.
+- for three adjacent cycles, when a shard's maintenance engine has had an access held back for 64 cycles; two such windows start at least 16 cycles apart.
 
 An accepted header always gets exactly one descriptor, unless a core reset intervenes.
 
@@ -641,7 +641,7 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
      - CYCLES
      - RO
      - 0
-     - core cycles since the core reset; a read also copies ALL_ACCESS into its read value
+     - core cycles since the core reset; a read of CYCLES also copies the running count of all-access cycles into ALL_ACCESS
    * - 0x0224
      - ALL_ACCESS
      - RO
@@ -711,7 +711,7 @@ RELOAD inserts the keys ``k(i)`` for i from 0 to COUNT-1, where ``k(i)`` is KEY 
 Table behaviour
 ---------------
 
-A shard holds 1,024 buckets (four ways of 256) and a stash of 8 entries. The outcome of every command is fixed by the following rules, so that a model can predict the contents of every bucket and stash slot.
+A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` entries (8 in this design). The outcome of every command is fixed by the following rules, so that a model can predict the contents of every bucket and stash slot.
 
 - INSERT of a key that is present (in a way or in the stash) rewrites its func and vport where it is.
 - INSERT of a key that is absent writes it into the lowest-numbered way whose bucket is empty.
@@ -756,13 +756,13 @@ Ordering
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer, and every flop behind them is reset synchronously within four cycles of its clock after the reset input falls.
+Both resets are asserted asynchronously into a synchronizer, whose two flops have an asynchronous reset, and released through it. Every other flop is reset synchronously: the top's flops within four cycles of their clock after the reset input falls, and the shards' flops one cycle later, since each shard registers the reset again at its port.
 
 A core reset alone (``rst_n``) returns every core register to its reset value: tables, stashes and the rule table are cleared by their walks, MISS_ACTION, the operand, result and status registers and the counters return to 0, and descriptors in flight and in the queue are dropped (``desc_valid`` is low from the cycle after the reset takes hold). ``hdr_ready`` is low while the core is in reset and until every walk has finished. The management side stays up: ID and PORT_STATUS answer as usual, and requests to core registers get ``csr_err`` until the core has re-armed its side of the crossing, which it does once it has seen ``csr_req``'s copy low after the reset. Configuration that software wrote into the core (MISS_ACTION, the rule table, the table entries) must be written again after a core reset.
 
 A management reset alone (``mgmt_rst_n``) returns the management side to its reset state. Lookups go on unchanged, and the core's configuration, tables and counters keep their values. The first request after the reset is answered as usual.
 
-In test mode (``test_mode`` high) both resets come straight from their ports, and the clock gates are open while ``scan_en`` is high.
+In test mode (``test_mode`` high) both reset synchronizers are bypassed, so the resets are controlled from their ports, and the clock gates are open while ``scan_en`` is high.
 
 Shard ports
 -----------
@@ -807,7 +807,7 @@ The shard is a hardened block, placed eight times. All ports are on ``clk``, and
    * - ``lk_hold``
      - out
      - 1
-     - the engine has waited 64 cycles for a free slot
+     - the engine has had an access held back for 64 cycles
    * - ``res_valid``
      - out
      - 1
@@ -847,4 +847,4 @@ The shard is a hardened block, placed eight times. All ports are on ``clk``, and
 
 A command is transferred at the end of a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high. The top sends CLEAR and RELOAD to every shard and each other command to one, and since results and responses are zero while not valid, it merges them with an OR.
 
-A lookup's result comes exactly 9 cycles after its ``lk_valid``, with or without a retry. ``lk_next`` must be high exactly one cycle before each ``lk_valid``: the engine plans a relocation write from it, and a wrong ``lk_next`` can lose an entry in motion from a lookup. While ``lk_hold`` is high the top leaves three adjacent cycles with ``lk_valid`` low in every shard, and then at least 16 cycles before the next such window.
+A lookup's result comes exactly 9 cycles after its ``lk_valid``, with or without a retry. ``lk_next`` must be high exactly one cycle before each ``lk_valid``: the engine plans a relocation write from it, and a wrong ``lk_next`` can lose an entry in motion from a lookup. While ``lk_hold`` is high the top leaves three adjacent cycles with ``lk_valid`` low in every shard, and starts no other such window within 16 cycles.

@@ -1,0 +1,143 @@
+Barletta-RSE design review
+==========================
+
+The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 and A2 come from the derivations of the Barletta-RSE specification.
+
+A finding is high where a requirement or target would be missed, and medium where it would force a redesign later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ten register stages in the shard, the result reached the shard pins in cycle 15 and the descriptor came 18 cycles after the header, with no cycle spare.
+     - high
+     - Latency counted from input pins to output pins. The shard has nine stages, and the engine takes 17 cycles.
+     - ``rse_shard_tb`` latency, ``rse_tb +test=sustained``
+   * - R2
+     - A rule-table slot and an ``lk_hold`` slot made after acceptance held accepted headers in the parser, and a header took 19 cycles.
+     - high
+     - Every empty slot is made at the ingress by holding ``hdr_ready`` low in a cycle claimed one ahead. An accepted header never waits.
+     - ``rse_tb +test=rules``, ``rse_tb +test=single_key``
+   * - R3
+     - With every header looking up one key, an update of that key never found a slot whose retry slot was free, and the register port hung.
+     - high
+     - Only relocation writes cause retries, a first-attempt hit stands, and ``lk_hold`` makes a window of empty slots in which any access goes through.
+     - ``rse_tb +test=single_key``, ``rse_shard_tb`` hold, ``make model``
+   * - R4
+     - A relocation path that came back to a bucket, written back from its end, overwrote one entry and stored another twice.
+     - high
+     - Forward walk: the victim is copied into the stash before the entry in motion takes its bucket, so a revisit does no harm.
+     - ``rse_shard_tb`` walk, ``make model``
+   * - R5
+     - A key left in the stash was updated by writing a second copy into a freed bucket, and its delete left it steered.
+     - medium
+     - Insert, delete and search compare the stash and update or free a key held there.
+     - ``rse_shard_tb`` stash, ``rse_tb +test=stash_parity``
+   * - R6
+     - Eight failed walks filled the stash, and later inserts failed although empty buckets were one move away.
+     - medium
+     - Stash slots are kept free for walks (three to start one, see S2), and the keys left in the stash are placed again after each delete.
+     - ``rse_shard_tb`` stash
+   * - R7
+     - Eight identical shards given the same reload all inserted the same key.
+     - medium
+     - ``shard_id`` input, tied off for each copy at the top.
+     - ``rse_tb +test=reload``
+   * - R8
+     - A serial reload on random headers used about 42% of the free macro slots, so the virus could not access every macro in every cycle.
+     - medium
+     - The engine keeps several keys in flight and schedules each way. The virus looks up present keys and reloads a range already loaded.
+     - ``rse_tb +test=virus``
+   * - R9
+     - A 60 by 270 um shard left about 1,080 um2 at the south end for at least 1,016 um2 of stash, engine and port registers.
+     - high
+     - Utilization defined as OpenROAD reports it. The shard is 72 by 324 um with a 72 um south end, and the die about 650 by 370 um.
+     - floorplan check
+   * - R10
+     - The SRAM views charge 3.03 mW for every size, against 1.8 mW and 1.1 mW required for the smaller two.
+     - medium
+     - The power run uses view copies with the power tables scaled, and its figures are marked as estimates.
+     - ``rse_tb +test=virus`` and its power run
+   * - R11
+     - 23 um of M5 gave about 479 vertical tracks against about 620 long wires once the path to the stash was counted.
+     - medium
+     - A 192-bit relocation bus named, the channel widened to 34 um, and every vertical bus budgeted over M3, M5 and the macros before the grid.
+     - shard global route
+   * - R12
+     - After a management reset during a reload, the core's late acknowledge returned the reload's status as the value of a counter read.
+     - high
+     - The core gives no acknowledge for a request that has fallen, and after its own reset takes a request only once it has seen it low.
+     - ``rse_tb +test=mgmt_reset``, ``rse_tb +test=core_reset``
+   * - R13
+     - The registered ``hdr_ready`` stayed high at the edge where the core reset took hold, and a header was taken into logic in reset.
+     - medium
+     - ``hdr_ready`` is cleared one cycle before the logic's reset (see S3, which replaced an asynchronous term).
+     - ``rse_tb +test=core_reset``
+   * - R14
+     - With an IPv6 underlay, one inner VLAN tag and inner IPv6, the inner UDP port lies at bytes 130 and 131, outside the window.
+     - medium
+     - Such headers are not steered, and every combination is listed with its offsets.
+     - ``rse_tb +test=parser``
+   * - R15
+     - A select hash of ``key[2:0]`` alone sent one GID in 2,000 VNIs to one shard, which holds 1,032 entries.
+     - medium
+     - Every key bit feeds every hash, and the matrices are fixed and shared with the reference model.
+     - ``rse_tb +test=reload``
+   * - R16
+     - Latency taken in back-pressure runs exceeded 18 cycles, and throughput counted from reset included the clear walk.
+     - medium
+     - Latency counted over descriptors that met ``desc_ready`` high, and throughput over a steady window of 10,000 cycles after the walk.
+     - ``rse_tb +test=sustained``, ``rse_tb +test=backpressure``
+   * - R17
+     - No port showed the end of a clear walk, idle shards left stale results on the merge, and the bit order of header and key was open.
+     - medium
+     - ``shard_ready`` output, results zero while not valid, byte 0 at ``hdr_data[1023:1016]`` and the GID's first byte at ``GID[127:120]``.
+     - ``rse_tb +test=core_reset``, ``rse_tb +test=parser``
+   * - S1
+     - Reload key A is present in way 1, bucket 40. Key B is absent and its buckets are full, that one included. B's walk takes A as a victim, and A's queued update then overwrites B.
+     - high
+     - An absent key stops the stream: older keys finish, younger keys are probed again after the insert, and only one walk runs at a time.
+     - ``rse_shard_tb`` in_flight, ``rse_tb +test=reload``, ``make model``
+   * - S2
+     - With six leftovers in a stash of eight, an insert was found to fail only after its walk had displaced another key, and after ``MAX_KICKS`` a key in motion sat in a reserved slot.
+     - high
+     - A walk starts only with three free slots. An insert that fails changes nothing, and ``MAX_KICKS`` ends with DONE and a leftover.
+     - ``rse_shard_tb`` stash, ``rse_shard_tb`` walk
+   * - S3
+     - The asynchronous assertion of the synchronized reset reached some flops of a command before the edge and others after it, so a request could stand with its key and opcode reset. ``hdr_ready`` had the same hazard.
+     - high
+     - The reset synchronizer is followed by three plain flops, and ``hdr_ready`` is cleared one cycle before the logic's reset.
+     - ``rse_tb +test=core_reset``
+   * - S4
+     - Traffic with a free slot every few cycles but the retry slot always taken held a relocation back forever without raising ``lk_hold``.
+     - high
+     - ``lk_hold`` counts every cycle in which an access is held back, whatever the reason.
+     - ``rse_shard_tb`` hold, ``make model``
+   * - S5
+     - After a short core reset the lagging status let an insert through. It was then answered with ``csr_err`` and still ran after the clear walk.
+     - high
+     - Fixed by a different rule: the management side gives ``csr_err`` only while the core is down, and the core reset that follows wipes any effect. A CMD write before every shard is ready is refused by the core itself.
+     - ``rse_tb +test=core_reset``
+   * - S6
+     - After a core reset alone, MISS_ACTION read back the programmed value while the core's copy was at its reset value.
+     - high
+     - Configuration is held in the core only, so read-back equals what applies. Software writes it again after a core reset.
+     - ``rse_tb +test=core_reset``, ``rse_tb +test=mgmt_reset``
+   * - A1
+     - With a separate engine key for each way, four more 152-bit buses up the channel bring the vertical wires to 83% of the usable tracks.
+     - medium
+     - In one slot the engine writes one entry and probes one key, and the probe key takes the lookup spine in free slots (714 wires, 45%).
+     - shard global route, ``rse_tb +test=virus``
+   * - A2
+     - The shard's port budgets were left open, and a shard that closed with its port registers far from the pins would leave the top too little of the cycle for 325 um of wire.
+     - medium
+     - Shard input and output delays of 400 ps, derived from the top's wiring, and port registers within about 50 um of the pins.
+     - floorplan check, sign-off timing of both levels
+
+The first review also checked these points, which held: the select hash's block property for the bulk reload, fixed latency giving in-order results and a one-hot merge, the 20-entry queue against the credit, the 64-bit word layout, the stage timing of the SRAM read with its compare and of the rule-table read, and the IR split adding up to 3% at 1.25 times virus power.

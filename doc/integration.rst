@@ -1,0 +1,168 @@
+Barletta-RSE integration notes
+==============================
+
+You integrate Barletta-RSE as one hard block, ``rse_top``, of about 650 um by 370 um on ASAP7. It contains the eight hardened lookup shards and the SRAM macros, and you connect only the top's ports, which are listed in the Barletta-RSE interface, section Top ports. The block takes one header per cycle of its 1.125 GHz core clock from the receive parser and returns one steering descriptor per header, in order. Software reaches it through a register port on a 200 MHz management clock.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for the top and for the shard.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - view
+     - contents
+     - corners and modes
+   * - GDS
+     - the top with the shards and macros merged in
+     -
+   * - LEF
+     - outline, pins, routing obstructions and supply pins
+     -
+   * - Liberty
+     - timing model of the block at its ports
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - netlist
+     - Verilog of the top, with the shards as instances, and of the shard
+     -
+   * - SPEF
+     - extracted parasitics of each level
+     -
+   * - SDC
+     - clocks, port budgets, driver and load
+     - ``func`` and ``shift``
+
+The SRAM macro views have one timing and power table each, so the SRAM timing inside the Liberty models and every power and IR figure of the block are estimates.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - port
+     - ``func``
+     - ``shift``
+     - place
+   * - ``clk``
+     - 1.125 GHz
+     - 100 MHz
+     - middle of the south edge
+   * - ``mgmt_clk``
+     - 200 MHz
+     - 100 MHz
+     - west edge
+
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top, and the Liberty model gives the insertion delay that your tree must match at ``clk``.
+
+Resets and sequencing
+---------------------
+
+``rst_n`` resets the core and ``mgmt_rst_n`` the management side. Both are active low. You may assert them at any time, without regard to the clock, and release them at any time, since the block synchronizes each release to its own clock. Each clock must run while its reset is low, because the logic is reset on clock edges. Hold each reset low for at least 8 cycles of its clock. The two resets are independent, and either may be used alone.
+
+At power-up, start both clocks with both resets low, then release them in either order. After the release of ``rst_n`` the block clears its tables and rule table, and ``hdr_ready`` rises about 270 cycles later. Until then no header is taken. The management side answers core registers with ``csr_err`` until the core has re-armed its side of the crossing, which PORT_STATUS bit 0 shows.
+
+Note that headers are taken as soon as the clear walks end, before software has loaded the table. They all miss, and they are steered to the reset value of MISS_ACTION, vport 0 without drop. Keep ``hdr_valid`` low until software has configured the block if that is not what you want.
+
+The behaviour of each reset at the ports is specified in the Barletta-RSE interface, sections Resets and Ordering.
+
+Port budgets
+------------
+
+The budgets are external delays from the clock edge at the port. For an input, your logic must deliver the signal within the input delay after the edge. For an output, your logic must capture the signal within the output delay before the next edge.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+   * - ``hdr_*``, ``desc_*``
+     - ``func``
+     - 400 ps
+     - 360 ps
+   * - ``csr_*``
+     - ``func``
+     - 2.2 ns of a 5 ns period
+     - 2.2 ns of a 5 ns period
+   * - ``rst_n``, ``mgmt_rst_n``, ``scan_en``, ``test_mode``
+     - ``func``
+     - 400 ps
+     -
+   * - every port
+     - ``shift``
+     - 2.5 ns
+     - 2.5 ns
+
+The block is timed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. Drive each input with a buffer at least that strong placed near the pin, and buffer each output near the pin. ``hdr_ready`` and ``desc_valid`` come straight from registers.
+
+The header pins are grouped in about 75 um in the middle of the south edge, with the descriptor pins beside them. The control port, the management clock and reset and the test ports are on the west edge.
+
+Receive parser
+--------------
+
+The receive parser drives the header link. It has these obligations:
+
+- It presents the first 128 bytes of each packet as the header window, byte 0 in ``hdr_data[1023:1016]``, with zeros beyond the end of a shorter packet, because the block classifies on the window alone.
+- It gives each header a 16-bit tag, which the block returns unchanged with the descriptor. Tags need not be unique, since descriptors leave in header order.
+- It expects ``hdr_ready`` to fall at any time for single cycles and for windows of three cycles, and for longer while the descriptor side is stalled.
+
+``hdr_ready`` does not depend on ``hdr_valid``, and a header that has not been taken may be withdrawn or changed. While the descriptor side keeps up, a descriptor follows its header within 18 cycles, which is the cut-through depth of the receive buffer.
+
+Descriptor consumer
+-------------------
+
+The consumer may lower ``desc_ready`` at any time and for as long as it needs. No descriptor is lost. The block queues up to 20 descriptors and lowers ``hdr_ready`` early enough that every header in flight still finds room. Every header taken gets one descriptor, a header that is not steered included, and the descriptor fields are listed in the Barletta-RSE interface, section Descriptor link.
+
+After a core reset, the descriptors that had not been transferred when ``rst_n`` fell may be lost. The receive buffer must release the packets whose headers were taken before the reset and whose descriptors did not come, for example by matching tags.
+
+Test
+----
+
+Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` high and run both clocks at 100 MHz. With ``test_mode`` high the resets come straight from their ports, and with ``scan_en`` high every clock gate is open.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - chain
+     - clock
+     - contents
+   * - 0 to 7
+     - ``clk``
+     - chain k runs through the four chains of shard k and part of the top's core flops
+   * - 8
+     - ``mgmt_clk``
+     - the management flops
+
+``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The chain lengths are reported by the flow with the netlist.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 straps lie under the bump columns, so place the block on the chip's bump grid with its columns aligned to the bumps. M8 and M9 carry only power and may not be used for signals over the block.
+
+The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top and the shards. Drop in the package and bumps is outside that budget. With every macro accessed in every cycle, the 65 SRAMs take about 155 mW. The full virus power is given by the power run of the block.
+
+Software after a reset
+----------------------
+
+.. list-table:: What software must do
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - software
+   * - both, at power-up
+     - Wait until PORT_STATUS bit 0 is 0 and CORE_STATUS bit 0 is 1. Write MISS_ACTION and the rules that are used, then load the table with INSERT or RELOAD.
+   * - core alone
+     - Do the same as at power-up: the table, the rule table, MISS_ACTION, the operand and status registers and the counters are all back at their reset values. A request that was open may have ended with ``csr_err``. Repeat it once the core is ready. A command that was running is lost.
+   * - management alone
+     - Nothing needs to be written again. A request that was open when the reset came gets no answer, so issue it again. If it was a CMD write, read CMD_STATUS first, and wait while it shows busy, because the core may have taken the command and will complete it. Use SEARCH to find out whether it took effect before repeating it.
+
+A CMD write that is refused with ``csr_err`` while a command runs had no effect. Poll CMD_STATUS until it is no longer busy, then write CMD again.
