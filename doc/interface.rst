@@ -717,10 +717,10 @@ A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` en
 - INSERT of a key that is absent writes it into the lowest-numbered way whose bucket is empty.
 - If all four buckets are full and fewer than three stash slots are free, the insert fails with FULL and changes nothing. Two stash slots are kept for entries in motion, and a third for an entry that a walk may leave behind.
 - Otherwise the key enters the lowest free stash slot and a walk starts. At each step the entry in motion is placed into the lowest-numbered way whose bucket is empty, which ends the walk. If there is none, the victim is the entry in the bucket of way v, with v = 0 at the first step and one more (modulo 4) at each later step. The victim is copied into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed, and the victim becomes the entry in motion. After 16 moves the walk stops and the entry in motion stays in the stash. The insert succeeds with DONE in every case.
-- DELETE of a key in a way writes the bucket to zero, and of a key in the stash frees its slot. Then each key left in the stash by a walk, in ascending slot order, is written into the lowest-numbered way whose bucket is empty, if there is one, and its slot is freed.
+- DELETE of a key in a way writes the bucket to zero, and of a key in the stash frees its slot. Then, unless the key was not found, each key left in the stash by a walk, in ascending slot order, is written into the lowest-numbered way whose bucket is empty, if there is one, and its slot is freed.
 - After a reset and on CLEAR, all 256 indices of every way are written to zero and the stash is emptied. A shard is not ready while it does this.
 
-An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set and key and VNI are equal. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot.
+An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set, its parity is good, and key and VNI are equal. A bucket is empty only if its valid bit is clear, so a bucket with a parity error is never taken as empty. A walk that takes such a bucket's entry as its victim stores it again with fresh parity bits. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot, and INSERT and DELETE act on that same first place.
 
 Ordering
 --------
