@@ -1,0 +1,58 @@
+# Engine top flow settings
+
+export DESIGN_NAME = rse_top
+export PLATFORM = asap7
+
+# project folders
+PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SHARD_VIEWS = $(abspath $(WORK_HOME)/../../rse_shard/flow/results/asap7/rse_shard/base)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rse_top/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rse_top.func.sdc
+
+# libraries, with the placed shard as a hardened block
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SHARD_VIEWS)/rse_shard.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_fast.lib
+
+# The platform sets its own list after this file is read, so the whole list
+# is forced here. The flops without a scan twin stay barred. Scan flops and
+# clock gates come only from the netlist and the scan swap, and repair may
+# size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+export DIE_AREA = 0 0 649.998 378.0
+export CORE_AREA = 0 0 649.998 378.0
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2.0 1.0
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+
+# taps
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
