@@ -1,0 +1,38 @@
+# Barletta-RSE engine top: implementation
+include = "signoff/rse_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rse_top/synth/synth.v"
+def = "build/rse_top/flow/final.def"
+gds = "build/rse_top/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# the hardened shard, eight copies
+[[macro]]
+name = "rse_shard"
+lef = "build/rse_shard/views/rse_shard.lef"
+gds = "build/rse_shard/flow/final.gds"
+lib = { slow = "build/rse_shard/views/rse_shard_slow.lib", fast = "build/rse_shard/views/rse_shard_fast.lib", typical = "build/rse_shard/views/rse_shard_typical.lib" }
+
+[power]
+workload = "test=virus"
