@@ -5,6 +5,9 @@ THREADS ?= 8
 LEVELS := rse_shard rse_top
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# the top is synthesized against the placed shard's timing view, once there is one
+SHARD_LIB ?= $(wildcard $(BUILD)/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib)
+
 .PHONY: all ci model signoff hash
 
 all: $(addprefix place-,$(LEVELS))

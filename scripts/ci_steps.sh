@@ -43,6 +43,7 @@ step equivalence_shard make eqcheck-place-rse_shard
 step floorplan_shard make check-floorplan-rse_shard
 step early_shard signoff_step build/ci/shard_early.log \
   signoff run signoff/rse_shard.toml --early build/rse_shard/flow/placed.def --out build/signoff/rse_shard.early
+step shard_views make views-rse_shard
 step synth_top make synth-rse_top
 step early_top signoff_step build/ci/top_early.log \
   signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v --out build/signoff/rse_top.early

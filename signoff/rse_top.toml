@@ -30,9 +30,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 # the hardened shard, eight copies
 [[macro]]
 name = "rse_shard"
-lef = "build/rse_shard/views/rse_shard.lef"
+lef = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard.lef"
 gds = "build/rse_shard/flow/final.gds"
-lib = { slow = "build/rse_shard/views/rse_shard_slow.lib", fast = "build/rse_shard/views/rse_shard_fast.lib", typical = "build/rse_shard/views/rse_shard_typical.lib" }
+lib = { slow = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib", fast = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_fast.lib" }
 
 [power]
 workload = "test=virus"
