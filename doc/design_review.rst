@@ -1,7 +1,7 @@
 Barletta-RSE design review
 ==========================
 
-The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 and A2 come from the derivations of the Barletta-RSE specification.
+The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification.
 
 A finding is high where a requirement or target would be missed, and medium where it would force a redesign later.
 
@@ -52,7 +52,7 @@ A finding is high where a requirement or target would be missed, and medium wher
    * - R8
      - A serial reload on random headers used about 42% of the free macro slots, so the virus could not access every macro in every cycle.
      - medium
-     - The engine keeps several keys in flight and schedules each way. The virus looks up present keys and reloads a range already loaded.
+     - The engine keeps several keys in flight and schedules each way, and a way with no probe or write in an engine slot reads the oldest key's bucket again. The virus looks up present keys and reloads a range already loaded.
      - ``rse_tb +test=virus``
    * - R9
      - A 60 by 270 um shard left about 1,080 um2 at the south end for at least 1,016 um2 of stash, engine and port registers.
@@ -132,12 +132,17 @@ A finding is high where a requirement or target would be missed, and medium wher
    * - A1
      - With a separate engine key for each way, four more 152-bit buses up the channel bring the vertical wires to 83% of the usable tracks.
      - medium
-     - In one slot the engine writes one entry and probes one key, and the probe key takes the lookup spine in free slots (714 wires, 45%).
+     - In one slot the engine writes one entry. Its key takes the lookup spine for ``key[151:32]``, and each way takes only its own ``key[31:0]`` (810 wires, 51%).
      - shard global route, ``rse_tb +test=virus``
    * - A2
      - The shard's port budgets were left open, and a shard that closed with its port registers far from the pins would leave the top too little of the cycle for 325 um of wire.
      - medium
      - Shard input and output delays of 400 ps, derived from the top's wiring, and port registers within about 50 um of the pins.
      - floorplan check, sign-off timing of both levels
+   * - A3
+     - With the stash compare and the merge split over two cycles for timing, and the stash slot freed at the end of the write cycle, the retry of a lookup that read in w - 2 would merge in shard cycle 9, one cycle late.
+     - high
+     - Merge split over two cycles. The stash slot is freed one cycle after the write, so only R = w - 1 can need a retry.
+     - ``make model``, ``rse_shard_tb +test=retry``
 
 The first review also checked these points, which held: the select hash's block property for the bulk reload, fixed latency giving in-order results and a one-hot merge, the 20-entry queue against the credit, the 64-bit word layout, the stage timing of the SRAM read with its compare and of the rule-table read, and the IR split adding up to 3% at 1.25 times virus power.

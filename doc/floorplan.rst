@@ -91,10 +91,10 @@ share.
 
    * - bus
      - wires
-   * - lookup key spine
-     - 152
-   * - engine operand key, for the comparators
-     - 152
+   * - key spine, ``key[151:32]`` of the lookup or engine key
+     - 120
+   * - way keys, ``key[31:0]`` for each way's comparator
+     - 128
    * - engine write bus
      - 192
    * - relocation path, a whole entry to the stash
@@ -104,7 +104,7 @@ share.
    * - bucket indices and slot controls
      - about 50
    * - total
-     - about 830
+     - about 770
 
 .. list-table:: Vertical tracks
    :header-rows: 1
@@ -130,7 +130,7 @@ share.
      - 695
      - 645 (the straps take 7%)
 
-The 830 wires take 43% of the 1,920 tracks that remain. The macros obstruct
+The 770 wires take 40% of the 1,920 tracks that remain. The macros obstruct
 only M1 to M4, so M5 over them is as good as M5 in the channel. Each further
 pair of M5 straps at a 5.4 um pitch, as an IR repair might add, costs 7% of
 the M5 tracks, and the budget allows two such doublings.

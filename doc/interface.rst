@@ -711,7 +711,7 @@ RELOAD inserts the keys ``k(i)`` for i from 0 to COUNT-1, where ``k(i)`` is KEY 
 Table behaviour
 ---------------
 
-A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` entries (8 in this design). The outcome of every command is fixed by the following rules, so that a model can predict the contents of every bucket and stash slot.
+A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` entries (12 in this design). The outcome of every command is fixed by the following rules, so that a model can predict the contents of every bucket and stash slot.
 
 - INSERT of a key that is present (in a way or in the stash) rewrites its func and vport where it is.
 - INSERT of a key that is absent writes it into the lowest-numbered way whose bucket is empty.
@@ -807,7 +807,7 @@ The shard is a hardened block, placed eight times. All ports are on ``clk``, and
    * - ``lk_hold``
      - out
      - 1
-     - the engine has had an access held back for 64 cycles
+     - the engine has had an access held back for 64 cycles: high from the cycle after the 64th consecutive held cycle until the cycle after the access is made
    * - ``res_valid``
      - out
      - 1
@@ -819,7 +819,7 @@ The shard is a hardened block, placed eight times. All ports are on ``clk``, and
    * - ``shard_ready``
      - out
      - 1
-     - low during reset and while the clear walk runs
+     - low during reset and while a clear walk runs, after reset or for CLEAR
    * - ``all_access``
      - out
      - 1
@@ -843,7 +843,7 @@ The shard is a hardened block, placed eight times. All ports are on ``clk``, and
    * - ``rsp_status``, ``rsp_func``, ``rsp_vport``, ``rsp_entry_valid``, ``rsp_way``, ``rsp_index``, ``rsp_key``, ``rsp_perr``
      - out
      - 3, 8, 12, 1, 3, 8, 152, 1
-     - outcome and result fields, all zero while ``rsp_valid`` is low
+     - outcome and result fields, all zero while ``rsp_valid`` is low; ``rsp_key`` is zero except after READ_LOC
 
 A command is transferred at the end of a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high. The top sends CLEAR and RELOAD to every shard and each other command to one, and since results and responses are zero while not valid, it merges them with an OR.
 

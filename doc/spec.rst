@@ -61,6 +61,8 @@ Maintenance starts at the register port on ``mgmt_clk``. Every register except I
      - merge of the ways and the stash, overlap detection, retry, delay to the fixed latency
    * - ``rse_insert_engine``
      - commands, probes, relocation walk, bulk reload, clear walk, slot scheduling, ``lk_hold``
+   * - ``rse_engine_reload``
+     - reload keys in flight, their tags, and the choice of each way's access during a reload
    * - wrappers
      - ``rse_sram_256x128``, ``rse_sram_256x64``, ``rse_clock_gate``
 
@@ -127,11 +129,14 @@ Top cycles are counted so that a header transferred at the end of cycle -1 is in
      - channel to south
      - way results travel south and are registered at the south end
    * - 5
+     - ``rse_stash``
+     - stash compare, S = R + 3, with the stash as it stands in cycle 5; its result (hit, slot, function and vport) registered
+   * - 6
      - ``rse_hit_select``
-     - merge cycle: way results and the stash compare, S = R + 3
-   * - 6 to 8
+     - merge of the way results and the stash result
+   * - 7 to 8
      - ``rse_hit_select``
-     - delay to the fixed latency; the result of a retry merges here
+     - delay to the fixed latency; a retry compares the stash in cycle 7 and merges in cycle 8
    * - 9
      - pins
      - ``res_*`` from the output register
@@ -224,60 +229,62 @@ Each shard has four ways of 256 buckets. A way is a ``fakeram_256x128`` that hol
      - VNI
      - ``key[151:128]``
 
-On every read a way reports a parity error when the GID word and its parity bit, or the meta word, have odd parity. A way with a parity error does not hit.
+On every read a way reports a parity error when the GID word and its parity bit, or the meta word, have odd parity. A way with a parity error does not hit, for a lookup or for a command. A bucket is empty when its valid bit is 0, whatever its parity.
 
 Slots
 ~~~~~
 
 The macros are single-ported. In each cycle each way is read for a lookup, used by the insert engine (read or write), or idle. A lookup reads all four ways in its read slot R. A slot with no lookup is free, and the engine may use each way in it on its own. A lookup on the pins in cycle c reads in slot c + 2, and its ``lk_next`` is high in cycle c - 1. The engine therefore decides its access for slot w in cycle w - 1 from registers only: the port register tells it about slot w, and the registered ``lk_next`` about slot w + 1.
 
-In one slot the engine writes at most one entry, which travels up the channel on the 192-bit write bus, and probes at most one key. The probe key takes the lookup key spine, which a free slot leaves idle, so each way's comparator needs only the spine. The vertical wiring that this saves is counted under `Vertical tracks of the shard`_.
+In one slot the engine writes at most one entry, which travels up the channel on the 192-bit write bus from one write register that drives all eight macros. The engine's key takes the lookup key spine, which a free slot leaves idle. The spine carries ``key[151:32]`` to the ways, and each way takes its own ``key[31:0]`` on 32 wires of its own. In a lookup all four carry the lookup key's low bits. Reload keys differ only in those bits, so in one slot each way can be read for a different reload key. The shard has one bucket hash unit, which takes the slot's ``key[151:32]`` and each way's ``key[31:0]``, and the engine keeps the indices of a key from the slot in which its probe issues. The vertical wiring is counted under `Vertical tracks of the shard`_.
 
 Hit select and stash
 ~~~~~~~~~~~~~~~~~~~~
 
-The stash holds ``STASH_DEPTH`` whole entries (key, function, vport and valid) in flops, each with a state of free, in motion or left over. It is compared against the lookup key in the merge cycle, S = R + 3, because the stash and the hit select sit at the south end and the way results arrive there in that cycle. The lowest free slot is always allocated.
+The stash holds ``STASH_DEPTH`` (12) whole entries (key, function, vport and valid) in flops, each with a state of free, in motion or left over. It is compared against the lookup key in cycle 5, S = R + 3, when the way results arrive at the south end. The compare's result (hit, slot, function and vport) is registered, and the hit select merges it with the way results in cycle 6. The compare and the merge are split over two cycles for timing. The lowest free slot is always allocated.
 
-A lookup hits in way 0, 1, 2 or 3 in that order of priority, and then in the lowest stash slot. Several matches occur only after a location write has placed one key twice, or while an entry in motion is in a way and in the stash at once, and in the second case both hold the same entry. The lookup's ``res_perr`` is the OR of the four ways' parity errors in the attempt whose result is used.
+A lookup hits in way 0, 1, 2 or 3 in that order of priority, and then in the lowest stash slot. Several matches occur only after a location write has placed one key twice, or while an entry in motion is in a way and in the stash at once. In the second case both hold the same entry. This includes a leftover placed after a delete, which is in motion from its write until its slot is freed. The lookup's ``res_perr`` is the OR of the four ways' parity errors in the attempt whose result is used. A command that finds a key stored twice updates or deletes it at its first place in this order.
 
 Insert engine
 ~~~~~~~~~~~~~
 
 The engine runs one command at a time, and ``cmd_ready`` is low while it is busy or clearing. The commands and their outcomes, bucket by bucket, are specified in the Barletta-RSE interface, sections Commands and Table behaviour. The engine carries them out with these steps:
 
-- A probe reads the four buckets of a key, each way possibly in a different free slot, and compares the stash. Insert, delete and search all probe, so a key held in the stash is updated or freed there.
+- A probe reads the four buckets of a key, each way possibly in a different free slot, and compares the stash. Insert, delete and search all probe, so a key held in the stash is updated or freed there. The key goes through the shard's bucket hash, and the engine keeps the four indices from that pass, since it has no hash unit of its own.
 - An update in place, a delete, a location write and the insert of a new key into an empty bucket are plain writes. Each needs one free slot.
 - An insert that finds all four buckets full starts a walk only when at least three stash slots are free, and otherwise ends with FULL and changes nothing. The key enters the lowest free stash slot and becomes the entry in motion.
-- A walk step reads the four buckets of the entry in motion, whose indices come from a second hash unit in the engine. If one of them is empty, the entry is written into the lowest such way, its stash slot is freed and the walk ends. Otherwise the victim is the entry in way v, where v is 0 at the first step and one more, modulo 4, at each later step. The victim's whole entry comes south over the 192-bit relocation bus into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed, and the victim becomes the entry in motion.
-- After ``MAX_KICKS`` (16) moves the walk stops, and the entry in motion stays in the stash as a leftover. The insert still ends with DONE.
-- After a delete, each leftover, in ascending slot order, is written into the lowest empty way of its four buckets if there is one.
+- A walk step probes the entry in motion, reading its four buckets again, the first step included. If one of them is empty, the entry is written into the lowest such way, its stash slot is freed and the walk ends. Otherwise the victim is the entry in way v, where v is 0 at the first step and one more, modulo 4, at each later step, taken from that same read. The victim's whole entry comes south over the 192-bit relocation bus into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed one cycle later, and the victim becomes the entry in motion. A victim with a parity error is written back with fresh parity bits.
+- A walk step reads the buckets of a new entry in motion only after the previous relocation write, so no read can see a bucket that the walk is about to change.
+- After ``MAX_KICKS`` (16) moves the walk stops without probing the last victim's buckets, and the entry in motion stays in the stash as a leftover. The insert still ends with DONE.
+- After a delete that found its key, each leftover, in ascending slot order, is probed and written into the lowest empty way of its four buckets if there is one. Leftovers are placed one at a time, each probed after the previous placement, so two of them never take the same bucket. A delete that ends with NOT_FOUND skips this pass.
 
 A walk holds at most two stash slots at once (the entry in motion and the victim being copied) and may leave one behind. The rule of three free slots at the start keeps one slot spare through the whole walk, so an insert that starts always ends with DONE and never has to be undone. Only one walk runs at a time.
 
 Relocation and retry
 ~~~~~~~~~~~~~~~~~~~~
 
-A relocation write puts an entry from the stash into a bucket: a walk step, the end of a walk, or a leftover placed after a delete. It is the only write that can hide an entry from a lookup. For a relocation write of the entry E in slot w, the victim is in the stash from cycle w + 1 at the latest, and E's stash slot is freed at the end of cycle w. A lookup with read slot R compares the stash in cycle R + 3:
+A relocation write puts an entry from the stash into a bucket: a walk step, the end of a walk, or a leftover placed after a delete. It is the only write that can hide an entry from a lookup. For a relocation write of the entry E in slot w, the victim is in the stash from cycle w + 1 at the latest, and E's stash slot is freed at the end of cycle w + 1, one cycle after the write. A lookup with read slot R compares the stash in cycle R + 3:
 
-- With R at most w - 3, the stash compare is in cycle w at the latest and finds E in the stash.
+- With R at most w - 2, the stash compare is in cycle w + 1 at the latest and finds E in the stash.
 - With R at least w + 1, the read finds E in its new bucket.
-- With R equal to w - 2 or w - 1, the read sees the old bucket and the stash compare comes after the free, so the lookup can miss E. Only a lookup whose index in the written way equals the written index is affected.
+- With R equal to w - 1, the read sees the old bucket and the stash compare, in cycle w + 2, comes after the free, so the lookup can miss E. It is affected only when its index in the written way equals the written index.
 
 The engine makes a relocation write in slot w only under this rule:
 
 #. Slot w is free.
-#. Among the lookups with R equal to w - 2 or w - 1, at most one has its index in the written way equal to the written index.
-#. If there is one, slot w + 1 is free and is kept for its retry. The retry reads the four buckets again in slot w + 1 and compares the stash again in cycle w + 4.
-#. No other relocation write is made before slot w + 4, so the retry itself can never be affected.
+#. If the lookup that reads in slot w - 1 has its index in the written way equal to the written index, slot w + 1 is free and is kept for its retry. The retry reads the four buckets again in slot w + 1 and compares the stash again in cycle w + 4.
+#. No other relocation write is made before slot w + 4. The spacing applies after every relocation write, so a retry can never be affected.
 
-A retried lookup keeps its first result when the first attempt hit, and otherwise takes the retry's result and sets ``res_retried``. With R = w - 2 the retry merges in shard cycle 8 and still loads the output register in time, so the latency stays at 9 cycles and the header stream is never delayed. Plain writes need no retry, because a lookup that read before them returns the earlier state, which the interface allows (section Ordering).
+A retried lookup keeps its first result when the first attempt hit, and otherwise takes the retry's result and sets ``res_retried``. Slot w - 1 is the lookup's cycle 2, so the retry reads in cycle 4, its way results reach the south end in cycle 7 together with its stash compare, and it merges in cycle 8, in time for the output register. The latency stays at 9 cycles and the header stream is never delayed. A lookup that read in w - 2 could not be retried in time, which is why E keeps its stash slot for one cycle after the write. Plain writes need no retry, because a lookup that read before them returns the earlier state, which the interface allows (section Ordering).
+
+The hit select finds the affected lookup on its own, from the written way and index and the indices of the lookup that read in w - 1, whatever its key. It checks a retry that read in w - 1 as well as a first attempt, and a lookup that would need a second retry is an error that the RTL asserts. A walk step reads only after the previous relocation write and its data comes back three cycles after the read, so relocation writes are at least five slots apart and the spacing of four never holds the engine back. It is kept as a check, because it becomes necessary as soon as the engine reads ahead of a write.
 
 Waiting for a slot and lk_hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine counts the consecutive cycles in which it has an access pending that it could not issue, whatever held it back: the slot taken by a lookup, the retry slot taken, the guard of an earlier retry or the rule of one affected lookup. When the count reaches 64 it raises ``lk_hold`` and keeps it high until that access is made. Counting every held cycle matters: traffic that leaves a free slot now and then but always occupies the retry slot would otherwise hold a relocation back forever without ever raising ``lk_hold``.
+The engine counts the consecutive cycles in which it has an access pending that it could not issue, whatever held it back: the slot taken by a lookup, the retry slot taken, or the spacing of relocation writes. The count is cleared when the access is made and in every cycle in which the engine has no access pending. ``lk_hold`` rises in the cycle after the 64th consecutive held cycle and falls in the cycle after the access issues. Counting every held cycle matters: traffic that leaves a free slot now and then but always occupies the retry slot would otherwise hold a relocation back forever without ever raising ``lk_hold``.
 
-When any shard's ``lk_hold`` is high and no window was made in the last 16 cycles, the top holds ``hdr_ready`` low for three adjacent cycles. Every shard then sees three adjacent empty read slots. A write in the third of them (slot w) has no lookup in slots w - 2, w - 1 and w to disturb, so any access, a relocation write included, goes through in that window with no retry. Three slots are the fewest that do this.
+When any shard's ``lk_hold`` is high and no window was made in the last 16 cycles, the top holds ``hdr_ready`` low for three adjacent cycles. Every shard then sees three adjacent empty read slots. A write in the second or third of them has no lookup in its own slot or the slot before it, so any access, a relocation write included, goes through in that window with no retry. Under the present relocation rule two empty slots would be enough, and the interface keeps three.
 
 A pending access is therefore made within about 91 cycles, whatever the traffic: 64 cycles of waiting, one cycle for the top to register ``lk_hold``, up to 16 cycles until a window may start, and 10 cycles from the claim of the window to the third empty read slot at the shard. Windows cost at most 3 slots in 19 while a shard keeps ``lk_hold`` high. A command therefore completes even when every header looks up the key that it changes.
 
@@ -286,14 +293,18 @@ Bulk reload
 
 A bulk reload (RELOAD) is sent to every shard with a base key, a count, a function and a base vport. Each shard derives its own keys. After the addition to ``key[31:0]``, every aligned block of eight keys (equal ``key[31:3]``) holds exactly one key whose select hash equals the shard's ``shard_id``, because the select hash is linear and the identity on ``key[2:0]``. The shard inserts those keys that lie within the count, in ascending order, with the vport stepping with the key.
 
-The engine keeps several reload keys in flight and schedules each way on its own. In every free slot each way is either written for one key or read for the probe of another. When every key of the range is already present, every reload key is an update, and a way that has nothing new to read repeats a probe read, so every macro of the shard is accessed in every cycle. That is the load of the power virus.
+The engine keeps several reload keys in flight and schedules each way on its own. Every access carries the tag of the key it serves, a key keeps one tag from its probe to its last write, and the age order of the keys is kept apart from the tags, so an answer always reaches the key that asked for it. In a free slot the engine makes at most one update write, for the oldest key, and reads each other way for the probe of a younger key, with that key's ``key[31:0]`` on the way's own wires.
 
-A key in flight that turns out to be absent needs an insert, and it stops the stream. The engine lets the older keys in flight finish, discards the probe results of every younger key, carries out the insert with its walk alone, and then probes the younger keys again. No write for one key in flight can then land in a bucket that another key in flight has probed, and a walk can never move an entry whose update is still queued.
+While a reload runs, a way that has no probe read or write in a slot that the engine gets reads the oldest key's bucket again and drops the result. Every memory of the shard is then accessed in every such slot. This is deliberate, because it is the load against which the power grid is signed off. When every key of the range is already present and lookups run at full rate, every macro of the shard is accessed in every cycle, which is the power virus.
+
+A key in flight that turns out to be absent needs an insert, and it stops the stream. It waits until it is the oldest key in flight and every access already sent has been answered, and the younger keys send nothing meanwhile. When the insert starts, the younger keys lose their probe results and any write not yet sent. The insert runs with its walk alone, and the younger keys are then probed again. No write for one key in flight can then land in a bucket that another key in flight has probed, and a walk can never move an entry whose update is still queued. Two absent keys that find the same empty bucket are the smallest case that needs the wait: without it the younger is written first and the older overwrites it.
 
 Clear walk
 ~~~~~~~~~~
 
-After a reset and on CLEAR, the engine writes zeros to all 256 indices of its eight macros, all four ways in each free slot, and empties the stash. ``shard_ready`` is low during the reset and the walk. After a reset no headers arrive until every shard is ready, so the walk takes 256 cycles. The shard's ``all_access`` output reports the cycles in which all eight macros were accessed. The top counts the cycles in which all 65 memories were accessed, for the virus run.
+After a reset and on CLEAR, the engine writes zeros to all 256 indices of its eight macros, all four ways in each free slot, and empties the stash. ``shard_ready`` is low during the reset and during every clear walk, a CLEAR command's included. After a reset no headers arrive until every shard is ready, so the walk takes 256 cycles.
+
+The shard's ``all_access`` output is high in cycle c + 2 when all eight macros had their chip enables high in cycle c. The top counts the cycles in which all 65 memories were accessed, for the virus run.
 
 The relocation and retry rule, the ``lk_hold`` window and the in-flight rule of the reload are model-checked. The models, and what they leave out, are described in the Barletta-RSE protocol models.
 
@@ -516,8 +527,10 @@ The buses that run north from the south end are budgeted against the vertical tr
 
    * - bus
      - wires
-   * - key spine (lookup key, or the probe key in a free slot)
-     - 152
+   * - key spine, ``key[151:32]`` of the lookup key, or of the engine's key in a free slot
+     - 120
+   * - way keys, 4 x ``key[31:0]``
+     - 128
    * - write bus (one whole entry)
      - 192
    * - relocation bus (a victim's whole entry to the stash)
@@ -531,9 +544,9 @@ The buses that run north from the south end are budgeted against the vertical tr
    * - clock, reset and scan
      - 10
    * - total
-     - 714
+     - 810
 
-The buses take 714 of 1,595 usable tracks (45%) just north of the south end, and fewer further north, where the buses of the southern ways have ended. A separate engine key for each way would add 608 wires and bring the figure to 83%, which is why the engine probes one key per slot on the spine.
+The buses take 810 of 1,595 usable tracks (51%) just north of the south end, and fewer further north, where the buses of the southern ways have ended. The spine's ``key[31:0]`` stays at the south end, because every way takes those bits from its own wires. A full engine key for each way beside the spine would bring the figure to 1,322 wires (83%), which is why the engine's key shares the spine and only the low 32 bits, in which reload keys differ, are carried for each way.
 
 Top
 ~~~
@@ -707,7 +720,7 @@ Sizes
      - macros
      - locked cell limit
    * - shard
-     - 24,000 each, with an 8-entry stash
+     - 24,000 each; 21,834 at the first synthesis, with a 12-entry stash
      - 8
      - 48,000
    * - top, without the shards
@@ -719,7 +732,7 @@ Sizes
      - 65
      -
 
-The stash moves the shard's size most. A stash entry is about 175 flops with a 152-bit comparator and its share of the read and allocate logic, about 550 cells in all, so the allowed range of 4 to 12 entries spans about 4,400 cells. ``STASH_DEPTH`` is set at the first synthesis, within 4 to 12, to come nearest 24,000 cells, and the interface's stash size follows it.
+The stash moves the shard's size most. A stash entry is about 175 flops with a 152-bit comparator and its share of the read and allocate logic. ``STASH_DEPTH`` was set at the first synthesis, within the allowed 4 to 12, to come nearest 24,000 cells. The shard came to 19,141 cells with 8 entries and 21,834 with 12, about 670 cells an entry, so every allowed depth stays under 24,000 and 12 comes nearest. ``STASH_DEPTH`` is 12, and the interface's stash size follows it.
 
 Measured figures
 ----------------

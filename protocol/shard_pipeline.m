@@ -20,7 +20,7 @@ type
   key_t: 1..KEYS;
   cell_t: 0..KEYS;
   slot_t: 0..STASH_DEPTH-1;
-  age_t: -2..6;
+  age_t: -2..5;
 
   status_t: enum { FREE, MOTION, LEFTOVER };
 
@@ -38,7 +38,6 @@ type
     absent_seen: boolean;
     present_seen: boolean;
     retry: retry_t;
-    retry_age: 2..3;
     retry_hit: boolean;
   end;
 
@@ -71,6 +70,7 @@ var
   moves: 0..MAX_KICKS;
   delay: 0..3;
   left_slot: 0..STASH_DEPTH;
+  release: 0..STASH_DEPTH;
   guard: 0..3;
   hold: 0..WAIT_BOUND+1;
   lk_hold: boolean;
@@ -166,36 +166,25 @@ begin
 end;
 
 -- Slot occupancy
-function retry_reads(): boolean;
-begin
-  return exists a: age_t do
-    lookups[a].valid & lookups[a].retry = PENDING & lookups[a].retry_age = a
-  end;
-end;
-
+-- A retry reads in the slot after the relocation write, at age 2
 function slot_free(): boolean;
 begin
-  return !lookups[0].valid & !retry_reads();
+  return !lookups[0].valid & !(lookups[1].valid & lookups[1].retry = PENDING);
 end;
 
--- Relocation write rule (a) to (d)
-function matching(way: way_t; bucket: bucket_t): 0..2;
-var count: 0..2;
+-- Relocation write rule
+-- Only the lookup that read in w - 1 can miss the entry, because the entry's
+-- stash slot is freed at the end of w + 1 and a lookup from w - 2 compares the
+-- stash in w + 1.
+function matching(way: way_t; bucket: bucket_t): boolean;
 begin
-  count := 0;
-  for a := 1 to 2 do
-    if lookups[a].valid & hash(lookups[a].key, way) = bucket then count := count + 1; end;
-  end;
-  return count;
+  return lookups[1].valid & hash(lookups[1].key, way) = bucket;
 end;
 
 function relocation_allowed(): boolean;
-var count: 0..2;
 begin
   if !slot_free() | guard > 0 then return false; end;
-  count := matching(target_way, target_bucket);
-  if count > 1 then return false; end;
-  if count = 1 & lookups[-1].valid then return false; end;
+  if matching(target_way, target_bucket) & lookups[-1].valid then return false; end;
   return true;
 end;
 
@@ -236,28 +225,32 @@ begin
 end;
 
 -- Overlap detection in the hit select
+-- A lookup is affected when its last read came before the write and its last stash
+-- compare comes after the free: a first read in w - 1 or a retry read there.
 procedure flag_overlaps(way: way_t; bucket: bucket_t);
-var flagged: 0..2;
 begin
-  flagged := 0;
   for a := 1 to 5 do
     if lookups[a].valid & hash(lookups[a].key, way) = bucket then
-      if lookups[a].retry = READ & (a - lookups[a].retry_age = 1 | a - lookups[a].retry_age = 2) then
+      if lookups[a].retry = READ & a = 3 then
         error "a retried lookup needs a second retry";
       end;
-      if a <= 2 then
+      if a = 1 then
         if lookups[a].retry != NO_RETRY then
           error "a retried lookup needs a second retry";
         end;
-        flagged := flagged + 1;
-        if flagged > 1 then error "two lookups need the retry slot"; end;
         if lookups[-1].valid then error "retry slot taken by a lookup"; end;
         lookups[a].retry := PENDING;
-        lookups[a].retry_age := a + 1;
         lookups[a].retry_hit := false;
       end;
     end;
   end;
+end;
+
+-- Free a stash slot one cycle after its relocation write
+procedure hold_release(slot: slot_t);
+begin
+  if release < STASH_DEPTH then error "two stash slots awaiting release"; end;
+  release := slot;
 end;
 
 -- Walk step decision, once the read data is back
@@ -332,6 +325,7 @@ begin
   clear_walk();
   delay := 0;
   undefine left_slot;
+  release := STASH_DEPTH;
   guard := 0;
   hold := 0;
   lk_hold := false;
@@ -350,28 +344,28 @@ rule "cycle"
 ==>
 var issued: boolean;
 var was_pending: boolean;
-var retried: boolean;
+var relocated: boolean;
 var hit: boolean;
 var empty: 0..WAYS;
 var slot: 0..STASH_DEPTH;
+var freeing: 0..STASH_DEPTH;
 begin
   issued := false;
+  freeing := release;
 
   -- Read slot of first attempts
   if lookups[0].valid then
     lookups[0].table_hit := in_table(lookups[0].key);
   end;
 
-  -- Retry reads
-  for a := 2 to 3 do
-    if lookups[a].valid & lookups[a].retry = PENDING & lookups[a].retry_age = a then
-      lookups[a].retry_hit := in_table(lookups[a].key);
-      lookups[a].retry := READ;
-    end;
+  -- Retry read
+  if lookups[2].valid & lookups[2].retry = PENDING then
+    lookups[2].retry_hit := in_table(lookups[2].key);
+    lookups[2].retry := READ;
   end;
 
   -- Presence seen by every lookup still open
-  for a := 0 to 6 do
+  for a := 0 to 5 do
     if lookups[a].valid then
       if present(lookups[a].key) then
         lookups[a].present_seen := true;
@@ -390,16 +384,14 @@ begin
   end;
 
   -- Stash compare and merge, retry
-  for a := 5 to 6 do
-    if lookups[a].valid & lookups[a].retry = READ & lookups[a].retry_age + 3 = a then
-      hit := lookups[a].retry_hit | in_stash(lookups[a].key);
-      finish(a, hit);
-    end;
+  if lookups[5].valid & lookups[5].retry = READ then
+    hit := lookups[5].retry_hit | in_stash(lookups[5].key);
+    finish(5, hit);
   end;
 
   -- Engine access in this slot
   was_pending := pending();
-  retried := false;
+  relocated := false;
   if was_pending & can_issue() then
     issued := true;
     switch phase
@@ -427,11 +419,10 @@ begin
       end;
 
     case WALK_WRITE:
-      retried := matching(target_way, target_bucket) = 1;
+      relocated := true;
       flag_overlaps(target_way, target_bucket);
       table[target_way][target_bucket] := stash[mover].key;
-      undefine stash[mover];
-      stash[mover].status := FREE;
+      hold_release(mover);
       moves := moves + 1;
       if placed then
         phase := IDLE;
@@ -454,11 +445,11 @@ begin
       end;
 
     case LEFT_WRITE:
-      retried := matching(target_way, target_bucket) = 1;
+      relocated := true;
       flag_overlaps(target_way, target_bucket);
       table[target_way][target_bucket] := stash[left_slot].key;
-      undefine stash[left_slot];
-      stash[left_slot].status := FREE;
+      stash[left_slot].status := MOTION;
+      hold_release(left_slot);
       undefine target_way;
       undefine target_bucket;
       left_slot := left_slot + 1;
@@ -466,8 +457,8 @@ begin
     end;
   end;
 
-  -- Retry guard
-  if retried then
+  -- Spacing of relocation writes
+  if relocated then
     guard := 3;
   elsif guard > 0 then
     guard := guard - 1;
@@ -495,8 +486,7 @@ begin
             stash[mover].status := MOTION;
             stash[mover].key := cmd_key;
             moves := 0;
-            walk_decide(cmd_key);
-            phase := WALK_WRITE;
+            phase := WALK_READ;
           else
             phase := IDLE;
             undefine cmd_key;
@@ -540,6 +530,13 @@ begin
     end;
   end;
 
+  -- Stash slot of the previous cycle's relocation write
+  if freeing < STASH_DEPTH then
+    undefine stash[freeing];
+    stash[freeing].status := FREE;
+    release := STASH_DEPTH;
+  end;
+
   -- Hold counter and observer
   if was_pending & !issued then
     if hold <= HOLD_LIMIT then hold := hold + 1; end;
@@ -574,10 +571,12 @@ begin
   end;
 
   -- Advance the pipeline one stage
-  if lookups[6].valid then
+  -- The last stash compare is in c + 7, so the merge in c + 8 still loads
+  -- the output register.
+  if lookups[5].valid then
     error "result not ready at fixed latency";
   end;
-  for a := 6 to -1 by -1 do
+  for a := 5 to -1 by -1 do
     lookups[a] := lookups[a-1];
   end;
   undefine lookups[-2];
@@ -607,7 +606,7 @@ invariant "each key in one bucket at most, plus its copy in motion"
 
 -- Stash reserve
 invariant "two stash slots free between commands"
-  phase = PROBE_READ -> free_slots() >= 2;
+  phase = PROBE_READ -> free_slots() + (release < STASH_DEPTH ? 1 : 0) >= 2;
 
 -- Bounded wait
 invariant "a pending engine access completes"
