@@ -47,7 +47,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 top = "rse_shard_tb"
 files = ["tb/rse_shard_model_pkg.sv", "tb/rse_shard_tb_util.sv", "tb/rse_shard_tb.sv"]
 plusargs = ["+test=latency", "+test=retry", "+test=walk", "+test=stash", "+test=in_flight",
-            "+test=hold", "+test=clear", "+test=parity", "+test=reload_access"]
+            "+test=hold", "+test=clear", "+test=parity", "+test=reload_access", "+test=protocol"]
 
 [power]
 workload = "test=virus"
