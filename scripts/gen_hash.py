@@ -45,9 +45,12 @@ def acceptable(select, buckets):
     # all 35 rows independent, also on consecutive keys and on the VNI alone
     if rank(every, full) != len(every) or rank(every, low(35)) != 35:
         return False
+    # consecutive hosts, and consecutive VNIs of one GID, spread over the
+    # shards and over every index of each way
     for way in buckets:
-        if rank(select + way, low(24, 128)) != SELECT_BITS + INDEX_BITS:
-            return False
+        for field in (low(11), low(11, 128)):
+            if rank(select + way, field) != SELECT_BITS + INDEX_BITS:
+                return False
     return True
 
 
