@@ -59,10 +59,14 @@
       "tb/rse_ref_pkg.sv",
       "tb/rse_tb_hdr_pkg.sv",
       "tb/rse_tb_check_pkg.sv",
+      "tb/rse_tb_if.sv",
+      "tb/rse_tb_env_pkg.sv",
       "tb/rse_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/parser_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=sustained",

@@ -47,6 +47,8 @@
       "tb/rse_ref_pkg.sv",
       "tb/rse_tb_hdr_pkg.sv",
       "tb/rse_tb_check_pkg.sv",
+      "tb/rse_tb_if.sv",
+      "tb/rse_tb_env_pkg.sv",
       "tb/rse_tb.sv"
     ],
     "inc": [],
@@ -62,6 +64,9 @@
       "+test=rules",
       "+test=reload",
       "+test=stash_parity"
+    ],
+    "data": [
+      "tests/cases/parser_vectors.hex"
     ]
   },
   "spec": "doc/spec.rst",

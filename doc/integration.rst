@@ -63,7 +63,7 @@ Resets and sequencing
 
 ``rst_n`` resets the core and ``mgmt_rst_n`` the management side. Both are active low. You may assert them at any time, without regard to the clock, and release them at any time, since the block synchronizes each release to its own clock. Each clock must run while its reset is low, because the logic is reset on clock edges. Hold each reset low for at least 8 cycles of its clock. The two resets are independent, and either may be used alone.
 
-At power-up, start both clocks with both resets low, then release them in either order. After the release of ``rst_n`` the block clears its tables and rule table, and ``hdr_ready`` rises about 270 cycles later. Until then no header is taken. The management side answers core registers with ``csr_err`` until the core has re-armed its side of the crossing, which PORT_STATUS bit 0 shows.
+At power-up, start both clocks with both resets low, then release them in either order. After the release of ``rst_n`` the block clears its tables and rule table, and ``hdr_ready`` rises about 320 cycles later. Until then no header is taken. The management side answers core registers with ``csr_err`` until the core has re-armed its side of the crossing, which PORT_STATUS bit 0 shows.
 
 Note that headers are taken as soon as the clear walks end, before software has loaded the table. They all miss, and they are steered to the reset value of MISS_ACTION, vport 0 without drop. Keep ``hdr_valid`` low until software has configured the block if that is not what you want.
 

@@ -139,7 +139,7 @@ A header is transferred at the end of every cycle in which ``hdr_valid`` and ``h
 
 ``hdr_ready`` is low in these cases:
 
-- while the core is in reset, from the cycle in which the reset takes hold, and after it until every table and the rule table have been cleared (about 270 cycles);
+- while the core is in reset, from the cycle in which the reset takes hold, and after it until every table and the rule table have been cleared (about 320 cycles);
 - while the descriptor queue could not hold a descriptor for every header already in flight;
 - for one cycle, to leave an empty slot for a rule-table access from the register port;
 - for three adjacent cycles, when a shard's maintenance engine has had an access held back for 64 cycles; two such windows start at least 16 cycles apart.

@@ -393,7 +393,7 @@ The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset 
    * - 5
      - shard logic reset
 
-On release the synchronizer takes two edges and the pipeline three more, and the shards run one cycle after the top. The clear walks of the shards and of the rule table then take 256 cycles each, in parallel, and ``hdr_ready`` rises when every ``shard_ready`` is high and the rule-table walk has finished, about 270 cycles after ``rst_n`` rises.
+On release the synchronizer takes two edges and the pipeline three more, and the shards run one cycle after the top. The clear walks of the shards and of the rule table then take 256 cycles each, in parallel, and ``hdr_ready`` rises when every ``shard_ready`` is high and the rule-table walk has finished, about 320 cycles after ``rst_n`` rises (317 measured by the testbench).
 
 A core reset alone clears the tables, the stashes and the rule table, returns every core register (configuration, operands, results, status and counters) to its reset value, and drops the descriptors in flight. Configuration is held in the core only, so what software reads back is always what applies, and software writes it again after a core reset. The management side stays up, and a request to a core register gets ``csr_err`` until the core has re-armed its side of the crossing. The management side gives ``csr_err`` on its own only while the core is down, and any effect of a command that the core took before its reset is wiped by that reset. A CMD write before every shard is ready is refused by the core itself.
 

@@ -51,6 +51,8 @@ plusargs = ["+test=latency", "+test=retry", "+test=walk", "+test=stash", "+test=
 
 [power]
 workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 [[allow]]
 what = "unread_input"

@@ -36,3 +36,5 @@ lib = { slow = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow
 
 [power]
 workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
