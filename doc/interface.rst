@@ -658,7 +658,9 @@ The counters are 32 bits and wrap. A descriptor is counted when it is formed: LO
 Commands
 --------
 
-Software writes the operands into KEY, ENTRY, LOC and COUNT, then the opcode into CMD. A CMD write is acknowledged when the command has started. CMD_STATUS shows busy until the command has finished, and then its outcome. Operand registers may be rewritten while a command runs, since a command copies them when it starts.
+Software writes the operands into KEY, ENTRY, LOC and COUNT, then the opcode into CMD. A CMD write is acknowledged when every shard that the command addresses has taken it, all eight for CLEAR and RELOAD. CMD_STATUS shows busy until the command has finished, and then its outcome. Operand registers may be rewritten while a command runs, since a command copies them when it starts.
+
+Every command clears the parity flag (CMD_STATUS[4]) when it starts, also one with an opcode that ends at once with BAD. A refused CMD write starts no command and leaves the flag as it is. Only two commands write results, and they do so when they finish. SEARCH writes RESULT_ENTRY and RESULT_LOC, and READ_LOC writes RESULT_KEY, RESULT_ENTRY and the parity flag. A SEARCH that does not find its key writes 0 into RESULT_ENTRY and the key's shard with way and index 0 into RESULT_LOC. A READ_LOC that ends with BAD writes 0 into all three. Every other command leaves the result registers as they are.
 
 .. list-table:: Commands
    :header-rows: 1

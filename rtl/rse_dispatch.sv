@@ -37,6 +37,7 @@ module rse_dispatch
   logic gated_clk3;
   logic gated_clk4;
 
+  logic [SHARDS-1:0] hold_pin_q;
   logic hold_q;
   logic [4:0] hold_timer;
   logic window_start;
@@ -98,13 +99,17 @@ module rse_dispatch
   assign lk_key = key4;
 
   // Hold windows: three empty slots, then at least HOLD_SPACING cycles
-  // before the next window may start.
+  // before the next window may start. Each shard's lk_hold is registered
+  // before the OR. The timer runs longer than a served lk_hold takes to fall
+  // in hold_q, so a stale hold never starts a second window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hold_pin_q <= '0;
       hold_q <= 1'b0;
       hold_timer <= '0;
     end else begin
-      hold_q <= |lk_hold;
+      hold_pin_q <= lk_hold;
+      hold_q <= |hold_pin_q;
       if (window_start) begin
         hold_timer <= 5'(TIMER_START);
       end else if (hold_timer != '0) begin

@@ -64,11 +64,25 @@ module rse_maint
   localparam int COUNTERS = 8;
   localparam logic [15:0] ADDR_CYCLES = ADDR_COUNTER0 + 16'h0020;
   localparam logic [15:0] ADDR_ALL_ACCESS = ADDR_COUNTER0 + 16'h0024;
+  localparam int READS = 20 + COUNTERS;
+
+  // readable registers, CMD aside, in the order of read_value
+  localparam logic [15:0] READ_ADDR [READS] = '{
+    ADDR_CORE_STATUS, ADDR_MISS_ACTION,
+    ADDR_KEY0, ADDR_KEY0 + 16'h0004, ADDR_KEY0 + 16'h0008, ADDR_KEY0 + 16'h000C, ADDR_KEY0 + 16'h0010,
+    ADDR_ENTRY, ADDR_LOC, ADDR_COUNT, ADDR_CMD_STATUS, ADDR_RESULT_ENTRY, ADDR_RESULT_LOC,
+    ADDR_RESULT_KEY0, ADDR_RESULT_KEY0 + 16'h0004, ADDR_RESULT_KEY0 + 16'h0008,
+    ADDR_RESULT_KEY0 + 16'h000C, ADDR_RESULT_KEY0 + 16'h0010,
+    ADDR_CYCLES, ADDR_ALL_ACCESS,
+    ADDR_COUNTER0, ADDR_COUNTER0 + 16'h0004, ADDR_COUNTER0 + 16'h0008, ADDR_COUNTER0 + 16'h000C,
+    ADDR_COUNTER0 + 16'h0010, ADDR_COUNTER0 + 16'h0014, ADDR_COUNTER0 + 16'h0018, ADDR_COUNTER0 + 16'h001C
+  };
 
   typedef enum logic [1:0] {
     IDLE,
     SEND,
-    RULE
+    RULE,
+    REPLY
   } state_t;
 
   state_t state;
@@ -89,6 +103,18 @@ module rse_maint
   logic [KEY_BITS-1:0] result_key;
   logic result_key_clk;
 
+  // shard outputs registered before use
+  logic [SHARDS-1:0] shard_ready_q;
+  logic [SHARDS-1:0] rsp_valid_q;
+  logic [2:0] rsp_status_q;
+  logic [FUNC_BITS-1:0] rsp_func_q;
+  logic [VPORT_BITS-1:0] rsp_vport_q;
+  logic rsp_entry_valid_q;
+  logic [2:0] rsp_way_q;
+  logic [INDEX_BITS-1:0] rsp_index_q;
+  logic [KEY_BITS-1:0] rsp_key_q;
+  logic rsp_perr_q;
+
   // command state
   logic [SHARDS-1:0] pending;
   logic [2:0] outcome;
@@ -105,6 +131,14 @@ module rse_maint
   logic [31:0] all_snapshot;
   logic [SHARDS-1:0] all_access_q;
   logic [2:0] rule_access_d;
+  logic all_event;
+  logic [COUNTERS+1:0] count_event;
+  logic [COUNTERS+1:0][31:0] count_value;
+
+  // answer to the crossing
+  logic answer_done;
+  logic answer_err;
+  logic [31:0] answer_data;
 
   // decode
   logic start;
@@ -112,15 +146,20 @@ module rse_maint
   logic is_rule;
   logic is_cmd;
   logic reg_hit;
+  logic reg_hit_q;
+  logic [READS-1:0] read_select;
+  logic [READS-1:0] read_select_q;
+  logic [READS-1:0][31:0] read_value;
   logic [31:0] reg_value;
   logic cmd_refused;
   logic op_known;
   logic op_broadcast;
   logic op_by_loc;
   logic [2:0] key_shard;
+  logic [2:0] key_shard_q;
   logic [2:0] target_shard;
   logic [SHARDS-1:0] target_mask;
-  logic [SHARDS-1:0] send_left;
+  logic issue;
   logic rsp_any;
   logic [2:0] rsp_status_merged;
   logic [FUNC_BITS-1:0] rsp_func_merged;
@@ -139,56 +178,86 @@ module rse_maint
   assign is_rule = aligned & (acc_addr[15:10] == ADDR_RULE0[15:10]);
   assign is_cmd = (acc_addr == ADDR_CMD);
 
+  // Register reads take two cycles: the address is decoded into a one-hot
+  // select register, which then picks the value.
   always_comb begin
-    reg_hit = 1'b1;
+    for (int r = 0; r < READS; r++) begin
+      read_select[r] = (acc_addr == READ_ADDR[r]);
+    end
+  end
+
+  assign reg_hit = (|read_select) | is_cmd;
+
+  always_ff @(posedge clk) begin
+    read_select_q <= read_select;
+    reg_hit_q <= reg_hit;
+  end
+
+  always_comb begin
+    read_value[0] = {16'd0, shard_ready_q, 6'd0, busy, rule_walk_done & (&shard_ready_q)};
+    read_value[1] = {19'd0, miss_drop, miss_vport};
+    for (int w = 0; w < 4; w++) begin
+      read_value[2 + w] = key_word[w];
+    end
+    read_value[6] = {8'd0, key_word[4][23:0]};
+    read_value[7] = {11'd0, entry};
+    read_value[8] = {17'd0, loc_shard, 1'b0, loc_way, loc_index};
+    read_value[9] = {16'd0, count};
+    read_value[10] = {24'd0, last_shard, parity_flag, outcome, busy};
+    read_value[11] = {11'd0, result_entry};
+    read_value[12] = {17'd0, result_shard, 1'b0, result_way, result_index};
+    for (int w = 0; w < 4; w++) begin
+      read_value[13 + w] = result_key[32 * w +: 32];
+    end
+    read_value[17] = {8'd0, result_key[151:128]};
+    read_value[18] = cycles;
+    read_value[19] = all_snapshot;
+    for (int c = 0; c < COUNTERS; c++) begin
+      read_value[20 + c] = counter[c];
+    end
+  end
+
+  always_comb begin
     reg_value = '0;
-    case (acc_addr)
-      ADDR_CORE_STATUS: reg_value = {16'd0, shard_ready, 6'd0, busy, rule_walk_done & (&shard_ready)};
-      ADDR_MISS_ACTION: reg_value = {19'd0, miss_drop, miss_vport};
-      ADDR_KEY0: reg_value = key_word[0];
-      ADDR_KEY0 + 16'h0004: reg_value = key_word[1];
-      ADDR_KEY0 + 16'h0008: reg_value = key_word[2];
-      ADDR_KEY0 + 16'h000C: reg_value = key_word[3];
-      ADDR_KEY0 + 16'h0010: reg_value = {8'd0, key_word[4][23:0]};
-      ADDR_ENTRY: reg_value = {11'd0, entry};
-      ADDR_LOC: reg_value = {17'd0, loc_shard, 1'b0, loc_way, loc_index};
-      ADDR_COUNT: reg_value = {16'd0, count};
-      ADDR_CMD: reg_value = '0;
-      ADDR_CMD_STATUS: reg_value = {24'd0, last_shard, parity_flag, outcome, busy};
-      ADDR_RESULT_ENTRY: reg_value = {11'd0, result_entry};
-      ADDR_RESULT_LOC: reg_value = {17'd0, result_shard, 1'b0, result_way, result_index};
-      ADDR_RESULT_KEY0: reg_value = result_key[31:0];
-      ADDR_RESULT_KEY0 + 16'h0004: reg_value = result_key[63:32];
-      ADDR_RESULT_KEY0 + 16'h0008: reg_value = result_key[95:64];
-      ADDR_RESULT_KEY0 + 16'h000C: reg_value = result_key[127:96];
-      ADDR_RESULT_KEY0 + 16'h0010: reg_value = {8'd0, result_key[151:128]};
-      ADDR_CYCLES: reg_value = cycles;
-      ADDR_ALL_ACCESS: reg_value = all_snapshot;
-      default: begin
-        if (acc_addr[15:5] == ADDR_COUNTER0[15:5] && aligned) begin
-          reg_value = counter[acc_addr[4:2]];
-        end else begin
-          reg_hit = 1'b0;
-        end
-      end
-    endcase
+    for (int r = 0; r < READS; r++) begin
+      reg_value |= {32{read_select_q[r]}} & read_value[r];
+    end
   end
 
   // command routing
-  assign key_shard = rse_hash_pkg::select_hash({key_word[4][23:0], key_word[3], key_word[2], key_word[1], key_word[0]});
   assign op_known = (acc_wdata[3:0] >= 4'(OP_INSERT)) & (acc_wdata[3:0] <= 4'(OP_RELOAD));
   assign op_broadcast = (acc_wdata[3:0] == 4'(OP_CLEAR)) | (acc_wdata[3:0] == 4'(OP_RELOAD));
   assign op_by_loc = (acc_wdata[3:0] == 4'(OP_READ_LOC)) | (acc_wdata[3:0] == 4'(OP_WRITE_LOC));
-  assign target_shard = op_by_loc ? loc_shard : key_shard;
+  assign target_shard = op_by_loc ? loc_shard : key_shard_q;
   assign target_mask = op_broadcast ? '1 : SHARDS'(1) << target_shard;
-  assign cmd_refused = busy | ~&shard_ready;
-  assign send_left = cmd_valid & ~cmd_ready;
+  assign cmd_refused = busy | ~&shard_ready_q;
+  assign issue = start & is_cmd & acc_write & ~cmd_refused & op_known;
+
+  // Ready flags of the shards, registered at the row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shard_ready_q <= '0;
+    end else begin
+      shard_ready_q <= shard_ready;
+    end
+  end
+
+  // Command valid. Each bit falls in the cycle after its shard takes the
+  // command, and is the only register that sees cmd_ready unregistered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else if (issue) begin
+      cmd_valid <= target_mask;
+    end else begin
+      cmd_valid <= cmd_valid & ~cmd_ready;
+    end
+  end
 
   // access sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      cmd_valid <= '0;
       rule_request <= 1'b0;
     end else begin
       case (state)
@@ -196,14 +265,17 @@ module rse_maint
           if (start && is_rule) begin
             rule_request <= 1'b1;
             state <= RULE;
-          end else if (start && is_cmd && acc_write && !cmd_refused && op_known) begin
-            cmd_valid <= target_mask;
+          end else if (issue) begin
             state <= SEND;
+          end else if (start && !(is_cmd && acc_write)) begin
+            state <= REPLY;
           end
         end
+        REPLY: begin
+          state <= IDLE;
+        end
         SEND: begin
-          cmd_valid <= send_left;
-          if (send_left == '0) begin
+          if (cmd_valid == '0) begin
             state <= IDLE;
           end
         end
@@ -220,35 +292,49 @@ module rse_maint
     end
   end
 
-  // answer to the crossing
+  // Answer to the crossing, registered so that the register read and the
+  // rule table output have a cycle of their own before the crossing.
   always_comb begin
-    acc_done = 1'b0;
-    acc_err = 1'b0;
-    acc_rdata = '0;
+    answer_done = 1'b0;
+    answer_err = 1'b0;
+    answer_data = '0;
     case (state)
       IDLE: begin
-        if (start && !is_rule) begin
-          if (is_cmd && acc_write) begin
-            acc_done = cmd_refused | ~op_known;
-            acc_err = cmd_refused;
-          end else begin
-            acc_done = 1'b1;
-            acc_err = ~reg_hit;
-            acc_rdata = (acc_write || !reg_hit) ? '0 : reg_value;
-          end
+        if (start && !is_rule && is_cmd && acc_write) begin
+          answer_done = cmd_refused | ~op_known;
+          answer_err = cmd_refused;
         end
       end
+      REPLY: begin
+        answer_done = 1'b1;
+        answer_err = ~reg_hit_q;
+        answer_data = (acc_write || !reg_hit_q) ? '0 : reg_value;
+      end
       SEND: begin
-        acc_done = (send_left == '0);
+        answer_done = (cmd_valid == '0);
       end
       RULE: begin
-        acc_done = rule_done;
-        acc_rdata = acc_write ? '0 : rule_rdata;
+        answer_done = rule_done;
+        answer_data = acc_write ? '0 : rule_rdata;
       end
       default: begin
-        acc_done = 1'b0;
+        answer_done = 1'b0;
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+      acc_err <= 1'b0;
+    end else begin
+      acc_done <= answer_done;
+      acc_err <= answer_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_rdata <= answer_data;
   end
 
   // configuration and operand writes
@@ -307,6 +393,14 @@ module rse_maint
     assign key_word[w] = stored;
   end
 
+  // Shard of the command key, registered. A KEY write is acknowledged before
+  // the CMD write that uses it can arrive, so the register is always current.
+  assign key_shard = rse_hash_pkg::select_hash(cmd_key);
+
+  always_ff @(posedge clk) begin
+    key_shard_q <= key_shard;
+  end
+
   // command operands, stable while cmd_valid is high
   assign cmd_key = {key_word[4][23:0], key_word[3], key_word[2], key_word[1], key_word[0]};
   assign cmd_func = entry[7:0];
@@ -316,7 +410,8 @@ module rse_maint
   assign cmd_index = loc_index;
   assign cmd_count = count;
 
-  // responses, zero while not valid, merged with an OR
+  // Responses, zero while not valid, merged with an OR and registered at the
+  // row. The command status below works on the registered copy.
   always_comb begin
     rsp_status_merged = '0;
     rsp_func_merged = '0;
@@ -338,7 +433,26 @@ module rse_maint
     end
   end
 
-  assign rsp_any = |(rsp_valid & pending);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q <= '0;
+    end else begin
+      rsp_valid_q <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_status_q <= rsp_status_merged;
+    rsp_func_q <= rsp_func_merged;
+    rsp_vport_q <= rsp_vport_merged;
+    rsp_entry_valid_q <= rsp_entry_valid_merged;
+    rsp_way_q <= rsp_way_merged;
+    rsp_index_q <= rsp_index_merged;
+    rsp_key_q <= rsp_key_merged;
+    rsp_perr_q <= rsp_perr_merged;
+  end
+
+  assign rsp_any = |(rsp_valid_q & pending);
 
   // Command status. Outcomes of a broadcast are merged with an OR, which
   // gives FULL when any shard reports it and DONE otherwise.
@@ -364,18 +478,18 @@ module rse_maint
         last_shard <= target_shard;
       end
     end else if (rsp_any) begin
-      pending <= pending & ~rsp_valid;
-      outcome <= outcome | rsp_status_merged;
+      pending <= pending & ~rsp_valid_q;
+      outcome <= outcome | rsp_status_q;
       if (cmd_op == 4'(OP_SEARCH) || cmd_op == 4'(OP_READ_LOC)) begin
-        result_entry <= {rsp_entry_valid_merged, rsp_vport_merged, rsp_func_merged};
+        result_entry <= {rsp_entry_valid_q, rsp_vport_q, rsp_func_q};
       end
       if (cmd_op == 4'(OP_SEARCH)) begin
         result_shard <= last_shard;
-        result_way <= rsp_way_merged;
-        result_index <= rsp_index_merged;
+        result_way <= rsp_way_q;
+        result_index <= rsp_index_q;
       end
       if (cmd_op == 4'(OP_READ_LOC)) begin
-        parity_flag <= rsp_perr_merged;
+        parity_flag <= rsp_perr_q;
       end
     end
   end
@@ -389,14 +503,14 @@ module rse_maint
   );
 
   always_ff @(posedge result_key_clk) begin
-    result_key <= rst_n ? rsp_key_merged : '0;
+    result_key <= rst_n ? rsp_key_q : '0;
   end
 
   // ready after the clear walks that follow a reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_done <= 1'b0;
-    end else if (rule_walk_done && (&shard_ready)) begin
+    end else if (rule_walk_done && (&shard_ready_q)) begin
       init_done <= 1'b1;
     end
   end
@@ -416,14 +530,8 @@ module rse_maint
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= '0;
-      counter <= '0;
     end else begin
       event_q <= event_next;
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (event_q[i]) begin
-          counter[i] <= counter[i] + 32'd1;
-        end
-      end
     end
   end
 
@@ -434,20 +542,46 @@ module rse_maint
     if (!rst_n) begin
       all_access_q <= '0;
       rule_access_d <= '0;
-      cycles <= '0;
-      all_count <= '0;
       all_snapshot <= '0;
     end else begin
       all_access_q <= all_access;
       rule_access_d <= {rule_access_d[1:0], rule_access};
-      cycles <= cycles + 32'd1;
-      if ((&all_access_q) && rule_access_d[2]) begin
-        all_count <= all_count + 32'd1;
-      end
       if (start && !acc_write && acc_addr == ADDR_CYCLES) begin
         all_snapshot <= all_count;
       end
     end
   end
+
+  assign all_event = (&all_access_q) & rule_access_d[2];
+  assign count_event = {all_event, 1'b1, event_q};
+
+  // Count in two halves. The flag that the low half is at its maximum is
+  // kept in a register, so the high half steps on the same event that wraps
+  // the low half and a read always sees a whole count.
+  for (genvar i = 0; i < COUNTERS + 2; i++) begin : g_count
+    logic [15:0] low;
+    logic [15:0] high;
+    logic low_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
+      end else if (count_event[i]) begin
+        low <= low + 16'd1;
+        low_full <= (low == 16'hFFFE);
+        if (low_full) begin
+          high <= high + 16'd1;
+        end
+      end
+    end
+
+    assign count_value[i] = {high, low};
+  end
+
+  assign counter = count_value[COUNTERS-1:0];
+  assign cycles = count_value[COUNTERS];
+  assign all_count = count_value[COUNTERS+1];
 
 endmodule

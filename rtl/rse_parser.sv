@@ -208,7 +208,7 @@ module rse_parser
     if (!rst_n) begin
       lookup1 <= 1'b0;
     end else begin
-      lookup1 <= valid0 & (form != FORM_NONE);
+      lookup1 <= valid0 & ((|vxlan_ipv4) | (|vxlan_ipv6) | (|roce_direct) | (|roce_v1));
     end
   end
 
