@@ -6,7 +6,9 @@ module rse_engine_reload
   parameter  int DEPTH = STASH_DEPTH,
   parameter  int LANES = 8,
   localparam int SLOT_BITS = $clog2(DEPTH),
-  localparam int LANE_BITS = $clog2(LANES)
+  localparam int LANE_BITS = $clog2(LANES),
+  localparam int WAY_RETURN = 5,
+  localparam int STASH_RETURN = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -46,19 +48,30 @@ module rse_engine_reload
 
   // key generator
   logic [28:0]          block_q;
-  logic [13:0]          block_count_q;
+  logic [2:0]           block_full;
+  logic [3:0]           block_carry;
+  logic [14:0]          remaining_q;
+  logic                 remaining_low_zero;
+  logic                 remaining_negative;
+  logic                 remaining_zero;
+  logic                 remaining_one;
+  logic [11:0]          block_vport;
+  logic                 block_first;
+  logic                 advance;
+  logic                 last_block;
   logic                 generator_done;
   logic                 found_valid;
   logic [28:0]          found_block;
-  logic [13:0]          found_count;
   logic [2:0]           found_low;
+  logic                 found_first;
+  logic                 found_wide;
+  logic [4:0]           found_end;
+  logic [11:0]          found_vport;
   logic [2:0]           member_low;
+  logic [4:0]           member_offset;
   logic                 candidate_valid;
   logic [31:0]          candidate_low;
   logic [11:0]          candidate_vport;
-  logic [16:0]          member_position;
-  logic [16:0]          offset;
-  logic [17:0]          next_start;
   logic                 offset_in_range;
   logic                 take_found;
   logic                 take_candidate;
@@ -90,15 +103,20 @@ module rse_engine_reload
   logic [3:0]                      fill_read;
   logic                            stash_ready;
 
-  // results come back four cycles after the issue
-  logic [3:0][3:0]                 read_tag_valid;
-  logic [3:0][3:0][LANE_BITS-1:0]  read_tag_lane;
-  logic [3:0]                      stash_tag_valid;
-  logic [3:0][LANE_BITS-1:0]       stash_tag_lane;
-  logic                            write_issue;
+  // keys of the granted access
+  logic [3:0][31:0]                read_low;
+  logic [3:0]                      write_way;
+
+  // way results come back five cycles after the grant, the stash one later
+  logic [WAY_RETURN-1:0][3:0]                read_tag_valid;
+  logic [WAY_RETURN-1:0][3:0][LANE_BITS-1:0] read_tag_lane;
+  logic [STASH_RETURN-1:0]                   stash_tag_valid;
+  logic [STASH_RETURN-1:0][LANE_BITS-1:0]    stash_tag_lane;
+  logic                                      write_issue;
 
   // find this shard's key in the current block of eight
   assign member_low = shard_id ^ rse_hash_pkg::select_hash({base_key[151:32], block_q, 3'b000});
+  assign advance = !generator_done && (!found_valid || take_found);
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -108,32 +126,84 @@ module rse_engine_reload
       if (take_found) begin
         found_valid <= 1'b0;
       end
-      if (!generator_done && (!found_valid || take_found)) begin
+      if (advance) begin
         found_valid <= 1'b1;
-        generator_done <= next_start >= {2'b00, count} + {15'd0, base_key[2:0]};
+        generator_done <= last_block;
       end
     end
   end
 
+  // step the block address a byte at a time
+  // Each byte carries into the next through a registered all-ones flag, so no
+  // carry runs through all 29 bits in one cycle.
+  assign block_carry[0] = 1'b1;
+  assign block_carry[1] = block_full[0];
+  assign block_carry[2] = block_full[0] & block_full[1];
+  assign block_carry[3] = block_full[0] & block_full[1] & block_full[2];
+
   always_ff @(posedge clk) begin
     if (start) begin
       block_q <= base_key[31:3];
-      block_count_q <= '0;
-    end else if (!generator_done && (!found_valid || take_found)) begin
-      block_q <= block_q + 29'd1;
-      block_count_q <= block_count_q + 14'd1;
-      found_block <= block_q;
-      found_count <= block_count_q;
-      found_low <= member_low;
+      for (int part = 0; part < 3; part++) begin
+        block_full[part] <= &base_key[3 + 8 * part +: 8];
+      end
+    end else if (advance) begin
+      for (int part = 0; part < 3; part++) begin
+        block_q[8 * part +: 8] <= block_q[8 * part +: 8] + 8'(block_carry[part]);
+        if (block_carry[part]) begin
+          block_full[part] <= block_q[8 * part +: 8] == 8'hfe;
+        end
+      end
+      block_q[28:24] <= block_q[28:24] + 5'(block_carry[3]);
     end
   end
 
-  assign next_start = {1'b0, block_count_q + 14'd1, 3'b000};
+  // count down the blocks to the end of the range
+  // remaining_q is count less eight keys for every block stepped, in blocks,
+  // so the low three bits stay those of count. It is signed because the last
+  // block can reach past the end of the range.
+  assign remaining_negative = remaining_q[14];
+  assign remaining_zero = remaining_q == 15'd0;
+  assign remaining_one = remaining_q == 15'd1;
+  assign last_block = remaining_negative || (remaining_zero && {1'b0, count[2:0]} + {1'b0, base_key[2:0]} <= 4'd8) || (remaining_one && count[2:0] == 3'd0 && base_key[2:0] == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remaining_q <= {2'b00, count[15:3]};
+      remaining_low_zero <= count[10:3] == 8'd0;
+    end else if (advance) begin
+      remaining_q[7:0] <= remaining_q[7:0] - 8'd1;
+      remaining_q[14:8] <= remaining_q[14:8] - 7'(remaining_low_zero);
+      remaining_low_zero <= remaining_q[7:0] == 8'd1;
+    end
+  end
+
+  // vport of the block's first key
+  always_ff @(posedge clk) begin
+    if (start) begin
+      block_vport <= base_vport - {9'd0, base_key[2:0]};
+      block_first <= 1'b1;
+    end else if (advance) begin
+      block_vport[11:3] <= block_vport[11:3] + 9'd1;
+      block_first <= 1'b0;
+    end
+  end
+
+  // hold the block's key with what the range check needs
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      found_block <= block_q;
+      found_low <= member_low;
+      found_first <= block_first;
+      found_wide <= !remaining_negative && !remaining_zero;
+      found_end <= {{2{remaining_negative}}, count[2:0]};
+      found_vport <= block_vport;
+    end
+  end
 
   // keep keys whose offset lies in the range
-  assign member_position = {found_count, found_low};
-  assign offset = member_position - {14'd0, base_key[2:0]};
-  assign offset_in_range = (member_position >= {14'd0, base_key[2:0]}) && (offset < {1'b0, count});
+  assign member_offset = {2'b00, found_low} - {2'b00, base_key[2:0]};
+  assign offset_in_range = !(found_first && member_offset[4]) && (found_wide || $signed(member_offset) < $signed(found_end));
   assign take_found = found_valid && (!candidate_valid || take_candidate);
   assign take_candidate = candidate_valid && !lanes_full;
 
@@ -150,13 +220,24 @@ module rse_engine_reload
   always_ff @(posedge clk) begin
     if (take_found) begin
       candidate_low <= {found_block, found_low};
-      candidate_vport <= base_vport + offset[11:0];
+      candidate_vport <= found_vport + {9'd0, found_low};
     end
   end
 
   // lane bookkeeping
   assign retire_lane = retire_pointer[LANE_BITS-1:0];
-  assign lanes_full = (alloc_pointer[LANE_BITS] != retire_pointer[LANE_BITS]) && (alloc_pointer[LANE_BITS-1:0] == retire_lane);
+
+  // hold off a new lane while seven or more were taken a cycle ago
+  // The registered bound keeps the lane pointers out of the generator's step,
+  // at the cost of one lane, since at most one lane is taken per cycle.
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      lanes_full <= 1'b0;
+    end else begin
+      lanes_full <= pointer_t'(alloc_pointer - retire_pointer) >= pointer_t'(LANES - 1);
+    end
+  end
+
   assign retire_live = alloc_pointer != retire_pointer;
   assign retire_complete = retire_live && (done_pointer[0] != retire_pointer) && (done_pointer[1] != retire_pointer) && (done_pointer[2] != retire_pointer) && (done_pointer[3] != retire_pointer) && (stash_done_pointer != retire_pointer);
   assign retire_hit = lane_hit[retire_lane];
@@ -186,17 +267,32 @@ module rse_engine_reload
       probe_read[way] = !stopped && !way_write[way] && read_ready[way];
       fill_read[way] = !stopped && !way_write[way] && !read_ready[way] && retire_live;
       way_read[way] = probe_read[way] || fill_read[way];
-      if (way_write[way] || !read_ready[way]) begin
-        way_low[way] = lane_low[retire_lane];
-      end else begin
-        way_low[way] = lane_low[read_pointer[way][LANE_BITS-1:0]];
-      end
     end
     stash_ready = !stopped && (stash_pointer != alloc_pointer);
-    main_low = lane_low[stash_pointer[LANE_BITS-1:0]];
-    write_low = lane_low[retire_lane];
-    write_vport = lane_vport[retire_lane];
-    request = enable && ((|probe_read) || (|way_write) || stash_ready || (retire_live && !stopped));
+    request = enable && retire_live && !stopped;
+  end
+
+  // keep the keys of the grant for the index registers in the next cycle
+  // The written way takes the oldest key there, so the write decision stays
+  // out of the key selection here.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < 4; way++) begin
+      if (read_ready[way]) begin
+        read_low[way] <= lane_low[read_pointer[way][LANE_BITS-1:0]];
+      end else begin
+        read_low[way] <= lane_low[retire_lane];
+      end
+    end
+    write_way <= way_write;
+    main_low <= lane_low[stash_pointer[LANE_BITS-1:0]];
+    write_low <= lane_low[retire_lane];
+    write_vport <= lane_vport[retire_lane];
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_low[way] = write_way[way] ? write_low : read_low[way];
+    end
   end
 
   assign write_issue = issue && (|way_write);
@@ -231,28 +327,18 @@ module rse_engine_reload
     end else begin
       for (int way = 0; way < 4; way++) begin
         read_tag_valid[0][way] <= issue && probe_read[way];
-        read_tag_valid[1][way] <= read_tag_valid[0][way];
-        read_tag_valid[2][way] <= read_tag_valid[1][way];
-        read_tag_valid[3][way] <= read_tag_valid[2][way];
       end
-      stash_tag_valid[0] <= issue && stash_ready;
-      stash_tag_valid[1] <= stash_tag_valid[0];
-      stash_tag_valid[2] <= stash_tag_valid[1];
-      stash_tag_valid[3] <= stash_tag_valid[2];
+      read_tag_valid[WAY_RETURN-1:1] <= read_tag_valid[WAY_RETURN-2:0];
+      stash_tag_valid <= {stash_tag_valid[STASH_RETURN-2:0], issue && stash_ready};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < 4; way++) begin
       read_tag_lane[0][way] <= read_pointer[way][LANE_BITS-1:0];
-      read_tag_lane[1][way] <= read_tag_lane[0][way];
-      read_tag_lane[2][way] <= read_tag_lane[1][way];
-      read_tag_lane[3][way] <= read_tag_lane[2][way];
     end
-    stash_tag_lane[0] <= stash_pointer[LANE_BITS-1:0];
-    stash_tag_lane[1] <= stash_tag_lane[0];
-    stash_tag_lane[2] <= stash_tag_lane[1];
-    stash_tag_lane[3] <= stash_tag_lane[2];
+    read_tag_lane[WAY_RETURN-1:1] <= read_tag_lane[WAY_RETURN-2:0];
+    stash_tag_lane <= {stash_tag_lane[STASH_RETURN-2:0], stash_pointer[LANE_BITS-1:0]};
   end
 
   // pointers
@@ -284,14 +370,14 @@ module rse_engine_reload
         if (issue && probe_read[way]) begin
           read_pointer[way] <= read_pointer[way] + 1'b1;
         end
-        if (read_tag_valid[3][way]) begin
+        if (read_tag_valid[WAY_RETURN-1][way]) begin
           done_pointer[way] <= done_pointer[way] + 1'b1;
         end
       end
       if (issue && stash_ready) begin
         stash_pointer <= stash_pointer + 1'b1;
       end
-      if (stash_tag_valid[3]) begin
+      if (stash_tag_valid[STASH_RETURN-1]) begin
         stash_done_pointer <= stash_done_pointer + 1'b1;
       end
     end
@@ -304,13 +390,13 @@ module rse_engine_reload
       lane_vport[alloc_pointer[LANE_BITS-1:0]] <= candidate_vport;
     end
     for (int way = 0; way < 4; way++) begin
-      if (read_tag_valid[3][way]) begin
-        lane_hit[read_tag_lane[3][way]][way] <= way_hit[way];
+      if (read_tag_valid[WAY_RETURN-1][way]) begin
+        lane_hit[read_tag_lane[WAY_RETURN-1][way]][way] <= way_hit[way];
       end
     end
-    if (stash_tag_valid[3]) begin
-      lane_stash_hit[stash_tag_lane[3]] <= stash_hit;
-      lane_stash_slot[stash_tag_lane[3]] <= stash_hit_slot;
+    if (stash_tag_valid[STASH_RETURN-1]) begin
+      lane_stash_hit[stash_tag_lane[STASH_RETURN-1]] <= stash_hit;
+      lane_stash_slot[stash_tag_lane[STASH_RETURN-1]] <= stash_hit_slot;
     end
   end
 

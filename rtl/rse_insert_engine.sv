@@ -35,8 +35,7 @@ module rse_insert_engine
   output logic                  shard_ready,
   output logic                  lk_hold,
 
-  input  logic                  slot_free,
-  input  logic                  next_slot_free,
+  input  logic                  ahead_free,
   input  logic [3:0][7:0]       slot_hash,
   output logic [3:0]            slot_read,
   output logic [3:0]            slot_write,
@@ -55,11 +54,9 @@ module rse_insert_engine
 
   output logic [1:0]            query_way,
   output logic [7:0]            query_index,
-  input  logic                  overlap_single,
   input  logic                  overlap_found,
-  input  logic                  overlap_newer,
+  output logic                  relocation_write,
   output logic                  retry_grant,
-  output logic                  retry_newer,
 
   input  logic [3:0]            way_hit,
   input  logic [3:0]            way_empty,
@@ -106,6 +103,8 @@ module rse_insert_engine
     STATE_WRITE,
     STATE_PUSH,
     STATE_RELOCATE,
+    STATE_COMMIT,
+    STATE_WRITTEN,
     STATE_FREE,
     STATE_LEFT_START,
     STATE_LEFT_SCAN,
@@ -179,7 +178,7 @@ module rse_insert_engine
   logic                    reload_full;
 
   // probe results
-  logic [3:0]              probe_tag;
+  logic [5:0]              probe_tag;
   logic [3:0]              result_hit;
   logic [3:0]              result_empty;
   logic [3:0]              result_perr;
@@ -203,10 +202,27 @@ module rse_insert_engine
   logic                    reload_request;
   logic                    relocate_allowed;
   logic                    grant;
+  logic                    relocate_conflict;
+  logic                    access_made;
   logic [1:0]              relocate_guard;
   logic [7:0]              clear_index;
   logic [6:0]              wait_count;
   logic                    access_pending;
+
+  // access of the slot after next, registered at the grant
+  logic [3:0]              issue_read;
+  logic [3:0]              issue_write;
+  logic                    issue_explicit;
+  logic [7:0]              issue_index;
+  logic                    issue_capture;
+  logic [1:0]              issue_capture_way;
+  logic                    issue_probe;
+  logic                    issue_relocate;
+  logic                    issue_reload;
+  logic                    issue_zero;
+  logic                    issue_location;
+  logic [3:0]              grant_read;
+  logic [3:0]              grant_write;
 
   // reload lanes
   logic                    reload_start;
@@ -313,57 +329,95 @@ module rse_insert_engine
     end
   end
 
-  // requests for the next slot
+  // requests for the slot after next
   assign probe_request = state == STATE_PROBE;
   assign write_request = state == STATE_WRITE;
   assign relocate_request = state == STATE_RELOCATE;
   assign read_request = state == STATE_READ;
   assign clear_request = state == STATE_CLEAR;
   assign reload_request = reload_slot_request;
-  assign reload_enable = state == STATE_RELOAD;
 
-  // a relocation write needs room for the retry of one lookup at most
-  assign query_way = target_way;
-  assign query_index = operand_index[target_way];
-  assign relocate_allowed = slot_free && relocate_guard == 2'd0 && overlap_single && (!overlap_found || next_slot_free);
-  assign grant = (slot_free && (probe_request || write_request || read_request || clear_request || reload_request)) || (relocate_request && relocate_allowed);
-  assign retry_grant = relocate_request && relocate_allowed && overlap_found;
-  assign retry_newer = overlap_newer;
-  assign reload_issue = reload_request && slot_free;
+  // grant the slot after next, which the registered lk_next shows free
+  // The sequence below advances on ahead_free alone where its state implies
+  // the request, which keeps the reload's request out of those transitions.
+  assign relocate_allowed = ahead_free && relocate_guard == 2'd0;
+  assign grant = (ahead_free && (probe_request || write_request || read_request || clear_request || reload_request)) || (relocate_request && relocate_allowed);
+  assign reload_issue = reload_request && ahead_free;
 
   always_comb begin
-    slot_read = '0;
-    slot_write = '0;
+    grant_read = '0;
+    grant_write = '0;
     if (grant) begin
       if (probe_request) begin
-        slot_read = 4'b1111;
+        grant_read = 4'b1111;
       end
       if (read_request) begin
-        slot_read[command_way[1:0]] = 1'b1;
+        grant_read[command_way[1:0]] = 1'b1;
       end
       if (write_request && write_kind == WRITE_LOCATION) begin
-        slot_write[command_way[1:0]] = 1'b1;
+        grant_write[command_way[1:0]] = 1'b1;
       end
       if ((write_request && write_kind != WRITE_LOCATION) || relocate_request) begin
-        slot_write[target_way] = 1'b1;
+        grant_write[target_way] = 1'b1;
       end
       if (clear_request) begin
-        slot_write = 4'b1111;
+        grant_write = 4'b1111;
       end
       if (reload_request) begin
-        slot_read = reload_way_read;
-        slot_write = reload_way_write;
+        grant_read = reload_way_read;
+        grant_write = reload_way_write;
       end
     end
   end
 
-  assign slot_explicit = slot_free && (clear_request || read_request || (write_request && write_kind == WRITE_LOCATION));
-  assign slot_index = clear_request ? clear_index : command_index;
-  assign slot_key = reload_enable ? {command_key[151:32], reload_main_low} : operand_key;
-  assign slot_low_enable = reload_enable;
+  // register the granted access for the index registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_read <= '0;
+      issue_write <= '0;
+      issue_explicit <= 1'b0;
+      issue_capture <= 1'b0;
+      issue_probe <= 1'b0;
+      issue_relocate <= 1'b0;
+      issue_reload <= 1'b0;
+    end else begin
+      issue_read <= grant_read;
+      issue_write <= grant_write;
+      issue_explicit <= grant && (clear_request || read_request || (write_request && write_kind == WRITE_LOCATION));
+      issue_capture <= grant && ((probe_request && phase == PHASE_WALK) || read_request);
+      issue_probe <= grant && probe_request;
+      issue_relocate <= grant && relocate_request;
+      issue_reload <= grant && reload_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_index <= clear_request ? clear_index : command_index;
+    issue_capture_way <= read_request ? command_way[1:0] : victim_way;
+    issue_zero <= clear_request || (write_request && write_kind == WRITE_ZERO);
+    issue_location <= write_request && write_kind == WRITE_LOCATION;
+  end
+
+  // confirm a relocation write one cycle before its slot
+  // The lookup that reads in the slot before the write has its bucket index
+  // registered only now, and lk_next has only now told about the slot after
+  // the write. A write that such a lookup overlaps goes ahead only if that
+  // slot is free for the retry; otherwise it is dropped and asked for again.
+  assign query_way = target_way;
+  assign query_index = operand_index[target_way];
+  assign relocate_conflict = issue_relocate && overlap_found && !ahead_free;
+  assign relocation_write = issue_relocate && !relocate_conflict;
+  assign retry_grant = relocation_write && overlap_found;
+
+  assign slot_read = issue_read;
+  assign slot_write = issue_write & {4{!relocate_conflict}};
+  assign slot_explicit = issue_explicit;
+  assign slot_index = issue_index;
+  assign slot_key = issue_reload ? {command_key[151:32], reload_main_low} : operand_key;
+  assign slot_low_enable = issue_reload;
   assign slot_low = reload_way_low;
-  assign slot_capture = grant && ((probe_request && phase == PHASE_WALK) || read_request);
-  assign slot_capture_way = read_request ? command_way[1:0] : victim_way;
+  assign slot_capture = issue_capture;
+  assign slot_capture_way = issue_capture_way;
 
   // word to write
   always_comb begin
@@ -372,32 +426,31 @@ module rse_insert_engine
     write_vport = operand_vport;
     write_valid = 1'b1;
     write_flip = 2'b00;
-    if (clear_request || (write_request && write_kind == WRITE_ZERO)) begin
+    if (issue_zero) begin
       write_key = '0;
       write_func = '0;
       write_vport = '0;
       write_valid = 1'b0;
-    end else if (write_request && write_kind == WRITE_LOCATION) begin
+    end else if (issue_location) begin
       write_key = command_key;
       write_func = command_func;
       write_vport = command_vport;
       write_valid = command_entry_valid;
       write_flip = command_flip;
-    end
-    if (reload_enable) begin
+    end else if (issue_reload) begin
       write_key = {command_key[151:32], reload_write_low};
       write_func = command_func;
       write_vport = reload_write_vport;
-      write_valid = 1'b1;
-      write_flip = 2'b00;
     end
   end
 
   // count cycles in which a pending access found no slot
-  assign access_pending = probe_request || write_request || relocate_request || read_request || clear_request || reload_request;
+  // A relocation write counts as made only when it is confirmed.
+  assign access_pending = probe_request || write_request || relocate_request || read_request || clear_request || reload_request || state == STATE_COMMIT;
+  assign access_made = (grant && !relocate_request) || relocation_write;
 
   always_ff @(posedge clk) begin
-    if (reset || !access_pending || grant) begin
+    if (reset || !access_pending || access_made) begin
       wait_count <= '0;
       lk_hold <= 1'b0;
     end else begin
@@ -412,35 +465,37 @@ module rse_insert_engine
   always_ff @(posedge clk) begin
     if (reset) begin
       relocate_guard <= '0;
-    end else if (relocate_request && relocate_allowed) begin
-      relocate_guard <= 2'd3;
+    end else if (relocation_write) begin
+      relocate_guard <= 2'd2;
     end else if (relocate_guard != 2'd0) begin
       relocate_guard <= relocate_guard - 2'd1;
     end
   end
 
-  // probe results, four cycles after the issue
+  // probe results, the ways five cycles after the grant and the stash six
   always_ff @(posedge clk) begin
     if (reset) begin
       probe_tag <= '0;
     end else begin
-      probe_tag <= {probe_tag[2:0], grant && (probe_request || read_request)};
+      probe_tag <= {probe_tag[4:0], grant && (probe_request || read_request)};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (probe_tag[3]) begin
+    if (probe_tag[4]) begin
       result_hit <= way_hit;
       result_empty <= way_empty;
       result_perr <= way_perr;
       result_func <= first_hit_func;
       result_vport <= first_hit_vport;
+    end
+    if (probe_tag[5]) begin
       result_stash_hit <= stash_hit;
       result_stash_slot <= stash_hit_slot;
       result_stash_func <= stash_hit_func;
       result_stash_vport <= stash_hit_vport;
     end
-    if (grant && probe_request) begin
+    if (issue_probe) begin
       operand_index <= slot_hash;
     end
   end
@@ -484,7 +539,7 @@ module rse_insert_engine
 
     case (state)
       STATE_CLEAR: begin
-        if (grant && clear_index == 8'd255) begin
+        if (ahead_free && clear_index == 8'd255) begin
           state_next = STATE_IDLE;
           finish = clear_command;
         end
@@ -498,6 +553,7 @@ module rse_insert_engine
 
       STATE_START: begin
         operand_load = 1'b1;
+        status_next = STATUS_DONE;
         case (command_op)
           OP_INSERT: begin
             phase_next = PHASE_INSERT;
@@ -559,19 +615,19 @@ module rse_insert_engine
       end
 
       STATE_PROBE: begin
-        if (grant) begin
+        if (ahead_free) begin
           state_next = STATE_WAIT;
         end
       end
 
       STATE_READ: begin
-        if (grant) begin
+        if (ahead_free) begin
           state_next = STATE_WAIT;
         end
       end
 
       STATE_WAIT: begin
-        if (probe_tag[3]) begin
+        if (probe_tag[5]) begin
           state_next = STATE_DECIDE;
         end
       end
@@ -677,7 +733,7 @@ module rse_insert_engine
       end
 
       STATE_WRITE: begin
-        if (grant) begin
+        if (ahead_free) begin
           if (phase == PHASE_DELETE) begin
             state_next = STATE_LEFT_START;
           end else begin
@@ -697,9 +753,22 @@ module rse_insert_engine
       end
 
       STATE_RELOCATE: begin
-        if (grant) begin
-          state_next = STATE_FREE;
+        if (relocate_allowed) begin
+          state_next = STATE_COMMIT;
         end
+      end
+
+      STATE_COMMIT: begin
+        if (relocate_conflict) begin
+          state_next = STATE_RELOCATE;
+        end else begin
+          state_next = STATE_WRITTEN;
+        end
+      end
+
+      // free the entry's stash slot one cycle after the write
+      STATE_WRITTEN: begin
+        state_next = STATE_FREE;
       end
 
       STATE_FREE: begin
@@ -769,8 +838,8 @@ module rse_insert_engine
       reload_insert_done = 1'b1;
       state_next = STATE_RELOAD;
     end
-    if (reload_enable && reload_stash_update) begin
-      stash_update = 1'b1;
+    if (reload_enable) begin
+      stash_update = reload_stash_update;
       stash_update_slot = reload_stash_slot;
       stash_update_func = command_func;
       stash_update_vport = reload_stash_vport;
@@ -783,6 +852,7 @@ module rse_insert_engine
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_CLEAR;
+      reload_enable <= 1'b0;
       phase <= PHASE_INSERT;
       write_kind <= WRITE_ENTRY;
       clear_index <= '0;
@@ -793,11 +863,12 @@ module rse_insert_engine
       shard_ready <= 1'b0;
     end else begin
       state <= state_next;
+      reload_enable <= state_next == STATE_RELOAD;
       phase <= phase_next;
       write_kind <= write_kind_next;
       cmd_ready <= state_next == STATE_IDLE;
       shard_ready <= state_next != STATE_CLEAR;
-      if (state == STATE_CLEAR && grant) begin
+      if (state == STATE_CLEAR && ahead_free) begin
         clear_index <= clear_index + 8'd1;
       end
       if (state == STATE_START) begin
@@ -915,12 +986,14 @@ module rse_insert_engine
     .finished           (reload_finished)
   );
 
-  // relocation writes stay four slots apart and a walk never takes a reserved stash slot
+  // relocation writes stay four slots apart, a confirmed write leaves its retry
+  // a free slot, and a walk never takes a reserved stash slot
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(relocate_request && relocate_allowed && relocate_guard != 2'd0));
+      assert (!(relocation_write && relocate_guard != 2'd0));
+      assert (!(retry_grant && !ahead_free));
+      assert (!(issue_relocate && state != STATE_COMMIT));
       assert (!(stash_alloc && stash_free_count == '0));
-      assert (!(state == STATE_RELOCATE && grant && overlap_found && !next_slot_free));
     end
   end
 

@@ -12,7 +12,7 @@ package rse_pkg;
   localparam int INDEX_BITS = 8;
   localparam int SHARDS = 8;
   localparam int WAYS = 4;
-  localparam int STASH_DEPTH = 8;
+  localparam int STASH_DEPTH = 12;
   localparam int STASH_RESERVED = 2;
   localparam int MAX_KICKS = 16;
   localparam int HOLD_LIMIT = 64;

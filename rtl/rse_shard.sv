@@ -50,7 +50,12 @@ module rse_shard #(
   output logic         rsp_perr
 );
 
+  // reset copies
   logic                     reset_n_q;
+  logic [3:0]               way_reset_n_q;
+  logic                     stash_reset_n_q;
+  logic                     select_reset_n_q;
+  logic                     engine_reset_n_q;
   logic                     reset;
 
   // port registers
@@ -58,7 +63,7 @@ module rse_shard #(
   logic                     lookup_next_q;
   logic [151:0]             lookup_key_q;
 
-  // slot of the next cycle
+  // slot after the index registers
   logic                     slot_lookup;
   logic                     slot_retry;
   logic                     slot_engine;
@@ -107,6 +112,10 @@ module rse_shard #(
   logic                     all_accessed_q;
 
   // stash
+  logic                     stash_match;
+  logic [SLOT_BITS-1:0]     stash_match_slot;
+  logic [7:0]               stash_match_func;
+  logic [11:0]              stash_match_vport;
   logic                     stash_hit;
   logic [SLOT_BITS-1:0]     stash_hit_slot;
   logic [7:0]               stash_hit_func;
@@ -152,18 +161,21 @@ module rse_shard #(
   logic [1:0]               engine_write_flip;
   logic [1:0]               query_way;
   logic [7:0]               query_index;
-  logic                     overlap_single;
   logic                     overlap_found;
-  logic                     overlap_newer;
+  logic                     relocation_write;
   logic                     retry_grant;
-  logic                     retry_newer;
-  logic                     retry_from_newer;
 
   assign scan_out = 4'b0000;
 
-  // register the reset at the port
+  // register the reset at the port, one copy for each unit
+  // Each copy takes rst_n from the port, so that every unit is still reset one
+  // cycle after it and no single flop drives the reset of the whole shard.
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
+    way_reset_n_q <= {4{rst_n}};
+    stash_reset_n_q <= rst_n;
+    select_reset_n_q <= rst_n;
+    engine_reset_n_q <= rst_n;
   end
 
   assign reset = ~reset_n_q;
@@ -183,10 +195,12 @@ module rse_shard #(
     lookup_key_q <= lk_key;
   end
 
-  // choose the owner of the next slot
+  // choose the owner of the slot after the index registers
+  // The engine's access was granted a cycle earlier and is registered, so
+  // only registered owners select the key here.
   assign slot_lookup = lookup_valid_q;
   assign slot_engine = ~lookup_valid_q & ~slot_retry;
-  assign retry_key = retry_from_newer ? key_s3 : key_s4;
+  assign retry_key = key_s3;
 
   always_comb begin
     if (slot_lookup) begin
@@ -252,7 +266,7 @@ module rse_shard #(
   for (genvar way = 0; way < 4; way++) begin : g_way
     rse_way u_way (
       .clk          (clk),
-      .reset        (reset),
+      .reset        (~way_reset_n_q[way]),
       .scan_en      (scan_en),
       .slot_read    (way_slot_read[way]),
       .slot_write   (way_slot_write[way]),
@@ -321,7 +335,7 @@ module rse_shard #(
     .DEPTH (STASH_DEPTH)
   ) u_stash (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (~stash_reset_n_q),
     .scan_en       (scan_en),
     .clear         (stash_clear),
     .alloc         (stash_alloc),
@@ -337,10 +351,10 @@ module rse_shard #(
     .settle        (stash_settle),
     .settle_slot   (stash_settle_slot),
     .compare_key   (key_s5),
-    .match_hit     (stash_hit),
-    .match_slot    (stash_hit_slot),
-    .match_func    (stash_hit_func),
-    .match_vport   (stash_hit_vport),
+    .match_hit     (stash_match),
+    .match_slot    (stash_match_slot),
+    .match_func    (stash_match_func),
+    .match_vport   (stash_match_vport),
     .read_slot     (stash_read_slot),
     .read_key      (stash_read_key),
     .read_func     (stash_read_func),
@@ -354,27 +368,31 @@ module rse_shard #(
   );
 
   // merge, retry and result delay
-  rse_hit_select u_hit_select (
+  rse_hit_select #(
+    .SLOT_BITS (SLOT_BITS)
+  ) u_hit_select (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (~select_reset_n_q),
     .next_lookup      (slot_lookup),
     .next_index       (hash_index),
     .query_way        (query_way),
     .query_index      (query_index),
-    .overlap_single   (overlap_single),
     .overlap_found    (overlap_found),
-    .overlap_newer    (overlap_newer),
+    .relocation_write (relocation_write),
     .retry_grant      (retry_grant),
-    .retry_newer      (retry_newer),
     .retry_next       (slot_retry),
-    .retry_from_newer (retry_from_newer),
     .way_hit          (way_hit),
     .way_perr         (way_perr),
     .way_func         (way_func),
     .way_vport        (way_vport),
-    .stash_hit        (stash_hit),
-    .stash_func       (stash_hit_func),
-    .stash_vport      (stash_hit_vport),
+    .stash_hit        (stash_match),
+    .stash_slot       (stash_match_slot),
+    .stash_func       (stash_match_func),
+    .stash_vport      (stash_match_vport),
+    .stash_hit_q      (stash_hit),
+    .stash_slot_q     (stash_hit_slot),
+    .stash_func_q     (stash_hit_func),
+    .stash_vport_q    (stash_hit_vport),
     .res_valid        (res_valid),
     .res_hit          (res_hit),
     .res_func         (res_func),
@@ -388,7 +406,7 @@ module rse_shard #(
     .DEPTH (STASH_DEPTH)
   ) u_engine (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (~engine_reset_n_q),
     .scan_en             (scan_en),
     .shard_id            (shard_id),
     .cmd_valid           (cmd_valid),
@@ -413,8 +431,7 @@ module rse_shard #(
     .rsp_perr            (rsp_perr),
     .shard_ready         (shard_ready),
     .lk_hold             (lk_hold),
-    .slot_free           (slot_engine),
-    .next_slot_free      (~lookup_next_q),
+    .ahead_free          (~lookup_next_q),
     .slot_hash           (hash_index),
     .slot_read           (engine_read),
     .slot_write          (engine_write),
@@ -432,11 +449,9 @@ module rse_shard #(
     .write_flip          (engine_write_flip),
     .query_way           (query_way),
     .query_index         (query_index),
-    .overlap_single      (overlap_single),
     .overlap_found       (overlap_found),
-    .overlap_newer       (overlap_newer),
+    .relocation_write    (relocation_write),
     .retry_grant         (retry_grant),
-    .retry_newer         (retry_newer),
     .way_hit             (way_hit),
     .way_empty           (way_empty),
     .way_perr            (way_perr),
@@ -471,12 +486,13 @@ module rse_shard #(
     .stash_free_slot     (stash_free_slot)
   );
 
-  // results stay zero while not valid
+  // results stay zero while not valid, and the engine takes only a slot that no lookup or retry holds
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (res_valid || {res_hit, res_func, res_vport, res_perr, res_retried} == '0);
       assert (rsp_valid || {rsp_status, rsp_func, rsp_vport, rsp_entry_valid, rsp_way, rsp_index, rsp_key, rsp_perr} == '0);
       assert (!(stash_alloc && !stash_free_found));
+      assert (!((|engine_read || |engine_write) && !slot_engine));
     end
   end
 

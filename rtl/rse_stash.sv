@@ -5,7 +5,8 @@ module rse_stash
 #(
   parameter  int DEPTH = STASH_DEPTH,
   localparam int SLOT_BITS = $clog2(DEPTH),
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int LEAVES = 1 << SLOT_BITS
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -52,21 +53,39 @@ module rse_stash
   logic [DEPTH-1:0]        key_clk;
   logic [DEPTH-1:0]        payload_clk;
   logic [DEPTH-1:0]        match;
-  logic [DEPTH-1:0]        match_first;
+  logic [SLOT_BITS:0][LEAVES-1:0]                tree_hit;
+  logic [SLOT_BITS:0][LEAVES-1:0][SLOT_BITS-1:0] tree_slot;
+  logic [SLOT_BITS:0][LEAVES-1:0][7:0]           tree_func;
+  logic [SLOT_BITS:0][LEAVES-1:0][11:0]          tree_vport;
+  logic [COUNT_BITS-1:0]   free_total;
 
   // find the lowest free slot
   always_comb begin
     free_found = 1'b0;
     free_slot = '0;
-    free_count = '0;
     for (int slot = DEPTH - 1; slot >= 0; slot--) begin
       if (!entry_valid[slot]) begin
         free_found = 1'b1;
         free_slot = SLOT_BITS'(slot);
       end
     end
+  end
+
+  // count the free slots
+  // The count is registered and lags the entries by one cycle. The engine reads
+  // it only in a cycle that follows several without a change to the stash.
+  always_comb begin
+    free_total = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      free_count = free_count + COUNT_BITS'(!entry_valid[slot]);
+      free_total = free_total + COUNT_BITS'(!entry_valid[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= COUNT_BITS'(DEPTH);
+    end else begin
+      free_count <= free_total;
     end
   end
 
@@ -139,29 +158,38 @@ module rse_stash
     end
   end
 
-  // take the lowest matching slot
+  // select the lowest matching slot by halves, the lower half first
   always_comb begin
-    match_first = '0;
-    match_hit = 1'b0;
-    match_slot = '0;
-    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
-      if (match[slot]) begin
-        match_slot = SLOT_BITS'(slot);
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      tree_hit[0][leaf] = leaf < DEPTH ? match[leaf] : 1'b0;
+      tree_slot[0][leaf] = SLOT_BITS'(leaf);
+      tree_func[0][leaf] = leaf < DEPTH ? entry_func[leaf] : '0;
+      tree_vport[0][leaf] = leaf < DEPTH ? entry_vport[leaf] : '0;
+    end
+    for (int level = 1; level <= SLOT_BITS; level++) begin
+      for (int node = 0; node < LEAVES; node++) begin
+        tree_hit[level][node] = 1'b0;
+        tree_slot[level][node] = '0;
+        tree_func[level][node] = '0;
+        tree_vport[level][node] = '0;
+        if (node < (LEAVES >> level)) begin
+          tree_hit[level][node] = tree_hit[level - 1][2 * node] | tree_hit[level - 1][2 * node + 1];
+          if (tree_hit[level - 1][2 * node]) begin
+            tree_slot[level][node] = tree_slot[level - 1][2 * node];
+            tree_func[level][node] = tree_func[level - 1][2 * node];
+            tree_vport[level][node] = tree_vport[level - 1][2 * node];
+          end else begin
+            tree_slot[level][node] = tree_slot[level - 1][2 * node + 1];
+            tree_func[level][node] = tree_func[level - 1][2 * node + 1];
+            tree_vport[level][node] = tree_vport[level - 1][2 * node + 1];
+          end
+        end
       end
     end
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      match_first[slot] = match[slot] & ~match_hit;
-      match_hit = match_hit | match[slot];
-    end
-  end
-
-  always_comb begin
-    match_func = '0;
-    match_vport = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      match_func = match_func | (entry_func[slot] & {8{match_first[slot]}});
-      match_vport = match_vport | (entry_vport[slot] & {12{match_first[slot]}});
-    end
+    match_hit = tree_hit[SLOT_BITS][0];
+    match_slot = tree_slot[SLOT_BITS][0];
+    match_func = tree_func[SLOT_BITS][0];
+    match_vport = tree_vport[SLOT_BITS][0];
   end
 
   // engine read port
