@@ -6,47 +6,73 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+mkdir -p build/ci
 
-# run one step and count it
+# count one finished step
+tally() {
+  local name=$1 status=$2 seconds=$3
+  if [ "${status}" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: PASS (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL (${seconds} s)"
+  fi
+}
+
+# run one step in the foreground
 step() {
   local name=$1
   shift
   echo "=== ${name}: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: PASS ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
-  fi
+  "$@"
+  tally "${name}" $? $((SECONDS - start))
 }
 
-# judge a sign-off verdict line: PARTIAL or OPEN passes, FAIL and ERROR do not
+# judge a sign-off run by its exit and its verdict: PASS, PARTIAL or OPEN
 signoff_step() {
   local log=$1
   shift
-  "$@" 2>&1 | tee "${log}"
-  local status=${PIPESTATUS[0]}
-  [ "${status}" -eq 0 ] && tail -n 1 "${log}" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
+  "$@" > "${log}" 2>&1
+  local status=$?
+  cat "${log}"
+  [ "${status}" -eq 0 ] && tail -n 1 "${log}" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-mkdir -p build/ci
+# start the benches and mutants of both levels, which take longest
+echo "=== bench and mutants of both levels, in the background"
+start_benches=$SECONDS
+signoff_step build/ci/shard_bench.log \
+  signoff run signoff/rse_shard.toml --only lock,design,bench,mutants -j 5 --out build/signoff/rse_shard.ci \
+  > /dev/null 2>&1 &
+shard_job=$!
+signoff_step build/ci/top_bench.log \
+  signoff run signoff/rse_top.toml --only lock,design,bench,mutants -j 5 --out build/signoff/rse_top.ci \
+  > /dev/null 2>&1 &
+top_job=$!
 
-step lock_design_bench_shard signoff_step build/ci/shard_bench.log \
-  signoff run signoff/rse_shard.toml --only lock,design,bench,mutants --out build/signoff/rse_shard.ci
-step lock_design_bench_top signoff_step build/ci/top_bench.log \
-  signoff run signoff/rse_top.toml --only lock,design,bench,mutants --out build/signoff/rse_top.ci
-step place_shard make place-rse_shard
-step equivalence_shard make eqcheck-place-rse_shard
+# place the shard and hold it to its targets meanwhile
+step place_shard make place-rse_shard THREADS=4
+step equivalence_shard make eqcheck-place-rse_shard THREADS=4
 step floorplan_shard make check-floorplan-rse_shard
 step early_shard signoff_step build/ci/shard_early.log \
-  signoff run signoff/rse_shard.toml --early build/rse_shard/flow/placed.def --out build/signoff/rse_shard.early
-step shard_views make views-rse_shard
-step synth_top make synth-rse_top
+  signoff run signoff/rse_shard.toml --early build/rse_shard/flow/placed.def -j 4 --out build/signoff/rse_shard.early
+step shard_views make views-rse_shard THREADS=4
+step synth_top make synth-rse_top THREADS=4
 step early_top signoff_step build/ci/top_early.log \
-  signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v --out build/signoff/rse_top.early
+  signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v -j 4 --out build/signoff/rse_top.early
+
+# collect the benches
+wait "${shard_job}"
+shard_status=$?
+cat build/ci/shard_bench.log
+tally bench_mutants_shard "${shard_status}" $((SECONDS - start_benches))
+wait "${top_job}"
+top_status=$?
+cat build/ci/top_bench.log
+tally bench_mutants_top "${top_status}" $((SECONDS - start_benches))
 
 echo
 if [ "${failed}" -gt 0 ]; then

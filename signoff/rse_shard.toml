@@ -42,6 +42,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the rule table of the top, around the shard in the top's testbench
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 # shard hazards, on the shard alone
 [[extra_bench]]
 top = "rse_shard_tb"

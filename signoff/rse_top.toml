@@ -38,3 +38,33 @@ lib = { slow = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow
 workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
+
+# The shard is a hardened block with a sign-off of its own, whose mutants
+# are drawn there and caught by its unit testbench as well as by this one.
+[[mutants.keep]]
+module = "rse_shard"
+reason = "hardened block, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_way"
+reason = "unit of the hardened shard, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_stash"
+reason = "unit of the hardened shard, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_hit_select"
+reason = "unit of the hardened shard, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_insert_engine"
+reason = "unit of the hardened shard, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_engine_reload"
+reason = "unit of the hardened shard, mutated in its own sign-off"
+
+[[mutants.keep]]
+module = "rse_bucket_hash"
+reason = "unit of the hardened shard, mutated in its own sign-off"
