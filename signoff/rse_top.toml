@@ -44,27 +44,3 @@ to_ns = "virus_to_ns"
 [[mutants.keep]]
 module = "rse_shard"
 reason = "hardened block, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_way"
-reason = "unit of the hardened shard, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_stash"
-reason = "unit of the hardened shard, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_hit_select"
-reason = "unit of the hardened shard, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_insert_engine"
-reason = "unit of the hardened shard, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_engine_reload"
-reason = "unit of the hardened shard, mutated in its own sign-off"
-
-[[mutants.keep]]
-module = "rse_bucket_hash"
-reason = "unit of the hardened shard, mutated in its own sign-off"
