@@ -59,7 +59,7 @@ step equivalence_shard make eqcheck-place-rse_shard THREADS=4
 step floorplan_shard make check-floorplan-rse_shard
 step early_shard signoff_step build/ci/shard_early.log \
   signoff run signoff/rse_shard.toml --early build/rse_shard/flow/placed.def -j 4 --out build/signoff/rse_shard.early
-step shard_views make views-rse_shard THREADS=4
+step shard_views make views-rse_shard views-typical-rse_shard THREADS=4
 step synth_top make synth-rse_top THREADS=4
 step early_top signoff_step build/ci/top_early.log \
   signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v -j 4 --out build/signoff/rse_top.early

@@ -32,7 +32,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "rse_shard"
 lef = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard.lef"
 gds = "build/rse_shard/flow/final.gds"
-lib = { slow = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib", fast = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_fast.lib" }
+lib = { slow = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib", typical = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_typical.lib", fast = "build/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_fast.lib" }
 
 [power]
 workload = "test=virus"
