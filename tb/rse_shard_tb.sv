@@ -1228,6 +1228,22 @@ module rse_shard_tb;
     if (model.free_slots() != STASH_RESERVED) fail($sformatf("bench setup: %0d stash slots free instead of %0d", model.free_slots(), STASH_RESERVED));
     if (walked_with_three == 0) fail("bench setup: no walk started with exactly three free slots");
     compare_table("filling the stash");
+
+    // With slots 0 to 8 taken, a walk parks every other victim in slot 10
+    // alone, so the whole set is looked up while the last leftover walks again.
+    for (int round = 0; round < 4; round++) begin
+      slot = -1;
+      for (int probe = 0; probe < STASH_DEPTH; probe++) if (model.stash[probe].valid) slot = probe;
+      leftover = model.stash[slot].key;
+      delete_key(leftover);
+      expect_status(STATUS_DONE, "delete of the last leftover");
+      pools[1] = keys;
+      lookups_random(75, 1, 0, 0);
+      insert_key(leftover, 8'h3c, 12'(12'h3c0 + round));
+      expect_status(STATUS_DONE, "walk from stash slot 9");
+      drain();
+      $display("[%s] walk %0d from slot %0d under lookups, %0d stash slots free", test_name, round, slot, model.free_slots());
+    end
     $display("[%s] insert with only the reserved slots free", test_name);
     pools[1] = keys;
     pools[2] = '{key};
@@ -1939,6 +1955,23 @@ module rse_shard_tb;
     if (steady_total == 0 || steady_high != steady_total) fail("all_access low in the steady part of a reload of present keys");
     $display("FIGURE shard_all_access_pct %0.1f", steady_pct);
     compare_table("the second reload");
+
+    // short ranges from keys not aligned to eight, each key searched
+    $display("[%s] short reloads from unaligned keys", test_name);
+    for (int low = 1; low < 8; low++) begin
+      key_bits_t start, key;
+      int        count;
+      start = base_key();
+      start[2:0] = 3'(low);
+      count = 2 + (5 * low) % 15;
+      reload_range(start, count, 8'h92, 12'(32 * low));
+      expect_status(STATUS_DONE, "short reload");
+      for (int offset = -3; offset < count + 3; offset++) begin
+        key = reload_key(start, offset);
+        if (select_hash(key) == shard_id) search_key(key);
+      end
+    end
+    drain();
   endtask
 
   // finish

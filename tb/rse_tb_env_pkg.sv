@@ -64,6 +64,7 @@ package rse_tb_env_pkg;
   localparam int CLEAR_BOUND = 12000;
 
   localparam int STASH_SHARD = 5;
+  localparam int DEEP_SHARD = 3;
 
   // key ranges of the parser run, as in the fixed vectors
   localparam key_t RANGE_V4 = {24'h000000, 128'h0000_0000_0000_0000_0000_FFFF_C633_6400};
@@ -1533,6 +1534,8 @@ package rse_tb_env_pkg;
     task run_single_key();
       key_t key;
       int longest;
+      longint accepted_start;
+      longint load_start;
       longint clear_cycles;
       watchdog_cycles = 60000;
       start_up();
@@ -1548,6 +1551,8 @@ package rse_tb_env_pkg;
       clear_low_runs();
       track_ready = 1;
       longest = 0;
+      accepted_start = accepted;
+      load_start = cycle;
 
       note("phase INSERT, update, SEARCH, DELETE and INSERT again");
       insert_key(key, 8'h51, 12'h0A1);
@@ -1575,6 +1580,7 @@ package rse_tb_env_pkg;
       delete_key(key);
       if (command_cycles > longest) longest = int'(command_cycles);
       track_ready = 0;
+      if (low_run > 0) low_runs.push_back(low_run);
 
       $display("FIGURE cmd_cycles_max %0d", longest);
       $display("FIGURE clear_cycles %0d", clear_cycles);
@@ -1582,6 +1588,12 @@ package rse_tb_env_pkg;
       if (clear_cycles > CLEAR_BOUND) fail($sformatf("CLEAR took %0d cycles, above %0d", clear_cycles, CLEAR_BOUND));
       note($sformatf("%0d empty-slot windows for the engine", low_runs.size()));
       expect_low_runs(3, 16, "single key");
+
+      // Every header looks up the changed key, so the commands can only have
+      // gone through hold windows, and the headers flow between them.
+      if (low_runs.size() == 0) fail("single key: the commands completed with no hold window");
+      if (accepted - accepted_start < (cycle - load_start) / 2)
+        fail($sformatf("single key: only %0d headers taken in %0d cycles", accepted - accepted_start, cycle - load_start));
       drain();
       check_counters();
     endtask
@@ -1758,7 +1770,7 @@ package rse_tb_env_pkg;
       key_t reload_base;
       bit [31:0] data;
       bit err;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 150000;
       start_up();
       set_miss_action(13'h1ABC);
       set_rule(8'h71, 32'h4000_0777);
@@ -1901,6 +1913,149 @@ package rse_tb_env_pkg;
       keys.delete();
       for (int n = 0; n < 16; n++) keys.push_back(range_key(reload_base, $urandom % 520));
       send_keys(keys);
+      drain();
+      check_counters();
+      reload_over_stash();
+    endtask
+
+    //------------------------------------------------------------------
+    // stash_parity, second part: short unaligned reloads, and reloads and
+    // walks over a full stash
+
+    // Look up every key of a range and three keys on either side of it
+    task check_range(key_t base, int count);
+      key_t keys [$];
+      for (int i = -3; i < count + 3; i++) keys.push_back(range_key(base, i));
+      send_keys(keys);
+    endtask
+
+    // Keys of one shard whose buckets are empty and shared with no other key of the set
+    function bit apart(key_t keys [$]);
+      int shard;
+      foreach (keys[n]) begin
+        shard = shard_of(keys[n]);
+        for (int way = 0; way < 4; way++) begin
+          if (model.shards[shard].buckets[way][bucket_of(way, keys[n])].valid) return 0;
+          for (int m = 0; m < n; m++) if (bucket_of(way, keys[m]) == bucket_of(way, keys[n])) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    task compare_stash(int shard);
+      for (int slot = 0; slot < STASH_SLOTS; slot++) read_location(shard, WAY_STASH, slot);
+    endtask
+
+    task reload_over_stash();
+      int lows [6];
+      int lengths [6];
+      int order [9];
+      int indices [4];
+      key_t base;
+      key_t range;
+      key_t member;
+      key_t members [$];
+      key_t group [$];
+      key_t mover;
+      key_t keys [$];
+      note("phase CLEAR, then a fresh table");
+      run_command(OP_CLEAR);
+      traffic_on = 0;
+      pool.delete();
+      set_miss_action(13'h0ACE);
+      set_rule(8'h81, 32'h4000_0081);
+      set_rule(8'h82, 32'h8000_0000);
+      set_rule(8'h83, 32'h4000_0383);
+
+      note("phase RELOAD of short ranges from keys not aligned to eight");
+      lows = '{5, 3, 7, 6, 1, 2};
+      lengths = '{5, 14, 2, 3, 8, 23};
+      for (int n = 0; n < 6; n++) begin
+        base = {24'h0, 80'h0, 16'hffff, 32'h0A0D_0000 + 32'(n << 8) + 32'(lows[n])};
+        reload_range(base, lengths[n], 8'h81, 12'(16 * n));
+        search_key(range_key(base, lengths[n] - 1));
+        search_key(range_key(base, lengths[n]));
+        read_location(shard_of(range_key(base, lengths[n] - 1)), 0, bucket_of(0, range_key(base, lengths[n] - 1)));
+        check_range(base, lengths[n]);
+      end
+
+      // Put the range's keys into the stash out of order (key 4 in slot 2,
+      // key 5 in slot 5), so the fifth key in flight of each reload below
+      // updates a slot with bit 1 set in one and clear in the other.
+      note("phase nine keys of one range left in the stash by walks");
+      range = {24'h0, 80'h0, 16'hffff, 32'h0A0E_0000};
+      do begin
+        range[31:0] += 32'h100;
+        members.delete();
+        for (int i = 0; i < 72; i++) if (shard_of(range_key(range, i)) == DEEP_SHARD) members.push_back(range_key(range, i));
+      end while (!apart(members));
+      order = '{0, 1, 4, 3, 2, 5, 6, 7, 8};
+      foreach (order[n]) begin
+        member = members[order[n]];
+        for (int way = 0; way < 4; way++) indices[way] = bucket_of(way, member);
+        insert_key(member, 8'h82, 12'(12'h100 + n));
+        group.delete();
+        for (int c = 0; c < 4; c++) begin
+          group.push_back(colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]));
+          insert_key(group[c], 8'h82, 12'(12'h200 + 4 * n + c));
+          keys.push_back(group[c]);
+        end
+        if (!model.shards[DEEP_SHARD].stash_used[n] || model.shards[DEEP_SHARD].stash[n].key != member)
+          fail($sformatf("model: range key %0d is not in stash slot %0d", order[n], n));
+      end
+      note($sformatf("stash of shard %0d holds %0d keys", DEEP_SHARD, model.shards[DEEP_SHARD].stash_count()));
+      foreach (members[n]) keys.push_back(members[n]);
+      send_keys(keys);
+
+      note("phase RELOAD over the keys in the stash, twice, with the range shifted by eight");
+      reload_range(range, 72, 8'h83, 12'h400);
+      compare_stash(DEEP_SHARD);
+      check_range(range, 72);
+      reload_range(range_key(range, 8), 64, 8'h81, 12'h600);
+      compare_stash(DEEP_SHARD);
+      check_range(range, 72);
+
+      // With nine slots taken a walk alternates between slots 9 and 10, so
+      // every other victim is held in slot 10 alone until its next move.
+      note("phase walks through stash slot 10 under lookups of every key they move");
+      pool.delete();
+      foreach (group[c]) pool.push_back(group[c]);
+      pool.push_back(members[8]);
+      mover = colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]);
+      pool.push_back(mover);
+      valid_pct = 60;
+      hit_pct = 100;
+      junk_pct = 0;
+      for (int n = 0; n < 2; n++) begin
+        traffic_on = 1;
+        wait_cycles(20);
+        insert_key(mover, 8'h83, 12'(12'h300 + n));
+        note($sformatf("walk %0d: outcome %0d, %0d moves, stash %0d", n, command_status,
+                       model.shards[DEEP_SHARD].moves, model.shards[DEEP_SHARD].stash_count()));
+        if (model.shards[DEEP_SHARD].moves != MAX_MOVES) fail("model: the walk did not take every move");
+        wait_cycles(20);
+        drain();
+        for (int slot = STASH_SLOTS - 1; slot >= 0; slot--) begin
+          if (model.shards[DEEP_SHARD].stash_used[slot]) begin
+            mover = model.shards[DEEP_SHARD].stash[slot].key;
+            break;
+          end
+        end
+        delete_key(mover);
+      end
+      // The other shards answer a one-key RELOAD at once, so the outcome
+      // shows whether the late answer of the key's own shard was taken.
+      note("phase RELOAD of one key that does not fit");
+      insert_key(colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]), 8'h83, 12'h3E0);
+      mover = colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]);
+      pool.push_back(mover);
+      reload_range(mover, 1, 8'h83, 12'h3F0);
+      if (command_status != ST_FULL) fail("model: the RELOAD of one key into full buckets did not come out FULL");
+      keys.delete();
+      foreach (pool[n]) keys.push_back(pool[n]);
+      foreach (members[n]) keys.push_back(members[n]);
+      send_keys(keys);
+      compare_stash(DEEP_SHARD);
       drain();
       check_counters();
     endtask
