@@ -145,6 +145,9 @@ module rse_maint
   logic aligned;
   logic is_rule;
   logic is_cmd;
+  logic is_rule_d;
+  logic is_cmd_d;
+  logic acc_valid_q;
   logic reg_hit;
   logic reg_hit_q;
   logic [READS-1:0] read_select;
@@ -155,6 +158,9 @@ module rse_maint
   logic op_known;
   logic op_broadcast;
   logic op_by_loc;
+  logic op_known_d;
+  logic op_broadcast_d;
+  logic op_by_loc_d;
   logic [2:0] key_shard;
   logic [2:0] key_shard_q;
   logic [2:0] target_shard;
@@ -170,13 +176,32 @@ module rse_maint
   logic [KEY_BITS-1:0] rsp_key_merged;
   logic rsp_perr_merged;
 
-  assign start = (state == IDLE) & acc_valid;
+  assign start = (state == IDLE) & acc_valid_q;
   assign busy = |pending;
 
   // address decode
   assign aligned = (acc_addr[1:0] == 2'd0);
-  assign is_rule = aligned & (acc_addr[15:10] == ADDR_RULE0[15:10]);
-  assign is_cmd = (acc_addr == ADDR_CMD);
+  assign is_rule_d = aligned & (acc_addr[15:10] == ADDR_RULE0[15:10]);
+  assign is_cmd_d = (acc_addr == ADDR_CMD);
+
+  // Register the decode, and start the access a cycle after it arrives: the
+  // access registers sit at the crossing at the west end of the row, and they
+  // hold their value until the next access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid_q <= 1'b0;
+    end else begin
+      acc_valid_q <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    is_rule <= is_rule_d;
+    is_cmd <= is_cmd_d;
+    op_known <= op_known_d;
+    op_broadcast <= op_broadcast_d;
+    op_by_loc <= op_by_loc_d;
+  end
 
   // Register reads take two cycles: the address is decoded into a one-hot
   // select register, which then picks the value.
@@ -186,7 +211,7 @@ module rse_maint
     end
   end
 
-  assign reg_hit = (|read_select) | is_cmd;
+  assign reg_hit = (|read_select) | is_cmd_d;
 
   always_ff @(posedge clk) begin
     read_select_q <= read_select;
@@ -225,9 +250,9 @@ module rse_maint
   end
 
   // command routing
-  assign op_known = (acc_wdata[3:0] >= 4'(OP_INSERT)) & (acc_wdata[3:0] <= 4'(OP_RELOAD));
-  assign op_broadcast = (acc_wdata[3:0] == 4'(OP_CLEAR)) | (acc_wdata[3:0] == 4'(OP_RELOAD));
-  assign op_by_loc = (acc_wdata[3:0] == 4'(OP_READ_LOC)) | (acc_wdata[3:0] == 4'(OP_WRITE_LOC));
+  assign op_known_d = (acc_wdata[3:0] >= 4'(OP_INSERT)) & (acc_wdata[3:0] <= 4'(OP_RELOAD));
+  assign op_broadcast_d = (acc_wdata[3:0] == 4'(OP_CLEAR)) | (acc_wdata[3:0] == 4'(OP_RELOAD));
+  assign op_by_loc_d = (acc_wdata[3:0] == 4'(OP_READ_LOC)) | (acc_wdata[3:0] == 4'(OP_WRITE_LOC));
   assign target_shard = op_by_loc ? loc_shard : key_shard_q;
   assign target_mask = op_broadcast ? '1 : SHARDS'(1) << target_shard;
   assign cmd_refused = busy | ~&shard_ready_q;
