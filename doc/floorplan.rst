@@ -7,18 +7,19 @@ block, placed eight times in the top (``rse_top``) as ``u_shard0`` to
 ``flow/scripts`` and the settings of each level, by stage of the flow, in
 ``flow/<level>/config.mk``. Every script finds its objects by query: macros by
 master name, shards by instance name, ports by prefix. The pictures in
-``doc/images`` are drawn from the placed designs by ``make report-<level>``.
+``doc/images`` are drawn from the placed designs by ``make report-<level>``,
+and from the routed shard by ``make picture-final-rse_shard``.
 
 .. image:: images/rse_top_placed.png
 
 Shard outline
 -------------
 
-The shard is a strip of 71.982 um by 324 um (4.5:1). Its long edges face the
-neighbouring shards and every pin is on the south edge. The outline is sized
-so that the routed shard comes to 54% utilization, counted as OpenROAD counts
-it: standard cells (taps, tree and repair buffers included) and macros over the
-core.
+The shard is a strip of 73.818 um by 330.48 um (4.48:1). Its long edges face
+the neighbouring shards and every pin is on the south edge. The outline is
+sized so that the routed shard comes to 54% utilization, counted as OpenROAD
+counts it: standard cells (taps, tree and repair buffers included) and macros
+over the core.
 
 .. list-table:: Shard area
    :header-rows: 1
@@ -30,35 +31,45 @@ core.
      - 8,427
      - 4 x (256x128 + 256x64), 16.72 um wide, 126 um a way
    * - cells after synthesis
-     - 2,857
-     - 19,115 cells, 5,068 registers
+     - 3,303
+     - 21,522 cells, 6,063 registers, a stash of 12 entries
    * - cells after placement
-     - 3,682
-     - scan flops, taps, port buffers and repair (+29%)
-   * - cells after tree and hold repair
-     - about 4,170
-     - clock buffers, and hold buffers on the 840 macro inputs
+     - 3,917
+     - scan flops, taps, port buffers and repair (+19%)
+   * - cells after routing
+     - 4,668
+     - clock buffers, and about 3,500 hold buffers, most of them on the scan chains
    * - core at 54%
-     - 23,330
-     - (8,427 + 4,170) / 0.54
+     - 24,250
+     - (8,427 + 4,668) / 0.54
 
-A 4.5:1 strip of 23,330 um2 is 72.0 um wide. The width is rounded to 1,333
-sites of 0.054 um (71.982 um) and the height is 324 um, which is 1,200 rows and
-a multiple of 2.16 um. The second figure matters because the macro columns are
-flush with the north edge, and their M4 pins land on the M4 tracks only when
-their origins lie on the 0.048 um track pitch. The placed shard measures 52%,
-which leaves the 2 points that the tree and hold repair add.
+A 4.5:1 strip of 24,250 um2 is 73.4 um wide and 330 um tall. The height is
+rounded to 330.48 um, which is 1,224 rows and a multiple of 2.16 um, and the
+width to 1,367 sites of 0.054 um (73.818 um). The first figure matters because
+the macro columns are flush with the north edge, and their M4 pins land on the
+M4 tracks only when their origins lie on the 0.048 um track pitch. The core of
+24,395 um2 leaves half a point for the spread of hold repair from run to run.
+The placed shard measures 52% and the routed one 53%.
+
+The first outline, 71.982 um by 324 um, was sized for a stash of 8 entries.
+With 12 entries the routed shard came to 56% on it.
 
 Macros
 ------
 
-Each way is a ``fakeram_256x128`` (84 um) over a ``fakeram_256x64`` (42 um),
-abutted. Ways 0 and 1 form a column on the west edge, mirrored (MY) so that
-their pins, all on the macro's left edge on M4, face east into the channel.
-Ways 2 and 3 form the east column in R0, pins facing west. Both columns are
-flush with the north edge and with their side edge, and are 252 um tall, which
-leaves a south end of 72 um for the stash, the hit select, the engine and the
-port registers.
+Each way is a ``fakeram_256x128`` (84 um) over a ``fakeram_256x64`` (42 um).
+Ways 0 and 1 form a column on the west edge, mirrored (MY) so that their pins,
+all on the macro's left edge on M4, face east into the channel. Ways 2 and 3
+form the east column in R0, pins facing west. Both columns are flush with the
+north edge and with their side edge.
+
+The four macros of a column stand 0.096 um apart, two M4 pitches. Each macro
+has an M4 pin (``rd_out[0]``) 0.048 um above its lower edge, and the router
+keeps M4 wire 0.072 um from wide metal, which the obstruction of the macro
+below is. Abutted, the wire on that pin broke the rule at each of the six
+joints, and at one pitch apart the two obstructions broke it. Each column is
+therefore 252.288 um tall, which leaves a south end of 78.192 um for the
+stash, the hit select, the engine and the port registers.
 
 Rows keep 1 um clear of every macro, and a soft blockage of 2 um in front of
 each pin wall keeps the placer back from it. That strip is left for the pin
@@ -115,22 +126,22 @@ share.
      - tracks
      - for long wires
    * - M3 in the channel
-     - 38.5
+     - 40.4
      - 0.036
-     - 1,070
-     - 535 (half is left to the cells' own wiring)
+     - 1,121
+     - 560 (half is left to the cells' own wiring)
    * - M5 in the channel
-     - 38.5
+     - 40.4
      - 0.048
-     - 800
-     - 740 (the straps take 7%)
+     - 841
+     - 782 (the straps take 7%)
    * - M5 over the macros
      - 33.4
      - 0.048
      - 695
      - 645 (the straps take 7%)
 
-The 770 wires take 40% of the 1,920 tracks that remain. The macros obstruct
+The 770 wires take 39% of the 1,987 tracks that remain. The macros obstruct
 only M1 to M4, so M5 over them is as good as M5 in the channel. Each further
 pair of M5 straps at a 5.4 um pitch, as an IR repair might add, costs 7% of
 the M5 tracks, and the budget allows two such doublings.
@@ -246,6 +257,98 @@ chains of ``u_shard<k>`` to ``scan_out[k]``. Chain 8 holds the ``mgmt_clk``
 flops. The scan flops invert, so each chain's output is the complement of
 what was shifted in, once for each flop on the way.
 
+Shard clock tree
+----------------
+
+The tree of ``clk`` is built on the placed shard with its skew bounded at
+25 ps. Clock wires are priced as M5 (19 ohm/um) while it is built, since the
+tree runs on M4 to M6, and not at the platform's clock value of 51 ohm/um,
+which is about that of M2. The routed tree has a mean latency of about 370 ps
+at SS, a skew of about 30 ps between registers joined by a path, and the
+registers on port paths lie within 11 ps of the mean arrival.
+
+The SRAM clock pins are taken off the clock net before the tree is built.
+Afterwards each macro gets a buffer of its own beside its clock pin, of the
+same cell as the nearest leaf buffer of the register tree and fed from that
+leaf buffer's input net, so that the macro is clocked like the registers
+around it. Only leaves that reach the clock port through plain buffers
+qualify, so that no macro sits behind a clock gate or an inverter. Left to
+the tree builder, the macros would get a branch of their own, and hung on
+the nearest leaf net, the two north macros came 100 ps late, because no
+register stands near their clock pins.
+
+The port delays count from the mean clock arrival at the registers, which the
+constraints find only once the tree stands. The constraints are therefore
+read again after the tree is built, with ``::clock_tree_built`` set, and
+only then are setup and hold repaired, at SS and FF together, with a hold
+margin of 10 ps. Global routing repairs both once more on its own wire
+estimates.
+
+The flow reads ``flow/rse_shard/flow.sdc``, which is the functional mode
+with two changes for the layout. The scan enable is left free, so that
+repair sizes its buffer tree, which in the functional mode is held at 0 and
+was never sized (its stash clock gates saw 0.36 ns of slew at SS, against
+0.32 ns allowed). Its paths get the time of a shift cycle, since timed at
+the functional clock they held up setup repair at every stash clock gate.
+Sign-off reads the committed constraints of each mode.
+
+Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the
+platform bars with the other weak cells. Most hold cells stand on the scan
+chains, where each flop drives the next one's SI pin directly. With plain
+buffers alone the routed shard held 2,950 of them, 2,300 before SI pins, and
+came to 13,095 um2. With the delay cells, and the scan enable freed in the
+same run, it holds 3,230 and comes to 12,973 um2.
+
+Shard routing
+-------------
+
+The shard is routed on M2 to M6, the clock on M4 to M6, with the platform's
+global adjustment of 25% on every layer. Global routing ends with under 200
+tracks over the adjusted capacity, on as many gcell edges, all of them with
+free tracks, and the tightest gcells (111% of what detailed routing can fill) lie
+in the middle of the channel, where the long buses pass the comparators. M3
+is 49% used and M5 37%. After the last repair, every port that setup repair
+left joined straight to a gate gets a buffer again, since sign-off wants a
+buffer, an inverter or a register at each port. Detailed routing is clean
+after 6 rounds. The kit has no
+antenna rules, so antenna repair after global and detailed routing finds
+nothing to do. Filler and decap cells of the three Vt fill every row, and no
+metal fill is drawn.
+
+The routed shard comes to 12,973 um2, 53.2% of the core. The picture is drawn
+from the final DEF by ``make picture-final-rse_shard``.
+
+.. image:: images/rse_shard_routed.png
+
+Hand-off
+--------
+
+``make final-rse_shard`` extracts the routed shard, reports its timing at
+each corner (``build/rse_shard/flow/reports/.../6_timing.*``), streams the GDS
+and writes the views that the top reads. Each timing view is written in a
+session of its own, with one corner's libraries loaded, from the routed
+constraints without ``set_driving_cell`` and the extracted wires. Several
+corners in one session would give the fast view the slow clock-to-output, and
+a driving cell on the clock port would be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``build/rse_shard/flow/final.def``, ``final.gds``, ``final.v``
+     - routed shard for sign-off
+   * - ``build/rse_shard/flow/results/asap7/rse_shard/base/final/rse_shard.lef``
+     - abstract
+   * - ``.../final/rse_shard_slow.lib``, ``rse_shard_fast.lib``
+     - timing views at SS and FF
+   * - ``.../final/rse_shard.v``
+     - netlist, without fillers and taps
+
+The GDS holds each pin on its layer's pin datatype (251) with drawn metal
+under it. Only ``test_mode``, which the shard does not read, has no wire under
+its pin.
+
 Running the flow
 ----------------
 
@@ -264,6 +367,14 @@ Running the flow
      - the floorplan and scan targets of the placed design
    * - ``make views-rse_shard``
      - the abstract and timing views of the placed shard, which the top reads
+   * - ``make cts-<level>``
+     - clock tree and repair after it
+   * - ``make route-<level>``
+     - global and detailed routing and filler cells
+   * - ``make final-<level>``
+     - extraction, timing at each corner, GDS and the hand-off views
+   * - ``make picture-final-<level>``
+     - the picture ``doc/images/<level>_routed.png`` of the routed design
 
 Each step keeps its database in ``build/<level>/flow/results``. A step runs
 again only when the content of one of its inputs has changed (the netlist,
@@ -272,5 +383,5 @@ every step after it. A new date alone changes nothing.
 
 The flow stops with an error when a constraint matches no object, an endpoint
 is unconstrained or a register unclocked, a macro is off its grid, its tracks
-or the core or overlaps another, a supply pin is not joined to the grid, or
-the placement is not legal.
+or the core or overlaps another, a supply pin is not joined to the grid, the
+placement is not legal, or a net is left unrouted.

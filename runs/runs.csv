@@ -5,3 +5,11 @@ shard_place_3,rse_shard,3_place,-16.0,-72.3,-2.7,0 (tightest gcell 129%),not rou
 top_place_1,rse_top,3_place,-357.9,-8777.4,1.7,2350 tracks over 115% (tightest gcell 178%),not routed,189887
 top_place_2,rse_top,3_place,-117.9,-3346.4,1.7,0 (tightest gcell 102%),not routed,189923
 top_place_3,rse_top,3_place,-41.4,-41.4,4.6,0 (tightest gcell 102%),not routed,189967
+shard_cts_1,rse_shard,4_cts,26.2,0.0,10.0,not routed,not routed,12390
+shard_cts_2,rse_shard,4_cts,29.7,0.0,10.0,not routed,not routed,12450
+shard_cts_3,rse_shard,4_cts,41.2,0.0,10.0,not routed,not routed,12343
+shard_route_1,rse_shard,6_final,37.5,0.0,6.8,97 tracks over adjusted capacity (tightest gcell 113%),6,12492
+shard_route_2,rse_shard,5_route,not extracted,not extracted,not extracted,112 tracks over adjusted capacity (tightest gcell 110%),6,13042
+shard_route_3,rse_shard,6_final,44.1,0.0,1.6,149 tracks over adjusted capacity (tightest gcell 111%),0,13095
+shard_route_4,rse_shard,6_final,36.6,0.0,6.5,181 tracks over adjusted capacity (tightest gcell 111%),0,12973
+shard_route_5,rse_shard,6_final,25.9,0.0,6.1,162 tracks over adjusted capacity (tightest gcell 111%),0,12973

@@ -208,6 +208,7 @@ if {$design eq "rse_shard"} {
     dict set ways $way [[$macro getMaster] getName] $macro
   }
   expect {[llength $macros] == 8 && [dict size $ways] == 4} "8 macros in 4 ways"
+  set stack_gap [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
   foreach {way side orientation} {0 west MY 1 west MY 2 east R0 3 east R0} {
     if {![dict exists $ways $way fakeram_256x128] || ![dict exists $ways $way fakeram_256x64]} {
       fail "way $way lacks a macro"
@@ -225,8 +226,8 @@ if {$design eq "rse_shard"} {
       set flush [expr {[$gid_box xMax] == [$core xMax] && [$meta_box xMax] == [$core xMax]}]
     }
     expect {$flush} "way $way is flush with the $side edge of the core"
-    expect {[$meta_box yMax] == [$gid_box yMin] && [$meta_box xMin] == [$gid_box xMin]} \
-      "way $way's two macros abut"
+    expect {[$gid_box yMin] - [$meta_box yMax] == $stack_gap && [$meta_box xMin] == [$gid_box xMin]} \
+      "way $way's two macros stand 0.096 um apart"
   }
   foreach {side upper lower} {west 0 1 east 2 3} {
     if {![dict exists $ways $upper fakeram_256x128] || ![dict exists $ways $lower fakeram_256x64]} {
@@ -236,7 +237,7 @@ if {$design eq "rse_shard"} {
     set bottom [[dict get $ways $lower fakeram_256x64] getBBox]
     expect {[$top yMax] == [$core yMax]} "the $side column is flush with the north edge"
     set column [microns [expr {[$top yMax] - [$bottom yMin]}]]
-    expect {abs($column - 252.0) < 0.001} [format "the %s column is %.3f um tall, its ways abutting" $side $column]
+    expect {abs($column - 252.288) < 0.001} [format "the %s column is %.3f um tall, its macros 0.096 um apart" $side $column]
   }
 } else {
   set shards {}

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -19,12 +20,12 @@ COMMON = [
 
 # Checks and views read a database and change none, so their keys do not
 # pass on to the steps after them.
-SIDE_STEPS = {"1_check", "3_views"}
+SIDE_STEPS = {"1_check", "3_views", "6_views"}
 
 # step, flow script, settings read, outputs
 STEPS = [
     ("1_synth", "synth_odb",
-     ["SYNTH_NETLIST_FILES", "SDC_FILE", "PRE_SYNTH_TCL", "POST_SYNTH_TCL"],
+     ["SYNTH_NETLIST_FILES", "SDC_FILE", "FUNC_SDC", "PRE_SYNTH_TCL", "POST_SYNTH_TCL"],
      ["1_synth.odb", "1_synth.sdc"]),
     ("1_check", None, ["SDC_FILE"], []),
     ("2_1_floorplan", "floorplan",
@@ -74,7 +75,47 @@ STEPS = [
      ["3_5_place_dp.odb"]),
     ("3_place", None, [], ["3_place.odb", "3_place.sdc"]),
     ("3_views", None, ["CORNERS"], []),
+    ("4_1_cts", "cts",
+     ["PRE_CTS_TCL", "POST_CTS_TCL", "POST_CTS_SDC", "CTS_ARGS",
+      "CTS_BUF_LIST", "CTS_BUF_DISTANCE", "CTS_CLUSTER_SIZE",
+      "CTS_CLUSTER_DIAMETER", "SKIP_CTS_REPAIR_TIMING", "SETUP_SLACK_MARGIN",
+      "HOLD_SLACK_MARGIN", "TNS_END_PERCENT",
+      "CELL_PAD_IN_SITES_DETAIL_PLACEMENT"],
+     ["4_1_cts.odb", "4_cts.sdc"]),
+    ("4_cts", None, [], ["4_cts.odb"]),
+    ("5_1_grt", "global_route",
+     ["FASTROUTE_TCL", "ROUTING_LAYER_ADJUSTMENT", "GLOBAL_ROUTE_ARGS",
+      "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL",
+      "SKIP_INCREMENTAL_REPAIR", "SKIP_ANTENNA_REPAIR",
+      "MAX_REPAIR_ANTENNAS_ITER_GRT", "CAP_MARGIN", "SLEW_MARGIN",
+      "RECOVER_POWER"],
+     ["5_1_grt.odb", "5_1_grt.sdc"]),
+    ("5_2_route", "detail_route",
+     ["DETAILED_ROUTE_ARGS", "DETAILED_ROUTE_END_ITERATION", "OR_SEED",
+      "PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL",
+      "SKIP_ANTENNA_REPAIR_POST_DRT", "MAX_REPAIR_ANTENNAS_ITER_DRT"],
+     ["5_2_route.odb"]),
+    ("5_3_fillcell", "fillcell",
+     ["FILL_CELLS", "PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"],
+     ["5_3_fillcell.odb"]),
+    ("5_route", None, [], ["5_route.odb", "5_route.sdc"]),
+    ("6_1_fill", "density_fill",
+     ["USE_FILL", "FILL_CONFIG", "PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL"],
+     ["6_1_fill.odb", "6_1_fill.sdc"]),
+    ("6_report", "final_report",
+     ["RCX_RULES", "PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"],
+     ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc"]),
+    ("6_gds", None, ["GDS_FILES", "GDS_ALLOW_EMPTY", "KLAYOUT_TECH_FILE"],
+     ["6_final.gds"]),
+    ("6_views", None, ["CORNERS"], []),
 ]
+
+# Make targets of the steps that are not named after their outputs
+TARGETS = {
+    "6_1_fill": ["do-6_1_fill", "do-6_1_fill.sdc"],
+    "6_report": ["do-6_final.sdc", "do-6_report"],
+    "6_gds": ["do-gds"],
+}
 
 SHARED_SCRIPTS = ["load.tcl", "util.tcl", "report_metrics.tcl", "read_liberty.tcl"]
 
@@ -119,10 +160,30 @@ def step_key(previous, names, values, scripts):
         digest.update(f"{name}={value}\n".encode())
         for word in value.split():
             if os.path.isfile(word):
-                digest.update(file_digest(word).encode())
+                for path in with_sourced(word):
+                    digest.update(file_digest(path).encode())
     for script in scripts:
         digest.update(file_digest(script).encode())
     return digest.hexdigest()
+
+
+# A hook script may source others from its own folder, as
+# "source [file join [file dirname [info script]] NAME]". Those count too.
+SOURCED = re.compile(r"source \[file join \[file dirname \[info script\]\] (\S+?)\]")
+
+
+def with_sourced(path, seen=None):
+    seen = [] if seen is None else seen
+    if path in seen:
+        return seen
+    seen.append(path)
+    if path.endswith((".tcl", ".sdc")):
+        with open(path, errors="replace") as handle:
+            for name in SOURCED.findall(handle.read()):
+                sourced = os.path.join(os.path.dirname(path), name)
+                if os.path.isfile(sourced):
+                    with_sourced(sourced, seen)
+    return seen
 
 
 def run(command):
@@ -166,11 +227,12 @@ def main():
             scripts.append(os.path.join(values["SCRIPTS_DIR"], "macro_place_util.tcl"))
         if step == "1_check":
             scripts.append(args.check_script)
-        if step == "3_views":
+        if step in ("3_views", "6_views"):
             if not args.views_script:
                 sys.exit("flow: no script for the block views")
             scripts.append(args.views_script)
-            outputs = [values["DESIGN_NAME"] + suffix for suffix in
+            folder = "" if step == "3_views" else "final/"
+            outputs = [folder + values["DESIGN_NAME"] + suffix for suffix in
                        [".lef"] + [f"_{corner}.lib" for corner in values["CORNERS"].split()]]
         own_key = step_key(key, step_settings, values, scripts)
         stamp = os.path.join(stamps, step)
@@ -200,11 +262,14 @@ def main():
         elif step == "1_check":
             ok = run(orfs + ["run", "RUN_SCRIPT=" + args.check_script,
                              "RUN_LOG_NAME_STEM=1_check"])
-        elif step == "3_views":
-            ok = all(run(orfs + ["run", "CORNERS=" + corner,
+        elif step in ("3_views", "6_views"):
+            stage = "3_place" if step == "3_views" else "6_final"
+            ok = all(run(orfs + ["run", "CORNERS=" + corner, "VIEWS_STAGE=" + stage,
                                  "RUN_SCRIPT=" + args.views_script,
-                                 f"RUN_LOG_NAME_STEM=3_views_{corner}"])
+                                 f"RUN_LOG_NAME_STEM={step}_{corner}"])
                      for corner in values["CORNERS"].split())
+        elif step in TARGETS:
+            ok = run(orfs + TARGETS[step])
         elif script is None:
             ok = run(orfs + [f"do-{output}" if output.endswith(".sdc")
                              else f"do-{output[:-4]}" for output in outputs])

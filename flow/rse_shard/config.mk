@@ -9,7 +9,8 @@ FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rse_shard/synth/synth.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/rse_shard.func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rse_shard.func.sdc
+export SDC_FILE = $(DESIGN_DIR)/flow.sdc
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -24,11 +25,18 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
+# wire values, with clock wires priced as M5
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/shard_rc.tcl
+
 # The platform sets its own list after this file is read, so the whole list
 # is forced here. The flops without a scan twin stay barred. Scan flops and
 # clock gates come only from the netlist and the scan swap, and repair may
-# size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
+# size them. The weak xp cells are barred by their families, all but the
+# delay cells (HB1xp67 to HB4xp67), which serve hold repair on the scan
+# chains, where plain buffers alone put 2,950 cells on the routed shard,
+# 2,300 of them in front of SI pins.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -36,8 +44,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # floorplan
-export DIE_AREA = 0 0 71.982 324
-export CORE_AREA = 0 0 71.982 324
+export DIE_AREA = 0 0 73.818 330.48
+export CORE_AREA = 0 0 73.818 330.48
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/shard_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
@@ -59,3 +67,18 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/shard_port_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
+export CTS_ARGS = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# global route, with antenna repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# final report, timed at each corner from the extracted wires
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -1,4 +1,4 @@
-# Picture of a placed design
+# Picture of a layout
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -135,8 +135,32 @@ proc scan_stitch_chain {name flops source_net sink} {
     $sink disconnect
     scan_remove_dangling $old_net
   }
+  if {[string match *dbBTerm $sink]} {
+    set source_net [scan_port_buffer $sink $source_net]
+  }
   $sink connect $source_net
   puts "scan stitch: chain $name holds [llength $flops] flops"
+}
+
+# Drive an output port from a buffer of its own
+# The port buffers are placed before the chains exist, so a chain's last
+# flop would drive its port straight through the wire.
+proc scan_port_buffer {bterm net} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_buffer]
+  set output [$block findNet [$bterm getName]]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block [$bterm getName]]
+  } elseif {[llength [$output getITerms]]} {
+    set output [odb::dbNet_create $block ${name}_port]
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 proc scan_port_net {name} {
@@ -211,3 +235,6 @@ if {[llength $shards] == 0} {
   }
   scan_stitch_chain 8 [scan_chain_order $management] [scan_port_net "scan_in\[8\]"] [$block findBTerm "scan_out\[8\]"]
 }
+
+# Join the port buffers to the supplies
+global_connect

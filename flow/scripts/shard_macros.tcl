@@ -5,6 +5,12 @@
 # In each way the 256x64 sits under its 256x128, and way 0 and way 2 are
 # the northern ones. The columns are flush with the north and side edges.
 
+# Stacked macros stand two M4 pitches (0.096 um) apart. Every macro has an
+# M4 pin 0.048 um above its lower edge, and M4 keeps 0.072 um from wide
+# metal, which the obstructions of the macros are. Abutted, the wire on that
+# pin breaks the rule, and one pitch apart the obstructions do.
+set stack_gap 0.096
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -43,7 +49,7 @@ foreach {column way_list orientation} {west {0 1} MY east {2 3} R0} {
       set y [expr {$top - $height}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
       puts "macro placement: way $way [format %-16s $master] at [format {%.3f %.3f} $x $y] $orientation"
-      set top $y
+      set top [expr {$y - $stack_gap}]
     }
   }
 }

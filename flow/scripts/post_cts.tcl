@@ -1,0 +1,27 @@
+# Repair after the clock tree
+
+# Hang the SRAM clock pins on the register tree
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
+
+# Read the constraints again
+# The port delays count from the mean clock arrival at the registers, which
+# the constraints find only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
+# Report the tree and the slack before repair
+foreach corner $::env(CORNERS) {
+  report_clock_latency -scenes $corner -digits 1
+}
+source [file join [file dirname [info script]] corner_slack.tcl]
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report the slack and the area after repair
+estimate_parasitics -placement
+source [file join [file dirname [info script]] corner_slack.tcl]
+report_design_area

@@ -1,0 +1,98 @@
+# SRAM clock pins onto the register tree
+
+# Each SRAM clock pin taken off by sram_clock_detach.tcl gets a buffer of its
+# own beside the pin, of the same cell as the nearest leaf buffer and fed from
+# that leaf buffer's input net. The macro is then clocked like the registers
+# around it. Hung on the leaf net itself, the macros at the north end, where
+# no leaf stands within 70 um, came 100 ps late. Only leaves that reach the
+# clock net through plain buffers qualify, so that no SRAM sits behind a
+# clock gate or an inverter.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+
+proc sram_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sram_buffered_from {net root} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver [sram_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc sram_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Collect the leaf buffers of the registers
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set driver [sram_driver $net]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+
+# Give each pin a buffer fed like the nearest leaf buffer
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [sram_center [$pin getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [sram_center [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {($best eq "" || $distance < $best_distance) && [sram_buffered_from [[$leaf findITerm Y] getNet] $root]} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "SRAM clocks: no buffered leaf of $root for $name"
+  }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "sram_clknet_$count"]
+  $net setSigType CLOCK
+  set side [expr {$pin_x < $core_middle ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] [expr {$pin_y - $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "SRAM clocks: %s by sram_clkbuf_%d (%s) from %s, %.1f um from the nearest leaf" \
+    $name $count [[$best getMaster] getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
+  incr count
+}
+
+# Join the new buffers to the supplies and legalize them
+global_connect
+detailed_placement
