@@ -31,7 +31,8 @@ flow_steps = $(PYTHON) scripts/flow_steps.py --until $(2) \
 	-- $(call flow_make,$(1))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) def-$(level) \
-	picture-$(level) report-$(level) views-$(level) check-floorplan-$(level))
+	picture-$(level) report-$(level) views-$(level) check-floorplan-$(level) \
+	cts-$(level) route-$(level) final-$(level) picture-final-$(level))
 
 # Floorplan, macros, taps and grid
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%:
@@ -63,10 +64,32 @@ floorplan-rse_top place-rse_top: views-rse_shard
 
 # Each level's netlist comes from synthesis, where its make include is read
 ifdef SYNTH_LEVELS
-$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level) place-$(level): synth-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level): synth-$(level)))
 endif
 
 # Floorplan and scan targets of the placed design
 $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%:
 	$(call flow_make,$*) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=3_check_floorplan LAYOUT_DEF=$(or $(PLACED_DEF),$(call flow_dir,$*)/placed.def)
+
+# Clock tree and repair, then global and detailed routing and filler cells
+$(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%:
+	$(call flow_steps,$*,4_cts)
+
+$(foreach level,$(FLOW_LEVELS),route-$(level)): route-%:
+	$(call flow_steps,$*,5_route)
+
+# Extraction, final report, GDS and the hand-off views, each corner's timing
+# view in a session of its own. The final DEF, GDS and netlist are copied
+# beside the placed ones for sign-off.
+$(foreach level,$(FLOW_LEVELS),final-$(level)): final-%:
+	$(call flow_steps,$*,6_views)
+	cp $(call flow_results,$*)/6_final.def $(call flow_dir,$*)/final.def
+	cp $(call flow_results,$*)/6_final.gds $(call flow_dir,$*)/final.gds
+	cp $(call flow_results,$*)/6_final.v $(call flow_results,$*)/final/$*.v
+	cp $(call flow_results,$*)/6_final.v $(call flow_dir,$*)/final.v
+
+$(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%:
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$*) run OPENROAD_EXE=$(OPENROAD) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=6_picture \
+	LAYOUT_DEF=$(call flow_dir,$*)/final.def LAYOUT_IMAGE=$(CURDIR)/doc/images/$*_routed.png
