@@ -16,7 +16,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# Each output drives the top's wire to its first buffer, which the placed
+# top showed at about 16 fF, so the shard sizes its drivers for that.
+set_load 16 [all_outputs]
 
 # Port budgets
 # The key and the command come from the broadcast register at the middle of the
