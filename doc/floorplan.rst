@@ -185,11 +185,11 @@ carries only power.
 Top floorplan
 -------------
 
-The top die is 649.998 um by 378 um. The eight shards stand in a row along the
-north edge at a pitch of 79.92 um, leaving channels of 7.938 um. The pitch is
-a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so the
-shards' pins land on the top's tracks. The row is 631.4 um long and centred,
-with margins of about 9 um.
+The top die is 649.998 um by 384.48 um. The eight shards stand in a row along
+the north edge at a pitch of 81.792 um, leaving channels of 7.974 um. The pitch
+is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so the
+shards' pins land on the top's tracks. The row is 646 um long and centred,
+with margins of about 2 um.
 
 The top's own logic fills the strip of 54 um under the row. The strip is the
 only place that holds rows. Every row that reaches the shards, the channels or

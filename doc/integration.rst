@@ -1,7 +1,7 @@
 Barletta-RSE integration notes
 ==============================
 
-You integrate Barletta-RSE as one hard block, ``rse_top``, of about 650 um by 370 um on ASAP7. It contains the eight hardened lookup shards and the SRAM macros, and you connect only the top's ports, which are listed in the Barletta-RSE interface, section Top ports. The block takes one header per cycle of its 1.125 GHz core clock from the receive parser and returns one steering descriptor per header, in order. Software reaches it through a register port on a 200 MHz management clock.
+You integrate Barletta-RSE as one hard block, ``rse_top``, of 650 um by 384.48 um on ASAP7. It contains the eight hardened lookup shards and the SRAM macros, and you connect only the top's ports, which are listed in the Barletta-RSE interface, section Top ports. The block takes one header per cycle of its 1.125 GHz core clock from the receive parser and returns one steering descriptor per header, in order. Software reaches it through a register port on a 200 MHz management clock.
 
 Hand-off views
 --------------

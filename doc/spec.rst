@@ -551,7 +551,7 @@ The buses take 810 of 1,595 usable tracks (51%) just north of the south end, and
 Top
 ~~~
 
-The top places the eight shards side by side along the north, at a pitch of 81 um, which leaves channels of 9 um (at most 10 um are allowed). The row is 639 um long. The top's own logic and the rule table fill a strip of 45 um along the south, which is the rule table's 42 um height with room for its keep-out. The die is therefore about 650 um by 370 um.
+The top places the eight shards side by side along the north, at a pitch of 81.792 um, which leaves channels of 7.974 um (at most 10 um are allowed). The row is 646 um long. The top's own logic and the rule table fill a strip of 54 um along the south: the rule table is 42 um tall, and a strip of 46 um left too few M2 and M4 tracks over it. With the shard 330.48 um tall, the die is 650 um by 384.48 um.
 
 .. list-table:: Top placement
    :header-rows: 1

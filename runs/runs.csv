@@ -13,3 +13,5 @@ shard_route_2,rse_shard,5_route,not extracted,not extracted,not extracted,112 tr
 shard_route_3,rse_shard,6_final,44.1,0.0,1.6,149 tracks over adjusted capacity (tightest gcell 111%),0,13095
 shard_route_4,rse_shard,6_final,36.6,0.0,6.5,181 tracks over adjusted capacity (tightest gcell 111%),0,12973
 shard_route_5,rse_shard,6_final,25.9,0.0,6.1,162 tracks over adjusted capacity (tightest gcell 111%),0,12973
+shard_place_4,rse_shard,3_place,-92.2,-2152.0,-4.3,0 (tightest gcell 108%),not routed,12647
+top_place_4,rse_top,3_place,36.9,0.0,1.7,0 (tightest gcell 102%),not routed,198609

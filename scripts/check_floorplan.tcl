@@ -99,8 +99,8 @@ if {$design eq "rse_shard"} {
   }
   set utilization [expr {100.0 * [area_of $cells] / $row_area}]
   expect {$utilization <= 70.0} [format "cells fill %.1f%% of the rows' %.0f um2, at most 70%%" $utilization $row_area]
-  expect {abs($die_width - 650.0) <= 20.0 && abs($die_height - 370.0) <= 10.0} \
-    [format "die %.3f x %.3f um is about 650 x 370 um" $die_width $die_height]
+  expect {abs($die_width - 650.0) <= 20.0 && abs($die_height - 385.0) <= 10.0} \
+    [format "die %.3f x %.3f um is about 650 x 385 um" $die_width $die_height]
 }
 
 # Routing layers

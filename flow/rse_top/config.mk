@@ -34,8 +34,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
-export DIE_AREA = 0 0 649.998 378.0
-export CORE_AREA = 0 0 649.998 378.0
+export DIE_AREA = 0 0 649.998 384.48
+export CORE_AREA = 0 0 649.998 384.48
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
