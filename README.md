@@ -6,31 +6,35 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## Targets and results
 
-Figures are from the run named, on the commit named. "Placed" figures are after global and detailed placement, at the slow corner, before the clock tree; they rest on the typical-only SRAM views derated by 10%, so they are estimates.
+Each figure names the run and commit it came from (runs/runs.csv and the records beside it). Placed figures are taken after detailed placement at the slow corner, before the clock tree. Every timing figure rests on the typical-only SRAM views derated by 10%, so it is an estimate.
 
-| target | specification | measured | run | state |
+| target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | shard WNS -16.0 ps, top -41.4 ps (placed) | `shard_place_3`, `top_place_3` (runs/runs.csv) at 4051050 | open: not routed |
-| management clock | 200 MHz, asynchronous | constrained; not timed after layout | | open |
-| throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained` at b358855 | met in simulation |
-| header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb` at b358855 | met in simulation |
-| shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `rse_shard_tb +test=latency` at c84a4a6 | met in simulation |
-| power virus | every macro accessed every cycle | 100% of the window's cycles | `rse_tb +test=virus` at b358855 | met in simulation |
-| setup and hold uncertainty | 25 ps and 8 ps, SS and FF | in the SDC of both modes | constraints/ | open: no sign-off timing yet |
-| port budgets | header 400 ps in, descriptor 360 ps out, control 2.2 ns | in the SDC; early sign-off passes | `signoff --early` on both levels | open: no sign-off timing yet |
-| skew across the hierarchy | 100 ps | not measured | | open: no clock tree yet |
-| SLVT share | at most 28% | 3.6% shard, 1.9% top (synthesis) | synthesis at e177d0c | open: after repair |
-| shard utilization | 54% | 52% placed | `shard_place_3` | open: after routing |
-| channels between shards | at most 10 um | 7.9 um | top floorplan | met at placement |
-| signal layers | shard M1-M6, top M1-M7 | set in the flow | flow/*/config.mk | open: not routed |
-| static IR drop | 3% per rail at 1.25x virus power | not measured | | open |
-| cells | about 24,000 per shard, 14,000 top | see runs/stash_depth.rst | synthesis | recorded |
+| core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | routed: setup +44.6 ps (SS), hold +7.5 ps (FF) by sign-off's own timing | `shard_route_5`, 5703450 | met on the routed shard; a whole sign-off run is open |
+| core clock, top | 1.125 GHz | placed: WNS +36.9 ps, TNS 0 | `top_place_4`, 90dcbff | open: not routed |
+| management clock | 200 MHz, asynchronous | constrained; crossings bounded by a maximum delay | constraints/ | open: not timed after layout |
+| throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained`, 247db46 | met in simulation |
+| header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb`, 247db46 | met in simulation |
+| shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `rse_shard_tb +test=latency`, 95269c5 | met in simulation |
+| power virus | every macro accessed in every cycle | 100% of the window's cycles | `rse_tb +test=virus`, 247db46 | met in simulation |
+| setup and hold uncertainty | 25 ps and 8 ps, at SS and FF | in the SDC of both modes and levels | constraints/ | met in the constraints |
+| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC; early sign-off passes on both levels | CI, 90dcbff | open: no sign-off timing of the top yet |
+| skew across the hierarchy | 100 ps | shard alone: 28.8 ps | `shard_route_5` | open: top tree not built |
+| SLVT share | at most 28% of cells | 3.6% shard, 1.9% top, at synthesis | synthesis, e177d0c | open: to be counted after repair |
+| shard utilization | 54% | 53.2% routed | `shard_route_5` | met |
+| channels between shards | at most 10 um | 7.974 um | `top_place_4` | met |
+| signal layers | shard M1 to M6, top M1 to M7 | shard routed within M6 | `shard_route_5` | open for the top |
+| static IR drop | 3% per rail at 1.25 times virus power | not measured | | open |
+| cells | about 24,000 per shard, 14,000 top | 21,522 per shard (12-entry stash), 11,574 top | synthesis, 95269c5 and a4460df | recorded in runs/stash_depth.rst |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `signoff --only bench,mutants` on the benches of cee73b3 | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and the two testbenches, the whole RTL at full size, constraints by mode for both levels, and the flow through placement of both levels on their designed floorplans with scan flops, stitched shard chains and clock gates.
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and the two testbenches with their mutants, the whole RTL at full size, constraints by mode for both levels, both levels placed at 1.125 GHz on their designed floorplans, and the shard routed to GDS with its views.
 
-Open: clock trees, routing, GDS and the full sign-off of both levels; the items in signoff/pending. The design is not signed off.
+Open: the top's clock tree, routing and GDS; power, IR drop, coverage and gate-level simulation at both levels; a whole sign-off run of each level. Each open check stands in signoff/pending. The design is not signed off.
+
+Known weaknesses: two control mutants of the shard survive (a stash update on a key that misses everywhere, which no port appears to show, and a reload that asks for slots a few cycles before its first key is in flight). The RTL's own assertions fire from a random start state before reset has acted, so a simulation from random initial values must hold them off until reset.
 
 ## Using the repository
 
