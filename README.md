@@ -18,7 +18,7 @@ Each figure names the run and commit it came from (runs/runs.csv and the records
 | shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `rse_shard_tb +test=latency`, 95269c5 | met in simulation |
 | power virus | every macro accessed in every cycle | 100% of the window's cycles | `rse_tb +test=virus`, 247db46 | met in simulation |
 | setup and hold uncertainty | 25 ps and 8 ps, at SS and FF | in the SDC of both modes and levels | constraints/ | met in the constraints |
-| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC; early sign-off passes on both levels | CI, 90dcbff | open: no sign-off timing of the top yet |
+| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC; early sign-off passes on both levels | CI (`make ci`, 9 passed, 0 failed), 90dcbff | open: no sign-off timing of the top yet |
 | skew across the hierarchy | 100 ps | shard alone: 28.8 ps | `shard_route_5` | open: top tree not built |
 | SLVT share | at most 28% of cells | 3.6% shard, 1.9% top, at synthesis | synthesis, e177d0c | open: to be counted after repair |
 | shard utilization | 54% | 53.2% routed | `shard_route_5` | met |
@@ -26,7 +26,7 @@ Each figure names the run and commit it came from (runs/runs.csv and the records
 | signal layers | shard M1 to M6, top M1 to M7 | shard routed within M6 | `shard_route_5` | open for the top |
 | static IR drop | 3% per rail at 1.25 times virus power | not measured | | open |
 | cells | about 24,000 per shard, 14,000 top | 21,522 per shard (12-entry stash), 11,574 top | synthesis, 95269c5 and a4460df | recorded in runs/stash_depth.rst |
-| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `signoff --only bench,mutants` on the benches of cee73b3 | met |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | CI (`make ci`), 90dcbff | met; survivors listed below |
 
 ## What is closed and what is open
 
@@ -34,7 +34,7 @@ Closed: the specification, interface and design review (doc/), the two protocol 
 
 Open: the top's clock tree, routing and GDS; power, IR drop, coverage and gate-level simulation at both levels; a whole sign-off run of each level. Each open check stands in signoff/pending. The design is not signed off.
 
-Known weaknesses: two control mutants of the shard survive (a stash update on a key that misses everywhere, which no port appears to show, and a reload that asks for slots a few cycles before its first key is in flight). The RTL's own assertions fire from a random start state before reset has acted, so a simulation from random initial values must hold them off until reset.
+Known weaknesses: four mutants survive the CI draw at 90dcbff and still want better tests. In the shard: the walk's record of a move forced on (`rse_insert_engine.sv:899`), a stash update on a key that misses everywhere (`rse_insert_engine.sv:639`, which no port appears to show), and a reload that asks for slots a few cycles before its first key is in flight (`rse_engine_reload.sv:272`). In the top: the retried bit of shard 6 stuck at 0 in the merge (`rse_merge.sv:122`), since no run retries a lookup in every shard. The RTL's own assertions fire from a random start state before reset has acted, so a simulation from random initial values must hold them off until reset.
 
 ## Using the repository
 
