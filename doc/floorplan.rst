@@ -284,7 +284,7 @@ only then are setup and hold repaired, at SS and FF together, with a hold
 margin of 10 ps. Global routing repairs both once more on its own wire
 estimates.
 
-The flow reads ``flow/rse_shard/flow.sdc``, which is the functional mode
+The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that
 repair sizes its buffer tree, which in the functional mode is held at 0 and
 was never sized (its stash clock gates saw 0.36 ns of slew at SS, against

@@ -10,7 +10,7 @@ FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rse_shard/synth/synth.v
 export FUNC_SDC = $(PROJECT_DIR)/constraints/rse_shard.func.sdc
-export SDC_FILE = $(DESIGN_DIR)/flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/flow.sdc
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -26,7 +26,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # wire values, with clock wires priced as M5
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/shard_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # The platform sets its own list after this file is read, so the whole list
 # is forced here. The flops without a scan twin stay barred. Scan flops and

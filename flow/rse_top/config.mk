@@ -6,13 +6,14 @@ export PLATFORM = asap7
 # project folders
 PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-SHARD_VIEWS = $(abspath $(WORK_HOME)/../../rse_shard/flow/results/asap7/rse_shard/base)
+SHARD_VIEWS = $(abspath $(WORK_HOME)/../../rse_shard/flow/results/asap7/rse_shard/base/final)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rse_top/synth/synth.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/rse_top.func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rse_top.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/flow.sdc
 
-# libraries, with the placed shard as a hardened block
+# libraries, with the routed shard as a hardened block
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -21,12 +22,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SHARD_VIEWS)/
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_fast.lib
+export ADDITIONAL_GDS = $(abspath $(SHARD_VIEWS)/../6_final.gds)
 
 # The platform sets its own list after this file is read, so the whole list
 # is forced here. The flops without a scan twin stay barred. Scan flops and
 # clock gates come only from the netlist and the scan swap, and repair may
 # size them.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# wire values, with clock wires priced as M5
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -56,3 +61,21 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
+
+# clock tree
+# The shards stay on the tree, whose builder balances them by the insertion
+# delay that their timing views give.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
+export CTS_ARGS = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# global route, with antenna repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# final report, timed at each corner from the extracted wires
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -5,8 +5,8 @@
 # that leaf buffer's input net. The macro is then clocked like the registers
 # around it. Hung on the leaf net itself, the macros at the north end, where
 # no leaf stands within 70 um, came 100 ps late. Only leaves that reach the
-# clock net through plain buffers qualify, so that no SRAM sits behind a
-# clock gate or an inverter.
+# clock net through buffers, delay cells and pairs of inverters qualify, so
+# that no SRAM sits behind a clock gate or takes the inverted clock.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
@@ -21,12 +21,19 @@ proc sram_driver {net} {
 }
 
 proc sram_buffered_from {net root} {
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[$net getName] eq $root} {
-      return 1
+      return [expr {$inversions % 2 == 0}]
     }
     set driver [sram_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^(CK)?INV} $cell]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $cell]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -76,7 +83,18 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "SRAM clocks: no buffered leaf of $root for $name"
+    set chain {}
+    set net [[[lindex $leaves 0] findITerm Y] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [sram_driver $net]
+      lappend chain [$net getName]
+      if {$driver eq ""} {
+        break
+      }
+      lappend chain [[$driver getMaster] getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    error "SRAM clocks: no buffered leaf of $root for $name (of [llength $leaves] leaves, the first is fed by $chain)"
   }
   set feed [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$best getMaster] "sram_clkbuf_$count"]

@@ -6,7 +6,7 @@
 # the register tree once it is built (sram_clock_attach.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]

@@ -1,4 +1,4 @@
-# Shard wire values
+# Wire values
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -1,4 +1,4 @@
-# Lookup shard, functional mode, as the layout flow times it
+# Functional mode, as the layout flow times it
 
 source $::env(FUNC_SDC)
 

@@ -1,0 +1,6 @@
+# Resistance of the bump layers
+
+# The platform gives M8 and M9 no resistance, and the flow's drop analysis
+# stops on a grid that uses them. The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
