@@ -88,6 +88,7 @@ $(foreach level,$(FLOW_LEVELS),final-$(level)): final-%:
 	cp $(call flow_results,$*)/6_final.gds $(call flow_dir,$*)/final.gds
 	cp $(call flow_results,$*)/6_final.v $(call flow_results,$*)/final/$*.v
 	cp $(call flow_results,$*)/6_final.v $(call flow_dir,$*)/final.v
+	$(if $(filter $*,$(TYPICAL_VIEW_LEVELS)),$(MAKE) --no-print-directory views-typical-final-$*)
 
 $(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%:
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*) run OPENROAD_EXE=$(OPENROAD) \
