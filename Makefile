@@ -15,6 +15,7 @@ all: $(addprefix place-,$(LEVELS))
 include tools/synth.mk
 include tools/flow.mk
 include tools/views.mk
+include tools/flat.mk
 include tools/sim.mk
 include protocol/model.mk
 
