@@ -15,3 +15,10 @@ unset_case_analysis [get_ports scan_en]
 # setup repair.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold 10 -from [get_ports scan_en]
+
+# Keep the shift cycle on the enable's way into management registers
+# At the top the enable also reaches the scan flops of the management clock,
+# where the crossing's maximum delay would take the place of the multicycle.
+if {[llength [get_clocks -quiet mgmt_clk]]} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk] [expr {11 * $core_period}]
+}

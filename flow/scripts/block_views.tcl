@@ -35,5 +35,13 @@ if {$stage eq "3_place"} {
 set corner [lindex $::env(CORNERS) 0]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+# Keep the routed block's shapes near its edge as they are
+# A layer blocked whole, or shapes grown to merge, cover the pins at the
+# south edge, and the top's router then finds no access to any of them.
+if {$stage eq "3_place"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+} else {
+  write_abstract_lef -bloat_factor 0 -edge_detail 2 $views/$::env(DESIGN_NAME).lef
+}
 puts "views: wrote the $corner timing view and the abstract of $::env(DESIGN_NAME) from $stage"

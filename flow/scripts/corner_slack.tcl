@@ -2,7 +2,13 @@
 
 foreach corner $::env(CORNERS) {
   foreach {check delay} {setup max hold min} {
-    set worst [get_property [find_timing_paths -path_delay $delay -scenes $corner] slack]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
     set total 0.0
     foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0] {
