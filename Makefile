@@ -5,15 +5,16 @@ THREADS ?= 8
 LEVELS := rse_shard rse_top
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# the top is synthesized against the placed shard's timing view, once there is one
-SHARD_LIB ?= $(wildcard $(BUILD)/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib)
+# the top is synthesized against the placed shard's timing view
+SHARD_LIB ?= $(BUILD)/rse_shard/flow/results/asap7/rse_shard/base/rse_shard_slow.lib
 
-.PHONY: all ci model signoff hash
+.PHONY: all ci model signoff hash signoff-rse_shard signoff-rse_top checks-rse_shard checks-rse_top
 
 all: $(addprefix place-,$(LEVELS))
 
 include tools/synth.mk
 include tools/flow.mk
+include scripts/power.mk
 include tools/views.mk
 include tools/flat.mk
 include tools/sim.mk
@@ -23,19 +24,36 @@ include protocol/model.mk
 hash:
 	python3 scripts/gen_hash.py
 
+# synthesize the top against the placed shard's views
+synth-rse_top: views-rse_shard
+views-rse_shard: synth-rse_shard
+
 # prove the placed netlist of a level equal to its RTL
 eqcheck-place-%:
 	$(MAKE) --no-print-directory eqcheck-$* EQCHECK_NETLIST_$*=$(BUILD)/$*/flow/placed.v EQCHECK_SCAN=1
 
 # run lock, design and bench checks of one level
-bench-%:
+bench-%: sram-power
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
 
-# run the whole sign-off of one level
-signoff-%:
-	signoff run signoff/$*.toml
+# build a level to GDS and its views, and run the whole sign-off on it
+signoff-rse_shard: sram-power final-rse_shard
+	signoff run signoff/rse_shard.toml
 
-signoff: signoff-rse_shard signoff-rse_top
+signoff-rse_top: sram-power final-rse_top signoff-rse_shard
+	signoff run signoff/rse_top.toml
+
+# the project's own checks of each routed level
+checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard
+checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-map-rse_top flat-timing flat-skew
+
+# Every check runs, and make fails at the end if any of them failed
+signoff:
+	status=0; \
+	for target in signoff-rse_shard checks-rse_shard signoff-rse_top checks-rse_top; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # run the landing checks
 ci:

@@ -41,6 +41,9 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -n 1 "${log}" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# write the SRAM power views that sign-off reads
+step sram_power make sram-power
+
 # start the benches and mutants of both levels, which take longest
 echo "=== bench and mutants of both levels, in the background"
 start_benches=$SECONDS
@@ -62,7 +65,8 @@ step early_shard signoff_step build/ci/shard_early.log \
 step shard_views make views-rse_shard views-typical-rse_shard THREADS=4
 step synth_top make synth-rse_top THREADS=4
 step early_top signoff_step build/ci/top_early.log \
-  signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v -j 4 --out build/signoff/rse_top.early
+  signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v -j 4 --out build/signoff/rse_top.early \
+  -D shard_views=build/rse_shard/flow/results/asap7/rse_shard/base
 
 # collect the benches
 wait "${shard_job}"

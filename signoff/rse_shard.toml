@@ -7,6 +7,13 @@ synth = "build/rse_shard/synth/synth.v"
 def = "build/rse_shard/flow/final.def"
 gds = "build/rse_shard/flow/final.gds"
 
+# scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains by location after placement, so the RTL ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_shard.func.sdc"]
@@ -36,15 +43,18 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/sram_power/fakeram_256x128.lib", typical = "build/sram_power/fakeram_256x128.lib", fast = "build/sram_power/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/sram_power/fakeram_256x64.lib", typical = "build/sram_power/fakeram_256x64.lib", fast = "build/sram_power/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
 
 # the rule table of the top, around the shard in the top's testbench
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/sram_power/fakeram7_256x32.lib", typical = "build/sram_power/fakeram7_256x32.lib", fast = "build/sram_power/fakeram7_256x32.lib" }
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # shard hazards, on the shard alone
