@@ -59,8 +59,8 @@ $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%:
 $(foreach level,$(FLOW_LEVELS),views-$(level)): views-%:
 	$(call flow_steps,$*,3_views)
 
-# The top reads the placed shard's views
-floorplan-rse_top place-rse_top: views-rse_shard
+# The top reads the routed shard's views
+floorplan-rse_top place-rse_top cts-rse_top route-rse_top final-rse_top: final-rse_shard
 
 # Each level's netlist comes from synthesis, where its make include is read
 ifdef SYNTH_LEVELS
