@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
+# Meet the shards' insertion delay
+source [file join [file dirname [info script]] block_clock_delay.tcl]
+
 # Report the tree and the slack before repair
 foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner -digits 1

@@ -1,8 +1,9 @@
 # SRAM clock pins onto the register tree
 
-# Each SRAM clock pin taken off by sram_clock_detach.tcl gets a buffer of its
-# own beside the pin, of the same cell as the nearest leaf buffer and fed from
-# that leaf buffer's input net. The macro is then clocked like the registers
+# Each SRAM clock pin taken off by sram_clock_detach.tcl gets a BUFx12f of its
+# own beside the pin, fed from the nearest leaf buffer's input net. A copy of
+# that leaf's own cell was too weak where the leaf was small: the top's rule
+# table was clocked 118 ps after the registers around it. The macro is then clocked like the registers
 # around it. Hung on the leaf net itself, the macros at the north end, where
 # no leaf stands within 70 um, came 100 ps late. Only leaves that reach the
 # clock net through buffers, delay cells and pairs of inverters qualify, so
@@ -97,7 +98,7 @@ foreach entry $::sram_clock_pins {
     error "SRAM clocks: no buffered leaf of $root for $name (of [llength $leaves] leaves, the first is fed by $chain)"
   }
   set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clkbuf_$count"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "sram_clkbuf_$count"]
   set net [odb::dbNet_create $block "sram_clknet_$count"]
   $net setSigType CLOCK
   set side [expr {$pin_x < $core_middle ? 1 : -1}]
@@ -106,8 +107,8 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "SRAM clocks: %s by sram_clkbuf_%d (%s) from %s, %.1f um from the nearest leaf" \
-    $name $count [[$best getMaster] getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "SRAM clocks: %s by sram_clkbuf_%d from %s, %.1f um from the nearest leaf" \
+    $name $count [$feed getName] [expr {$best_distance / double($dbu)}]]
   incr count
 }
 
