@@ -252,9 +252,10 @@ the flops of one clock, ordered north up one half of its group and back south
 down the other, so both ends lie near the south edge. Falling-edge flops come
 last, so no chain needs a lockup latch. The shard has four chains of equal
 length, cut by x order. At the top, chain k runs from ``scan_in[k]`` through
-an eighth of the top's ``clk`` flops, cut by x order, and on through the four
-chains of ``u_shard<k>`` to ``scan_out[k]``. Chain 8 holds the ``mgmt_clk``
-flops. The scan flops invert, so each chain's output is the complement of
+the four chains of ``u_shard<k>``, as the RTL joins them, and on through an
+eighth of the top's ``clk`` flops, cut by x order, to ``scan_out[k]``. The
+shards' scan inputs are therefore wired as in the RTL, and only the top's
+scan outputs differ from it. Chain 8 holds the ``mgmt_clk`` flops. The scan flops invert, so each chain's output is the complement of
 what was shifted in, once for each flop on the way.
 
 Shard clock tree

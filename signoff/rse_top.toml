@@ -18,6 +18,94 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains by location after placement, so the RTL ties scan_out low"
 
+# header bytes 0 to 11, 15, 19, 21 and 22, 25 and 26, 28 and 29, 58 and 59,
+# 65, 69, 75 and 76, 79, 124 and 125, which no header form reads
+[[allow]]
+what = "unread_input"
+names = [
+    "hdr_data[16]", "hdr_data[17]", "hdr_data[18]", "hdr_data[19]", "hdr_data[20]",
+    "hdr_data[21]", "hdr_data[22]", "hdr_data[23]", "hdr_data[24]", "hdr_data[25]",
+    "hdr_data[26]", "hdr_data[27]", "hdr_data[28]", "hdr_data[29]", "hdr_data[30]",
+    "hdr_data[31]", "hdr_data[384]", "hdr_data[385]", "hdr_data[386]", "hdr_data[387]",
+    "hdr_data[388]", "hdr_data[389]", "hdr_data[390]", "hdr_data[391]", "hdr_data[408]",
+    "hdr_data[409]", "hdr_data[410]", "hdr_data[411]", "hdr_data[412]", "hdr_data[413]",
+    "hdr_data[414]", "hdr_data[415]", "hdr_data[416]", "hdr_data[417]", "hdr_data[418]",
+    "hdr_data[419]", "hdr_data[420]", "hdr_data[421]", "hdr_data[422]", "hdr_data[423]",
+    "hdr_data[464]", "hdr_data[465]", "hdr_data[466]", "hdr_data[467]", "hdr_data[468]",
+    "hdr_data[469]", "hdr_data[470]", "hdr_data[471]", "hdr_data[496]", "hdr_data[497]",
+    "hdr_data[498]", "hdr_data[499]", "hdr_data[500]", "hdr_data[501]", "hdr_data[502]",
+    "hdr_data[503]", "hdr_data[544]", "hdr_data[545]", "hdr_data[546]", "hdr_data[547]",
+    "hdr_data[548]", "hdr_data[549]", "hdr_data[550]", "hdr_data[551]", "hdr_data[552]",
+    "hdr_data[553]", "hdr_data[554]", "hdr_data[555]", "hdr_data[556]", "hdr_data[557]",
+    "hdr_data[558]", "hdr_data[559]", "hdr_data[784]", "hdr_data[785]", "hdr_data[786]",
+    "hdr_data[787]", "hdr_data[788]", "hdr_data[789]", "hdr_data[790]", "hdr_data[791]",
+    "hdr_data[792]", "hdr_data[793]", "hdr_data[794]", "hdr_data[795]", "hdr_data[796]",
+    "hdr_data[797]", "hdr_data[798]", "hdr_data[799]", "hdr_data[808]", "hdr_data[809]",
+    "hdr_data[810]", "hdr_data[811]", "hdr_data[812]", "hdr_data[813]", "hdr_data[814]",
+    "hdr_data[815]", "hdr_data[816]", "hdr_data[817]", "hdr_data[818]", "hdr_data[819]",
+    "hdr_data[820]", "hdr_data[821]", "hdr_data[822]", "hdr_data[823]", "hdr_data[840]",
+    "hdr_data[841]", "hdr_data[842]", "hdr_data[843]", "hdr_data[844]", "hdr_data[845]",
+    "hdr_data[846]", "hdr_data[847]", "hdr_data[848]", "hdr_data[849]", "hdr_data[850]",
+    "hdr_data[851]", "hdr_data[852]", "hdr_data[853]", "hdr_data[854]", "hdr_data[855]",
+    "hdr_data[864]", "hdr_data[865]", "hdr_data[866]", "hdr_data[867]", "hdr_data[868]",
+    "hdr_data[869]", "hdr_data[870]", "hdr_data[871]", "hdr_data[896]", "hdr_data[897]",
+    "hdr_data[898]", "hdr_data[899]", "hdr_data[900]", "hdr_data[901]", "hdr_data[902]",
+    "hdr_data[903]", "hdr_data[928]", "hdr_data[929]", "hdr_data[930]", "hdr_data[931]",
+    "hdr_data[932]", "hdr_data[933]", "hdr_data[934]", "hdr_data[935]", "hdr_data[936]",
+    "hdr_data[937]", "hdr_data[938]", "hdr_data[939]", "hdr_data[940]", "hdr_data[941]",
+    "hdr_data[942]", "hdr_data[943]", "hdr_data[944]", "hdr_data[945]", "hdr_data[946]",
+    "hdr_data[947]", "hdr_data[948]", "hdr_data[949]", "hdr_data[950]", "hdr_data[951]",
+    "hdr_data[952]", "hdr_data[953]", "hdr_data[954]", "hdr_data[955]", "hdr_data[956]",
+    "hdr_data[957]", "hdr_data[958]", "hdr_data[959]", "hdr_data[960]", "hdr_data[961]",
+    "hdr_data[962]", "hdr_data[963]", "hdr_data[964]", "hdr_data[965]", "hdr_data[966]",
+    "hdr_data[967]", "hdr_data[968]", "hdr_data[969]", "hdr_data[970]", "hdr_data[971]",
+    "hdr_data[972]", "hdr_data[973]", "hdr_data[974]", "hdr_data[975]", "hdr_data[976]",
+    "hdr_data[977]", "hdr_data[978]", "hdr_data[979]", "hdr_data[980]", "hdr_data[981]",
+    "hdr_data[982]", "hdr_data[983]", "hdr_data[984]", "hdr_data[985]", "hdr_data[986]",
+    "hdr_data[987]", "hdr_data[988]", "hdr_data[989]", "hdr_data[990]", "hdr_data[991]",
+    "hdr_data[992]", "hdr_data[993]", "hdr_data[994]", "hdr_data[995]", "hdr_data[996]",
+    "hdr_data[997]", "hdr_data[998]", "hdr_data[999]", "hdr_data[1000]", "hdr_data[1001]",
+    "hdr_data[1002]", "hdr_data[1003]", "hdr_data[1004]", "hdr_data[1005]", "hdr_data[1006]",
+    "hdr_data[1007]", "hdr_data[1008]", "hdr_data[1009]", "hdr_data[1010]", "hdr_data[1011]",
+    "hdr_data[1012]", "hdr_data[1013]", "hdr_data[1014]", "hdr_data[1015]", "hdr_data[1016]",
+    "hdr_data[1017]", "hdr_data[1018]", "hdr_data[1019]", "hdr_data[1020]", "hdr_data[1021]",
+    "hdr_data[1022]", "hdr_data[1023]"
+]
+reason = "no header form reads these bytes of the window (Barletta-RSE interface, Header forms): the Ethernet addresses, and fields such as lengths, checksums and flow labels"
+
+# descriptor bits 7:0 are reserved
+[[allow]]
+what = "constant_output"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]", "desc_data[6]", "desc_data[7]"]
+reason = "bits 7:0 of the descriptor are reserved and always 0 (Barletta-RSE interface, Descriptor fields)"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.m_req", "u_cdc.c_ack", "u_cdc.c_down"]
+reason = "the request, its acknowledge and the core-down flag each cross through a two-flop synchronizer (Barletta-RSE specification, Clocks)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.m_hold"]
+reason = "the request's write flag, address and data are held from the request's edge until its acknowledge, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.c_rdata", "u_cdc.c_err"]
+reason = "read data and the error are held from the answer until the next request, and the management side takes them only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+reason = "the management reset asserts asynchronously and is released through its two-flop synchronizer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_top.func.sdc"]
@@ -90,3 +178,19 @@ VSS = [
 [[mutants.keep]]
 module = "rse_shard"
 reason = "hardened block, mutated in its own sign-off"
+
+# branches that no input reaches at this level
+[[coverage.exclude]]
+module = "rse_cdc"
+text = ["default: begin"]
+reason = "both handshake state registers are reset to their idle state and only ever take their three named states"
+
+[[coverage.exclude]]
+module = "rse_csr"
+text = ["default: begin"]
+reason = "the state register is reset to S_IDLE and only ever takes its three named states"
+
+[[coverage.exclude]]
+module = "rse_insert_engine"
+text = ["default: begin"]
+reason = "the top sends a shard only opcodes 1 to 7 and ends any other CMD with BAD itself; the phase case of STATE_DECIDE lists every phase that follows a probe or a read, WRITE_LOC's PHASE_LOC goes to its write without one, and the eighth code is never assigned"

@@ -3,10 +3,11 @@
 # Chains are stitched by location after global placement, and each holds
 # the flops of one clock. In a shard the scan flops are cut into four
 # chains by their x order. At the top, chain k runs from scan_in[k] through
-# an eighth of the top's own clk flops, cut by x order, and on through the
-# four chains of u_shard<k>, and chain 8 holds the mgmt_clk flops. Within a
-# chain the flops go north up one half of their group and back south down
-# the other, so that both ends lie near the pins on the south edge.
+# the four chains of u_shard<k>, as the RTL joins them, and on through an
+# eighth of the top's own clk flops, cut by x order, to scan_out[k]. Chain
+# 8 holds the mgmt_clk flops. Within a chain the flops go north up one half
+# of their group and back south down the other, so that both ends lie near
+# the pins on the south edge.
 # Falling-edge flops come last, so no chain needs a lockup latch.
 
 set block [ord::get_db_block]
@@ -226,8 +227,12 @@ if {[llength $shards] == 0} {
     if {[scan_source_port $shard_input] ne "scan_in\[$k\]"} {
       error "scan stitch: scan_in\[$k\] does not reach u_shard$k/scan_in\[0\]"
     }
-    set source_net [$shard_input getNet]
-    scan_stitch_chain "$k (top part, then u_shard$k)" [scan_chain_order [lindex $groups $k]] $source_net $shard_input
+    set source_net [[$shard findITerm "scan_out\[3\]"] getNet]
+    if {$source_net eq "NULL"} {
+      error "scan stitch: u_shard$k/scan_out\[3\] drives no net"
+    }
+    scan_stitch_chain "$k (u_shard$k, then top part)" [scan_chain_order [lindex $groups $k]] $source_net \
+      [$block findBTerm "scan_out\[$k\]"]
   }
   set management {}
   if {[dict exists $by_clock mgmt_clk]} {
