@@ -916,9 +916,11 @@ module rse_insert_engine
   end
 
   // response registers, zero while not valid
+  // The top ORs the responses of all eight shards, so they are cleared in
+  // reset as well, and never keep their power-up values.
   rse_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (respond | rsp_valid),
+    .enable    (respond | rsp_valid | reset),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -932,7 +934,7 @@ module rse_insert_engine
   end
 
   always_ff @(posedge response_clk) begin
-    if (respond) begin
+    if (respond && !reset) begin
       rsp_status <= respond_status;
       rsp_func <= respond_func;
       rsp_vport <= respond_vport;
