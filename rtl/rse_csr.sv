@@ -132,6 +132,21 @@ module rse_csr
     end
   end
 
-  assert property (@(posedge mgmt_clk) disable iff (mgmt_rst_n !== 1'b1) !(csr_ack && csr_err));
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge mgmt_clk) begin
+    reset_history <= {reset_history[2:0], !mgmt_rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge mgmt_clk) disable iff (mgmt_rst_n !== 1'b1 || !reset_seen) !(csr_ack && csr_err));
+`endif
 
 endmodule

@@ -135,8 +135,23 @@ module rse_dispatch
   assign rule_claim = rule_request & ~rule_claimed & rule_walk_done;
   assign slot_claim = window_claim | rule_claim;
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lookahead and broadcast agree
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lk_valid & (lk_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lk_valid == $past(lk_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (lk_valid & (lk_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lk_valid == $past(lk_next));
+`endif
 
 endmodule

@@ -400,13 +400,28 @@ module rse_engine_reload
     end
   end
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // at most one write per slot, and never a write or read past the allocated lanes
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert ((way_write & (way_write - 4'd1)) == 4'd0);
       assert (!(insert_done && !insert_needed));
       assert (!(issue && !request));
     end
   end
+`endif
 
 endmodule

@@ -181,9 +181,23 @@ module rse_hit_select #(
   assign res_perr = result_q.perr;
   assign res_retried = result_q.retried;
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a retry replaces a lookup in flight and never meets a header or another retry
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(retry_merge && !delay_2.valid));
       assert (!(retry_next && next_lookup));
       assert (!(retry_grant && !relocation_write));
@@ -194,5 +208,6 @@ module rse_hit_select #(
       assert (result_q.valid || result_q == '0);
     end
   end
+`endif
 
 endmodule

@@ -988,15 +988,30 @@ module rse_insert_engine
     .finished           (reload_finished)
   );
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // relocation writes stay four slots apart, a confirmed write leaves its retry
   // a free slot, and a walk never takes a reserved stash slot
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(relocation_write && relocate_guard != 2'd0));
       assert (!(retry_grant && !ahead_free));
       assert (!(issue_relocate && state != STATE_COMMIT));
       assert (!(stash_alloc && stash_free_count == '0));
     end
   end
+`endif
 
 endmodule

@@ -128,8 +128,23 @@ module rse_merge
     vport14 <= vport_merged;
   end
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one result per lookup, at the fixed latency
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (res_valid & (res_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid14 == lookup14);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (res_valid & (res_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) result_valid14 == lookup14);
+`endif
 
 endmodule

@@ -192,9 +192,24 @@ module rse_outq
   assign committed = 6'(outstanding) + 6'(accepted) + 6'(ready_q);
   assign credit_ok = (committed < 6'(OUTQ_DEPTH));
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no overflow, and a stable offer
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !body_write || body_read_if[desc_ready] || (body_count < 5'(BODY_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_valid || (6'(outstanding) + 6'(accepted) <= 6'(OUTQ_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(desc_valid && !desc_ready) || (desc_valid && desc_data == $past(desc_data) && desc_tag == $past(desc_tag)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !body_write || body_read_if[desc_ready] || (body_count < 5'(BODY_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !in_valid || (6'(outstanding) + 6'(accepted) <= 6'(OUTQ_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !$past(desc_valid && !desc_ready) || (desc_valid && desc_data == $past(desc_data) && desc_tag == $past(desc_tag)));
+`endif
 
 endmodule

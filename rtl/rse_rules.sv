@@ -159,7 +159,22 @@ module rse_rules
   assign rule_done = flag15;
   assign rule_rdata = ram_rdata;
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the flagged slot is always empty, and never meets the walk
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !flag14 || (!valid14 && !walk_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !flag14 || (!valid14 && !walk_active));
+`endif
 
 endmodule

@@ -486,14 +486,29 @@ module rse_shard #(
     .stash_free_slot     (stash_free_slot)
   );
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // results stay zero while not valid, and the engine takes only a slot that no lookup or retry holds
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (res_valid || {res_hit, res_func, res_vport, res_perr, res_retried} == '0);
       assert (rsp_valid || {rsp_status, rsp_func, rsp_vport, rsp_entry_valid, rsp_way, rsp_index, rsp_key, rsp_perr} == '0);
       assert (!(stash_alloc && !stash_free_found));
       assert (!((|engine_read || |engine_write) && !slot_engine));
     end
   end
+`endif
 
 endmodule

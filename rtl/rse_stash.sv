@@ -208,13 +208,28 @@ module rse_stash
     end
   end
 
+`ifndef SYNTHESIS
+  // The flops start unknown, and so do the reset flops before them, which
+  // can show a short reset of their own. The checks wait for a reset held
+  // four cycles, longer than those start values can make one.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // never allocate a full stash, never touch one slot twice in a cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(alloc && !free_found));
       assert (!(alloc && release_entry && release_slot == free_slot));
       assert (!(update && alloc && update_slot == free_slot));
     end
   end
+`endif
 
 endmodule
