@@ -68,6 +68,13 @@ step early_top signoff_step build/ci/top_early.log \
   signoff run signoff/rse_top.toml --early build/rse_top/synth/synth.v -j 4 --out build/signoff/rse_top.early \
   -D shard_views=build/rse_shard/flow/results/asap7/rse_shard/base
 
+# measure how much of each level's RTL the benches reach
+step coverage_shard signoff_step build/ci/shard_coverage.log \
+  signoff run signoff/rse_shard.toml --only coverage -j 4 --out build/signoff/rse_shard.coverage
+step coverage_top signoff_step build/ci/top_coverage.log \
+  signoff run signoff/rse_top.toml --only coverage -j 4 --out build/signoff/rse_top.coverage \
+  -D shard_views=build/rse_shard/flow/results/asap7/rse_shard/base
+
 # collect the benches
 wait "${shard_job}"
 shard_status=$?

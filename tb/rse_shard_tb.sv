@@ -22,6 +22,12 @@ module rse_shard_tb;
   localparam int CLEAR_COMMAND_BOUND = 7000;
   localparam int ACCESS_MARGIN = 16;
 
+  // First cycle after the transfer in which a command has an access pending:
+  // the probe or write of a single command, or a reload's first key, which
+  // the key generator places in a lane three cycles later.
+  localparam int COMMAND_WAIT_START = 2;
+  localparam int RELOAD_WAIT_START = 5;
+
   // clock and reset
   real    period_ns;
   logic   clk;
@@ -1264,12 +1270,16 @@ module rse_shard_tb;
     insert_key(leftover, 8'h5e, 12'h5e5);
     expect_status(STATUS_UPDATED, "update of a stash key");
     wait_cycles(12);
+    search_key(leftover);
+    expect_status(STATUS_DONE, "search of a stash key");
     read_location(STASH_WAY, slot);
     delete_key(leftover);
     expect_status(STATUS_DONE, "delete of a stash key");
     wait_cycles(12);
     search_key(leftover);
     expect_status(STATUS_NOT_FOUND, "search after delete");
+    delete_key(leftover);
+    expect_status(STATUS_NOT_FOUND, "delete of an absent key");
     drain();
     compare_table("the stash key's update and delete");
 
@@ -1394,16 +1404,23 @@ module rse_shard_tb;
   endtask
 
   task automatic timed_command(command_t command, int bound, ref longint worst);
-    longint rise_limit;
+    longint rise_limit, rise_floor;
     hold_rise_cycle = -1;
     issue(command);
     if (last_command_cycles > bound) fail($sformatf("command %0d took %0d cycles, bound %0d", command.op, last_command_cycles, bound));
-    if (command.op != OP_CLEAR && last_command_cycles > worst) worst = last_command_cycles;
+    if (command.op != OP_CLEAR && command.op != OP_RELOAD && last_command_cycles > worst) worst = last_command_cycles;
     rise_limit = last_transfer + HOLD_LIMIT + HOLD_SLACK;
     if (gen_pattern == "1" && last_command_cycles > HOLD_LIMIT + HOLD_SLACK && (hold_rise_cycle < 0 || hold_rise_cycle > rise_limit))
       fail($sformatf("lk_hold did not rise within %0d cycles of command %0d", HOLD_LIMIT + HOLD_SLACK, command.op));
-    $display("[%s] command %0d under traffic \"%s\": %0d cycles, status %0d, %0d windows so far", test_name, command.op, gen_pattern,
-             last_command_cycles, last_status, windows_made);
+
+    // no access can have waited 64 cycles before the command's first one was pending
+    rise_floor = last_transfer + (command.op == OP_RELOAD ? RELOAD_WAIT_START : COMMAND_WAIT_START) + HOLD_LIMIT;
+    if (hold_rise_cycle >= 0 && hold_rise_cycle < rise_floor)
+      fail($sformatf("lk_hold rose %0d cycles after the transfer of command %0d, before any access of it could have waited %0d cycles",
+                     hold_rise_cycle - last_transfer, command.op, HOLD_LIMIT));
+    $display("[%s] command %0d under traffic \"%s\": %0d cycles, status %0d, lk_hold from cycle %0d after the transfer, %0d windows so far",
+             test_name, command.op, gen_pattern, last_command_cycles, last_status, hold_rise_cycle < 0 ? -1 : hold_rise_cycle - last_transfer,
+             windows_made);
   endtask
 
   task automatic single_key_commands(key_bits_t key, string pattern, ref longint worst);
@@ -1417,6 +1434,10 @@ module rse_shard_tb;
 
     command = blank_command(OP_SEARCH);
     command.key = key;
+    timed_command(command, SINGLE_COMMAND_BOUND, worst);
+    command = blank_command(OP_READ_LOC);
+    command.way = 3'(0);
+    command.index = bucket_hash(0, key);
     timed_command(command, SINGLE_COMMAND_BOUND, worst);
     command = blank_command(OP_INSERT);
     command.key = key;
@@ -1471,6 +1492,7 @@ module rse_shard_tb;
 
   task automatic test_hold();
     key_bits_t base, key;
+    command_t  command;
     longint    worst;
 
     restart(7, 8);
@@ -1485,6 +1507,12 @@ module rse_shard_tb;
     hold_watch = 1;
     hold_delay_max = 5;
     single_key_commands(key, "1", worst);
+    command = blank_command(OP_RELOAD);
+    command.key = base;
+    command.count = 16'd64;
+    command.func = 8'h72;
+    command.vport = 12'h720;
+    timed_command(command, SINGLE_COMMAND_BOUND, worst);
     timed_command(blank_command(OP_CLEAR), CLEAR_COMMAND_BOUND, worst);
     drain();
     hold_watch = 0;

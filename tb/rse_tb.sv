@@ -12,7 +12,6 @@ module rse_tb;
 
   rse_tb_if bus ();
   logic scan_en = 0;
-  logic test_mode = 0;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
   rse_tb_env env;
@@ -38,7 +37,7 @@ module rse_tb;
     .csr_err    (bus.csr_err),
     .csr_rdata  (bus.csr_rdata),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
+    .test_mode  (bus.test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -57,6 +56,7 @@ module rse_tb;
     bus.csr_write = 0;
     bus.csr_addr = '0;
     bus.csr_wdata = '0;
+    bus.test_mode = 0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns < 0.1 || period_ns > 100.0) period_ns = 0.8889;
     end

@@ -66,6 +66,9 @@ package rse_tb_env_pkg;
   localparam int STASH_SHARD = 5;
   localparam int DEEP_SHARD = 3;
 
+  // One-move inserts tried in each shard until one of its lookups is retried
+  localparam int RETRY_TRIES = 8;
+
   // key ranges of the parser run, as in the fixed vectors
   localparam key_t RANGE_V4 = {24'h000000, 128'h0000_0000_0000_0000_0000_FFFF_C633_6400};
   localparam key_t RANGE_VXLAN_V4 = {24'h0C0DE5, 128'h0000_0000_0000_0000_0000_FFFF_CB00_7100};
@@ -131,6 +134,7 @@ package rse_tb_env_pkg;
 
     bit          traffic_on = 0;
     int          valid_pct = 100;
+    string       valid_pattern = "";
     int          hit_pct = 70;
     int          junk_pct = 15;
     key_t        pool [$];
@@ -173,6 +177,12 @@ package rse_tb_env_pkg;
       return builder.build(builder.random_layout(key), key, DEFECT_NONE);
     endfunction
 
+    // A pattern of ones and dots, when set, decides the cycles with a header
+    function bit offer_now();
+      if (valid_pattern.len() > 0) return valid_pattern[int'(cycle % valid_pattern.len())] == "1";
+      return $urandom % 100 < valid_pct;
+    endfunction
+
     function void offer_next();
       int pick;
       if (fixed_queue.size() > 0) begin
@@ -181,7 +191,7 @@ package rse_tb_env_pkg;
         vif.hdr_tag = next_tag;
         return;
       end
-      if (!traffic_on || $urandom % 100 >= valid_pct) begin
+      if (!traffic_on || !offer_now()) begin
         vif.hdr_valid = 0;
         return;
       end
@@ -214,6 +224,7 @@ package rse_tb_env_pkg;
     int             latency_max = 0;
     int             latency_seen = 0;
     longint         outstanding_max = 0;
+    int             retried_by_shard [8];
 
     // descriptor link state
     bit             desc_pending = 0;
@@ -386,6 +397,7 @@ package rse_tb_env_pkg;
       end
       // a descriptor formed before a core reset is not in the counters after it
       if (check_descriptor(item, got, 1) && !item.may_lose) count_descriptor(got);
+      if (got[8] && item.form != FORM_NONE) retried_by_shard[shard_of(item.key)]++;
       if (item.may_lose) return;
 
       // latency: 17 behind an empty queue, 18 at most when the one ahead left late
@@ -453,7 +465,8 @@ package rse_tb_env_pkg;
         end
       end
 
-      // descriptor link
+      // descriptor link, judged once the power-up reset has acted
+      if (core_in_reset && core_reset_cycle == 0 && cycle <= CORE_RESET_HOLD) return;
       if (vif.desc_ready !== 1'b1) last_ready_low = cycle;
       if (vif.desc_valid === 1'b1 && ($isunknown(vif.desc_data) || $isunknown(vif.desc_tag)))
         fail($sformatf("descriptor with unknown bits: %012x/%04x", vif.desc_data, vif.desc_tag));
@@ -1449,6 +1462,41 @@ package rse_tb_env_pkg;
       check_core_defaults();
       for (int n = 0; n < 5; n++) search_key(walkers[n]);
       wait_cycles(300);
+
+      // The port then drives the core reset directly; the synchronizer has
+      // released on its own by the time test mode ends.
+      note("phase core reset in test mode, the synchronizer bypassed");
+      set_miss_action(13'h0246);
+      vif.test_mode = 1;
+      core_reset(50);
+      wait_cycles(8);
+      vif.test_mode = 0;
+      wait_ready();
+      check_core_defaults();
+      for (int n = 0; n < 5; n++) search_key(walkers[n]);
+      wait_cycles(300);
+
+      // A request that waits for the crossing while the core goes down is
+      // refused. The reset is swept over the wait, which follows the answer
+      // to the request before.
+      note("phase core resets while a register request waits to cross");
+      drain();
+      for (int delay = 0; delay < 18; delay += 2) begin
+        reg_read(ADDR_MISS_ACTION, data);
+        fork
+          begin
+            csr_eager = 1;
+            csr_access(0, ADDR_MISS_ACTION, 0, HOOK_NONE, data, err);
+            csr_eager = 0;
+            note($sformatf("request %0d cycles ahead of the core reset: %s", delay, err ? "csr_err" : "answered"));
+          end
+          begin
+            wait_cycles(delay);
+            core_reset(20);
+          end
+        join
+        wait_ready();
+      end
       drain();
       check_counters();
     endtask
@@ -1496,6 +1544,26 @@ package rse_tb_env_pkg;
       reg_expect(ADDR_ID, ID_VALUE, "ID after the management reset");
       wait_cycles(300);
 
+      // The request falls while the core still waits for the rule stage, so
+      // the core completes the read and gives no acknowledge.
+      note("phase management resets as rule reads start");
+      for (int delay = 0; delay < 3; delay++) begin
+        fork
+          begin
+            csr_eager = 1;
+            csr_access(0, ADDR_RULE0 + 4 * 8'h05, 0, HOOK_NONE, data, err);
+            csr_eager = 0;
+            note($sformatf("rule read cut %0d cycles in: %s", delay, abandoned ? "abandoned" : err ? "csr_err" : "answered"));
+          end
+          begin
+            repeat (delay) @(mgmt_sampled);
+            mgmt_reset(4);
+          end
+        join
+        wait_cycles(100);
+        reg_expect(ADDR_RULE0 + 4 * 8'h05, 32'hC000_0505, "RULE5 after a cut rule read");
+      end
+
       note("phase management reset with a RELOAD running");
       second = {24'h0, 80'h0, 16'hffff, 32'h0A0A_0000};
       set_key(second);
@@ -1537,7 +1605,7 @@ package rse_tb_env_pkg;
       longint accepted_start;
       longint load_start;
       longint clear_cycles;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 100000;
       start_up();
       set_miss_action(13'h0AAA);
       set_rule(8'h51, 32'h4000_0123);
@@ -1564,9 +1632,15 @@ package rse_tb_env_pkg;
       search_key(key);
       if (command_cycles > longest) longest = int'(command_cycles);
       note($sformatf("SEARCH: %0d cycles", command_cycles));
+      read_location(shard_of(key), 0, bucket_of(0, key));
+      if (command_cycles > longest) longest = int'(command_cycles);
+      note($sformatf("READ_LOC: %0d cycles", command_cycles));
       delete_key(key);
       if (command_cycles > longest) longest = int'(command_cycles);
       note($sformatf("DELETE: %0d cycles", command_cycles));
+      delete_key(key);
+      if (command_cycles > longest) longest = int'(command_cycles);
+      note($sformatf("DELETE of the absent key: %0d cycles, outcome %0d", command_cycles, command_status));
       insert_key(key, 8'h51, 12'h0C3);
       if (command_cycles > longest) longest = int'(command_cycles);
       note($sformatf("INSERT: %0d cycles", command_cycles));
@@ -1594,8 +1668,66 @@ package rse_tb_env_pkg;
       if (low_runs.size() == 0) fail("single key: the commands completed with no hold window");
       if (accepted - accepted_start < (cycle - load_start) / 2)
         fail($sformatf("single key: only %0d headers taken in %0d cycles", accepted - accepted_start, cycle - load_start));
+      retry_in_every_shard();
       drain();
       check_counters();
+    endtask
+
+    // Four empty buckets for a key, and an empty way 1 bucket for its victim
+    function bit buckets_free(int shard, int indices [4], int victim_index);
+      for (int way = 0; way < 4; way++) if (model.shards[shard].buckets[way][indices[way]].valid) return 0;
+      return victim_index != indices[1] && !model.shards[shard].buckets[1][victim_index].valid;
+    endfunction
+
+    // An INSERT whose walk moves one entry, in every shard, while its key is
+    // looked up in one slot of three. A lookup that reads in the slot before
+    // the key's write misses there and in the stash, and takes its retry's
+    // hit, so every shard must give a retried descriptor within a few tries.
+    // The keys share KEY2 to KEY4, which keeps the register writes short.
+    task retry_in_every_shard();
+      key_t upper;
+      key_t inserted;
+      int indices [4];
+      int victim_index;
+      int made;
+      int tries;
+      note("phase one-move inserts in every shard, their key looked up in one slot of three");
+      upper = {24'h0, 128'hfd00_0000_0000_0003_0000_0000_0000_0000};
+      made = 0;
+      hit_pct = 100;
+      junk_pct = 0;
+      for (int shard = 0; shard < 8; shard++) begin
+        for (tries = 0; tries < RETRY_TRIES && retried_by_shard[shard] == 0; tries++) begin
+          do begin
+            foreach (indices[way]) indices[way] = $urandom % 256;
+            victim_index = $urandom % 256;
+          end while (!buckets_free(shard, indices, victim_index));
+
+          // the victim in way 0, and fillers that take ways 1 to 3
+          upper[63:35] = 29'(++made);
+          insert_key(key_with_hashes(upper, shard, indices[0], victim_index, $urandom % 256, $urandom % 256), 8'h51, 12'h0E0);
+          for (int way = 1; way < 4; way++) begin
+            upper[63:35] = 29'(++made);
+            insert_key(key_with_hashes(upper, shard, indices[0], indices[1], way >= 2 ? indices[2] : $urandom % 256,
+                                       way == 3 ? indices[3] : $urandom % 256), 8'h51, 12'h0E0);
+          end
+
+          upper[63:35] = 29'(++made);
+          inserted = key_with_hashes(upper, shard, indices[0], indices[1], indices[2], indices[3]);
+          pool.delete();
+          pool.push_back(inserted);
+          valid_pattern = "1..";
+          traffic_on = 1;
+          wait_cycles(30);
+          insert_key(inserted, 8'h51, 12'h0E1);
+          if (model.shards[shard].moves != 1) fail($sformatf("model: the insert in shard %0d took %0d moves", shard, model.shards[shard].moves));
+          wait_cycles(30);
+          drain();
+          valid_pattern = "";
+        end
+        note($sformatf("shard %0d: %0d retried descriptors after %0d inserts", shard, retried_by_shard[shard], tries));
+        if (retried_by_shard[shard] == 0) fail($sformatf("no lookup in shard %0d was retried", shard));
+      end
     endtask
 
     //------------------------------------------------------------------
@@ -1858,10 +1990,11 @@ package rse_tb_env_pkg;
       foreach (same[n]) keys.push_back(same[n]);
       send_keys(keys);
 
-      note("phase update of a key in the stash");
+      note("phase update and SEARCH of a key in the stash");
       for (int slot = 0; slot < STASH_SLOTS; slot++) begin
         if (model.shards[STASH_SHARD].stash_used[slot]) begin
           insert_key(model.shards[STASH_SHARD].stash[slot].key, 8'h71, 12'h5A5);
+          search_key(model.shards[STASH_SHARD].stash[slot].key);
           break;
         end
       end
@@ -2075,6 +2208,7 @@ package rse_tb_env_pkg;
         old_rule_history[n] = rule_history[n];
       end
       foreach (counts[n]) counts[n] = 0;
+      foreach (retried_by_shard[n]) retried_by_shard[n] = 0;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("error_limit=%d", error_limit));

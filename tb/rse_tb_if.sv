@@ -22,4 +22,5 @@ interface rse_tb_if;
   logic csr_ack;
   logic csr_err;
   logic [31:0] csr_rdata;
+  logic test_mode;
 endinterface
