@@ -167,9 +167,9 @@ def step_key(previous, names, values, scripts):
     return digest.hexdigest()
 
 
-# A hook script may source others from its own folder, as
-# "source [file join [file dirname [info script]] NAME]". Those count too.
-SOURCED = re.compile(r"source \[file join \[file dirname \[info script\]\] (\S+?)\]")
+# A hook script may source or run others from its own folder, named as
+# "[file join [file dirname [info script]] NAME]". Those count too.
+SOURCED = re.compile(r"\[file join \[file dirname \[info script\]\] (\S+?)\]")
 
 
 def with_sourced(path, seen=None):

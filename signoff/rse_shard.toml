@@ -73,3 +73,9 @@ to_ns = "virus_to_ns"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the shard has no reset synchronizer to bypass; the port keeps the test interface alike at both levels"
+
+# a branch that no input reaches
+[[coverage.exclude]]
+module = "rse_insert_engine"
+text = ["default: begin"]
+reason = "the phase case of STATE_DECIDE lists every phase that follows a probe or a read; WRITE_LOC's PHASE_LOC goes to its write without one, and the eighth code is never assigned"

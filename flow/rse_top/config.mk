@@ -71,6 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Repair setup with room for routing, which took 60 to 110 ps from the
+# placement estimate on the long wires across the row in three trial tops
+export SETUP_SLACK_MARGIN = 40
 
 # global route, with antenna repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

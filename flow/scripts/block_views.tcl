@@ -39,9 +39,12 @@ write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 # Keep the routed block's shapes near its edge as they are
 # A layer blocked whole, or shapes grown to merge, cover the pins at the
 # south edge, and the top's router then finds no access to any of them.
+# The block's own wire on each pin joins the pin, since as an obstruction
+# it broke the M5 end-of-line keep-out of every top wire that met the pin.
 if {$stage eq "3_place"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 } else {
   write_abstract_lef -bloat_factor 0 -edge_detail 2 $views/$::env(DESIGN_NAME).lef
+  exec python3 [file join [file dirname [info script]] abstract_pins.py] $views/$::env(DESIGN_NAME).lef
 }
 puts "views: wrote the $corner timing view and the abstract of $::env(DESIGN_NAME) from $stage"
