@@ -12,6 +12,9 @@ FLOW_LEVELS := rse_shard rse_top
 FLOW_BUILD ?= $(abspath $(or $(BUILD),build))
 
 flow_dir = $(FLOW_BUILD)/$(1)/flow
+# Copy a result only when its content changed, so that a sign-off run that
+# reads the copy is not disturbed by a later make of an unchanged level
+copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -84,10 +87,10 @@ $(foreach level,$(FLOW_LEVELS),route-$(level)): route-%:
 # beside the placed ones for sign-off.
 $(foreach level,$(FLOW_LEVELS),final-$(level)): final-%:
 	$(call flow_steps,$*,6_views)
-	cp $(call flow_results,$*)/6_final.def $(call flow_dir,$*)/final.def
-	cp $(call flow_results,$*)/6_final.gds $(call flow_dir,$*)/final.gds
-	cp $(call flow_results,$*)/6_final.v $(call flow_results,$*)/final/$*.v
-	cp $(call flow_results,$*)/6_final.v $(call flow_dir,$*)/final.v
+	$(call copy_changed,$(call flow_results,$*)/6_final.def,$(call flow_dir,$*)/final.def)
+	$(call copy_changed,$(call flow_results,$*)/6_final.gds,$(call flow_dir,$*)/final.gds)
+	$(call copy_changed,$(call flow_results,$*)/6_final.v,$(call flow_results,$*)/final/$*.v)
+	$(call copy_changed,$(call flow_results,$*)/6_final.v,$(call flow_dir,$*)/final.v)
 	$(if $(filter $*,$(TYPICAL_VIEW_LEVELS)),$(MAKE) --no-print-directory views-typical-final-$*)
 
 $(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%:
