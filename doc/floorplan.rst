@@ -229,14 +229,20 @@ height.
 Top power grid
 --------------
 
-Bumps stand on a 50 um checkerboard from (25, 25) um, VDD and VSS in turn.
-Under each bump column runs a pair of M9 straps, 1.6 um wide, VDD 4 um west
-of the column and VSS 4 um east, so each bump lands on the strap of its own
-net. M8 straps of 1.6 um at a 10 um pitch run across the whole row and cross
-the shards' M7 pins. In the strip, M1 and M2 rails, M5 and M6 straps as in the
-shard, and M7 straps of 0.544 um at 10.8 um join the top's cells to M8. The
-rule table's M4 pins are crossed by M5. The vias from M6 to M7 and from M7 to
-M8 are drawn at a cut pitch of 0.078 um, and from M8 to M9 at 0.114 um.
+Bumps stand on a 50 um checkerboard from (25, 25) um, VDD and VSS in turn,
+with pads 16 um across. M8 and M9 carry only power, so both are filled with
+straps of the widest width allowed, 2 um, at 1 um spacing, VDD and VSS in
+turn (a pitch of 6 um for each net). Each bump lands on every M9 strap of its
+own net under its pad. M8 runs across the whole row and crosses the shards'
+M7 pins. In the strip, M1 and M2 rails, M5 and M6 straps as in the shard, and
+M7 straps of 0.544 um at 10.8 um join the top's cells to M8. The rule table's
+M4 pins are crossed by M5. The vias from M6 to M7 are drawn at a cut pitch of
+0.078 um, from M7 to M8 at 0.156 um and from M8 to M9 at 0.456 um, which
+keeps the wide crossings to some tens of cuts each.
+
+The rows start 1.08 um (four rows) above the south edge. The M5 straps stop
+short of the pins on that edge, and a bottom rail on the edge itself had no
+via to them under the header pins.
 
 Scan
 ----

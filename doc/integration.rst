@@ -145,7 +145,7 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 straps lie under the bump columns, so place the block on the chip's bump grid with its columns aligned to the bumps. M8 and M9 carry only power and may not be used for signals over the block.
+The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 is filled with 2 um straps of each net in turn at a 6 um pitch, so a bump of either net lands on straps of its own net wherever it stands; the sign-off analysis takes the bumps on a 50 um grid from (25, 25) um. M8 and M9 carry only power and may not be used for signals over the block.
 
 The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top and the shards. Drop in the package and bumps is outside that budget. With every macro accessed in every cycle, the 65 SRAMs take about 155 mW. The full virus power is given by the power run of the block.
 

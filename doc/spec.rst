@@ -588,7 +588,7 @@ Bumps sit on a 50 um checkerboard of alternating VDD and VSS and land on M9. M8 
    * - shard
      - M1 and M2 rails; M5 and M6 straps, the M5 straps reaching the macros' M4 supply pins; M7 straps over the whole height, which are the block's supply pins
    * - top
-     - M8 straps across the row, landing on the shards' M7; M9 straps under the bump columns; the strip's own rails and straps as in the shard
+     - M8 and M9 filled with 2 um straps of each net in turn, M8 landing on the shards' M7 and each bump on the M9 straps of its net under its pad; the strip's own rails and straps as in the shard
 
 A 72 um strip lies under one or two bump columns, so the virus current would crowd under the macros and comparators of a strip that has only one. M8 across the row lets each shard draw from its neighbours' columns as well, and the M7 pins along the full height of the shard spread the current into its grid.
 
