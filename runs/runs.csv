@@ -15,3 +15,9 @@ shard_route_4,rse_shard,6_final,36.6,0.0,6.5,181 tracks over adjusted capacity (
 shard_route_5,rse_shard,6_final,25.9,0.0,6.1,162 tracks over adjusted capacity (tightest gcell 111%),0,12973
 shard_place_4,rse_shard,3_place,-92.2,-2152.0,-4.3,0 (tightest gcell 108%),not routed,12647
 top_place_4,rse_top,3_place,36.9,0.0,1.7,0 (tightest gcell 102%),not routed,198609
+shard_route_6,rse_shard,6_final,61.3,0.0,5.9,544 tracks over capacity after global routing,0,13020
+top_route_1,rse_top,6_final,-59.2,-455.9,5.9,not kept,0,not kept
+top_route_2,rse_top,6_final,34.3,0.0,8.4,not kept,0,not kept
+top_route_3,rse_top,6_final,-77.0,-2396.7,4.6,87 tracks over capacity (504406 in the first routes),0,not kept
+top_route_4,rse_top,6_final,-68.2,-1906.2,2.7,not kept,0,not kept
+top_route_5,rse_top,6_final,13.5,0.0,4.7,119 tracks over capacity (445695 in the first routes),0,199857

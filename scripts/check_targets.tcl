@@ -84,7 +84,9 @@ proc area_of {insts} {
   }
   return $area
 }
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# A DEF keeps no core outline, and the top's rows fill only its southern
+# strip, so the core is taken from the lowest row to the die's north edge
+set core_area [expr {[microns [$die dx]] * ([microns [$die yMax]] - [microns [$core yMin]])}]
 set utilization [expr {100.0 * [area_of [concat $cells $taps $macros]] / $core_area}]
 if {$design eq "rse_shard"} {
   # The outline was sized for 54%. Hold repair moves the routed figure by
@@ -101,6 +103,7 @@ if {$design eq "rse_shard"} {
   }
   set filled [expr {$row_area > 0 ? 100.0 * [area_of [concat $cells $taps]] / $row_area : 0.0}]
   pass [format "cells and taps fill %.1f%% of the rows' %.0f um2 (no target)" $filled $row_area]
+  pass [format "cells, taps and macros fill %.1f%% of the %.0f um2 core (no target)" $utilization $core_area]
 }
 
 # SLVT share of the logic cells
