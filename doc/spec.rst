@@ -436,7 +436,7 @@ Both levels have full scan. Chains never mix clocks. The RTL ties the shard's ``
    * - top
      - 0 to 7
      - ``clk``
-     - chain k enters at ``scan_in[k]``, runs through chains 0 to 3 of ``u_shard<k>`` in turn and the top's core flops, and leaves at ``scan_out[k]``
+     - chain k enters at ``scan_in[k]``, runs through chains 0 to 3 of ``u_shard<k>`` in turn and then through an eighth of the top's core flops, and leaves at ``scan_out[k]``
    * - top
      - 8
      - ``mgmt_clk``
@@ -572,7 +572,7 @@ The top places the eight shards side by side along the north, at a pitch of 81.7
    * - ``rse_csr``, ``rse_cdc``
      - west end of the strip, beside the control port
 
-The header pins (1,042 with the tag, valid and ready) are grouped in the middle of the south edge, about 75 um of it at 0.144 um on each of M3 and M5, and the 66 descriptor pins beside them. The control port, ``mgmt_clk``, ``mgmt_rst_n`` and the test ports are on the west edge. ``clk`` and ``rst_n`` enter at the middle of the south edge. The key and command broadcast run east and west along the top of the strip, under the shards' pins.
+The header pins (1,042 with the tag, valid and ready) are grouped in the middle of the south edge, about 75 um of it at 0.144 um on each of M3 and M5, and the 66 descriptor pins beside them. The control port, ``mgmt_clk`` and ``mgmt_rst_n`` are on the west edge. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` enter at the middle of the south edge, and each chain's ``scan_in`` and ``scan_out`` lie on the south edge under its shard. The key and command broadcast run east and west along the top of the strip, under the shards' pins.
 
 Power grid
 ----------
