@@ -80,6 +80,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
 
 # global route, with antenna repair
+# Repair slew with a fifth in hand, since the router's detours added up to
+# 60 ps of slew behind BUFx2 drivers of 130 um wires (top_route_5)
+export SLEW_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
