@@ -4,8 +4,9 @@
 # Bumps stand on a 50 um checkerboard from (25, 25) um, VDD and VSS in turn,
 # VDD at (25, 25). A bump counts only where its pad, 16 um across, lies
 # wholly on the die. Each bump feeds every M9 strap of its own net that runs
-# under its pad, at three heights across the pad. The straps are read from
-# the layout, since pdngen places them by their centre lines.
+# under its pad, at those of three heights across the pad that the strap
+# reaches. The straps are read from the layout, since pdngen places them by
+# their centre lines.
 
 import argparse
 import re
@@ -79,13 +80,12 @@ def main():
     for net, x, y in bumps(die):
         # every strap of the bump's net under its pad
         under = [box for box in wires.get(net, []) if box[2] - box[0] < box[3] - box[1]
-                 and box[0] < x + PAD / 2 and box[2] > x - PAD / 2
-                 and box[1] <= y + min(HEIGHTS) and box[3] >= y + max(HEIGHTS)]
-        if not under:
+                 and box[0] < x + PAD / 2 and box[2] > x - PAD / 2]
+        fed = [((box[0] + box[2]) / 2, y + height) for box in sorted(under) for height in HEIGHTS
+               if box[1] <= y + height <= box[3]]
+        if not fed:
             sys.exit(f"bump-sources: no {LAYER} strap of {net} runs under the bump at ({x:g}, {y:g})")
-        for box in sorted(under):
-            centre = (box[0] + box[2]) / 2
-            points[net].extend((round(centre, 3), y + height) for height in HEIGHTS)
+        points[net].extend((round(centre, 3), height) for centre, height in fed)
         count += 1
     print(f"bump-sources: {count} bumps, {sum(map(len, points.values()))} feed points on a {die[2]:g} x {die[3]:g} um die", file=sys.stderr)
 

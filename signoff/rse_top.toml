@@ -355,22 +355,17 @@ VSS = [
     ["M9", 473, 331], ["M9", 479, 319], ["M9", 479, 325], ["M9", 479, 331],
     ["M9", 569, 319], ["M9", 569, 325], ["M9", 569, 331], ["M9", 575, 319],
     ["M9", 575, 325], ["M9", 575, 331], ["M9", 581, 319], ["M9", 581, 325],
-    ["M9", 581, 331], ["M9", 17, 369], ["M9", 17, 375], ["M9", 17, 381],
-    ["M9", 23, 369], ["M9", 23, 375], ["M9", 23, 381], ["M9", 29, 369],
-    ["M9", 29, 375], ["M9", 29, 381], ["M9", 119, 369], ["M9", 119, 375],
-    ["M9", 119, 381], ["M9", 125, 369], ["M9", 125, 375], ["M9", 125, 381],
-    ["M9", 131, 369], ["M9", 131, 375], ["M9", 131, 381], ["M9", 221, 369],
-    ["M9", 221, 375], ["M9", 221, 381], ["M9", 227, 369], ["M9", 227, 375],
-    ["M9", 227, 381], ["M9", 233, 369], ["M9", 233, 375], ["M9", 233, 381],
-    ["M9", 317, 369], ["M9", 317, 375], ["M9", 317, 381], ["M9", 323, 369],
-    ["M9", 323, 375], ["M9", 323, 381], ["M9", 329, 369], ["M9", 329, 375],
-    ["M9", 329, 381], ["M9", 419, 369], ["M9", 419, 375], ["M9", 419, 381],
-    ["M9", 425, 369], ["M9", 425, 375], ["M9", 425, 381], ["M9", 431, 369],
-    ["M9", 431, 375], ["M9", 431, 381], ["M9", 521, 369], ["M9", 521, 375],
-    ["M9", 521, 381], ["M9", 527, 369], ["M9", 527, 375], ["M9", 527, 381],
-    ["M9", 533, 369], ["M9", 533, 375], ["M9", 533, 381], ["M9", 617, 369],
-    ["M9", 617, 375], ["M9", 617, 381], ["M9", 623, 369], ["M9", 623, 375],
-    ["M9", 623, 381], ["M9", 629, 369], ["M9", 629, 375], ["M9", 629, 381],
+    ["M9", 581, 331], ["M9", 17, 369], ["M9", 17, 375], ["M9", 23, 369],
+    ["M9", 23, 375], ["M9", 29, 369], ["M9", 29, 375], ["M9", 119, 369],
+    ["M9", 119, 375], ["M9", 125, 369], ["M9", 125, 375], ["M9", 131, 369],
+    ["M9", 131, 375], ["M9", 221, 369], ["M9", 221, 375], ["M9", 227, 369],
+    ["M9", 227, 375], ["M9", 233, 369], ["M9", 233, 375], ["M9", 317, 369],
+    ["M9", 317, 375], ["M9", 323, 369], ["M9", 323, 375], ["M9", 329, 369],
+    ["M9", 329, 375], ["M9", 419, 369], ["M9", 419, 375], ["M9", 425, 369],
+    ["M9", 425, 375], ["M9", 431, 369], ["M9", 431, 375], ["M9", 521, 369],
+    ["M9", 521, 375], ["M9", 527, 369], ["M9", 527, 375], ["M9", 533, 369],
+    ["M9", 533, 375], ["M9", 617, 369], ["M9", 617, 375], ["M9", 623, 369],
+    ["M9", 623, 375], ["M9", 629, 369], ["M9", 629, 375],
 ]
 
 # The shard is a hardened block with a sign-off of its own, whose mutants
