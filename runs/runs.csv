@@ -23,3 +23,4 @@ top_route_4,rse_top,6_final,-68.2,-1906.2,2.7,not kept,0,not kept
 top_route_5,rse_top,6_final,13.5,0.0,4.7,119 tracks over capacity (445695 in the first routes),0,199857
 top_route_6,rse_top,6_final,15.3,0.0,7.7,78 tracks over capacity (445342 in the first routes),0,199729
 top_route_7,rse_top,6_final,15.6,0.0,4.7,not kept,0,not kept
+top_route_8,rse_top,5_route,not extracted,not extracted,not extracted,not kept,27773,not kept

@@ -53,3 +53,12 @@ net (``top_route_7``, not committed) made the skew worse, 162.6 ps at SS: the
 pin's 25 fF slowed the whole branch, the top's registers on it to 831.1 ps,
 and the SRAM itself still came at 781.0 ps. The SRAM wants its own buffer fed
 from a higher level of the tree.
+
+A trial that barred the cut layers V1 to V5 over the whole shard in its
+abstract, so that the top could drop no via onto the inner part of a pin
+(``top_route_8``, not committed), left 27,773 violations after detailed
+routing, the router naming the wires over the shards. The abstract went back
+to its committed form, and the top rebuilt from it gave the same slack as
+``top_route_6``. The V4 markers want a narrower cure: a cut obstruction only
+along the pins' inner parts, or pins that stop at the edge with the wire's
+end-of-line room kept clear inside the shard.
