@@ -36,7 +36,7 @@ The Makefile builds every view from a clean checkout, for the top and for the sh
 
 The SRAM macro views have one timing and power table each, so the SRAM timing inside the Liberty models and every power and IR figure of the block are estimates. Sign-off reads copies of them made by ``make sram-power``, whose power tables give the specification's full-access power (3.0, 1.8 and 1.1 mW) and whose timing is the kit's.
 
-The shard's LEF is written from its routed database, one Liberty view for each corner in a session of its own (SS, TT and FF) from constraints without a driving cell. It keeps the shard's exact shapes within 2 um of its edge and closes the rest of each layer, and the shard's own wire on each pin is part of that pin. It keeps no via cut, so the top's vias at the shard's pins can meet the shard's own near the edge (see the open items in the README).
+The shard's LEF is written from its routed database, one Liberty view for each corner in a session of its own (SS, TT and FF) from constraints without a driving cell. It keeps the shard's exact shapes within 2 um of its edge and closes the rest of each layer, and the shard's own wire on each pin is part of that pin. Near the pins the top's V4 vias can still break the deck's V4 spacing against the shard's own cuts (see the open items in the README).
 
 Clocks
 ------

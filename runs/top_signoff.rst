@@ -15,9 +15,11 @@ bump sources of 20de404), recorded with ``--record``. The shard under it is
    SIGNOFF FAIL rse_top (not signed off): 27 passed; failed: ir, drc
 
 The DRC markers lie along the shards' south edge (y = 54.04 um), where the
-top's V4 vias at the shard pins meet the shard's own: the shard's abstract
-keeps its metal near the edge but no cut layer, so the top's router could
-not see them. Every other check passed: slack at SS, TT and FF in both modes
+top's V4 vias at the shard pins meet the shard's own cuts. The router left no
+violation, and the shard's abstract does carry its cuts within 2 um of the
+edge, so the router's via spacing and the deck's V4.S.1-2-3 differ there.
+The first top (``top_signoff_1``), whose abstract covered the pins whole, had
+no V4 marker: the top's vias then stood outside the shard. Every other check passed: slack at SS, TT and FF in both modes
 (setup +23.7 ps at SS, hold +7.7 ps at FF), electrical,
 clocks, crossings, equivalence with the synthesized netlist and with the RTL,
 gate-level simulation of both netlists from random start states, routing,
@@ -58,7 +60,7 @@ A trial that barred the cut layers V1 to V5 over the whole shard in its
 abstract, so that the top could drop no via onto the inner part of a pin
 (``top_route_8``, not committed), left 27,773 violations after detailed
 routing, the router naming the wires over the shards. The abstract went back
-to its committed form, and the top rebuilt from it gave the same slack as
-``top_route_6``. The V4 markers want a narrower cure: a cut obstruction only
-along the pins' inner parts, or pins that stop at the edge with the wire's
-end-of-line room kept clear inside the shard.
+to its committed form, and the top rebuilt from it is ``top_route_6`` again
+(the same DEF). A narrower cure, cut obstructions only over the pins' inner
+parts, was written but not run: the views step did not see the change of
+its helper script, which the flow's step keys now follow.

@@ -163,7 +163,8 @@ def step_key(previous, names, values, scripts):
                 for path in with_sourced(word):
                     digest.update(file_digest(path).encode())
     for script in scripts:
-        digest.update(file_digest(script).encode())
+        for path in with_sourced(script):
+            digest.update(file_digest(path).encode())
     return digest.hexdigest()
 
 

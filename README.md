@@ -40,7 +40,7 @@ Known weaknesses:
 - Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
 - The top's routing moves setup by 60 to 110 ps from the placement estimate on the buses that cross the row (the shards' command responses into `u_maint` and results into `u_merge`), and the top met timing after routing by 15 ps: the last four trial tops ranged from -77 to +34 ps (runs/top_route_clock.rst).
-- The top's V4 vias at the shards' pins meet the shards' own V4 vias at the edge, which the shard's abstract does not show, so the top's router cannot see them (71 markers of V4 spacing in the windows that were checked).
+- The top's V4 vias at the shards' pins meet the shards' own V4 cuts at the edge (71 markers of V4 spacing in the windows that were checked). The router left no violation by the LEF's via rules, and the shard's abstract carries its cuts within 2 um of its edge, so the deck's rule and the LEF's differ there; the cause is not yet found.
 - Figures that rest on the SRAM views are estimates: their timing is typical only (derated by 10%), and their power is the specification's full-access figure charged at every clock edge.
 
 ## RTL freeze
