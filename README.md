@@ -31,7 +31,7 @@ Each figure names the run and the commit it came from (runs/runs.csv and the rec
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants in CI, the whole RTL (frozen), constraints by mode, and both levels routed to GDS with their hand-off views. The shard is signed off: `signoff run signoff/rse_shard.toml` gave SIGNOFF PASS (`shard_signoff_2`, recorded in runs/signoff.csv). The project's own checks pass on both routed levels: the scan flush through all 4 chains of the shard and all 9 of the top (8 of 6,588 flops through the shards and one of 91 on the management clock), the four-state reset check of both levels' RTL, the implementation targets, the shard's latency, and flat timing of the top with its eight shards at SS and FF in both modes.
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants in CI, the whole RTL (frozen), constraints by mode, and both levels routed to GDS with their hand-off views. The shard is signed off: `signoff run signoff/rse_shard.toml` gave SIGNOFF PASS (`shard_signoff_2`, recorded in runs/signoff.csv). The project's own checks pass on both routed levels: the scan flush through all 4 chains of the shard and all 9 of the top (eight of 6,588 flops each through the shards, and one of 91 on the management clock), the four-state reset check of both levels' RTL, the implementation targets, the shard's latency, and flat timing of the top with its eight shards at SS and FF in both modes.
 
 Open, each with its figure in signoff/pending: `signoff run signoff/rse_top.toml` gave SIGNOFF FAIL on `top_route_6` (`top_signoff_3`, 27 checks passed, failed: ir and drc). The top's static IR drop on VSS is 2.12% at the virus power (1.4% allowed), and core skew across the hierarchy is 101.8 ps at SS (100 ps allowed). The top's DRC found 71 markers of V4 spacing along the shards' south edge, in the 507 of its 2,535 windows that the deck ran on. The top is therefore not signed off, and the design is not signed off.
 
@@ -39,8 +39,9 @@ Known weaknesses:
 - In the top's IR analysis each shard's 26 mW enters the top's grid at a single node in the middle of the shard, not over its 14 M7 supply pins; both rails' worst nodes are those points, so the top's figures mix the grid's drop with that crowding. The top's own cells drop at most 0.97% on VSS and 0.91% on VDD at the virus power (clock leaf buffers of the ingress register), within the 1.4%.
 - Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
-- The top's routing moves setup by 60 to 110 ps from the placement estimate on the buses that cross the row (the shards' command responses into `u_maint` and results into `u_merge`), and the top met timing after routing by 15 ps: the last four trial tops ranged from -77 to +34 ps (runs/top_route_clock.rst).
+- The top's routing moves setup by 60 to 110 ps from the placement estimate on the buses that cross the row (the shards' command responses into `u_maint` and results into `u_merge`), and the top met timing after routing by 15 ps by the flow's own timing: the six routed tops of this work ranged from -77.0 to +34.3 ps (runs/runs.csv, runs/top_route_clock.rst).
 - The top's V4 vias at the shards' pins meet the shards' own V4 cuts at the edge (71 markers of V4 spacing in the windows that were checked). The router left no violation by the LEF's via rules, and the shard's abstract carries its cuts within 2 um of its edge, so the deck's rule and the LEF's differ there; the cause is not yet found.
+- In the virus window the read data of ways 2 and 3 do not change, because the entries that the reload reads there are empty. The SRAM views charge an access at every clock edge whatever the data, so the virus power is not lowered by it, but the data-path switching behind those ways is.
 - Figures that rest on the SRAM views are estimates: their timing is typical only (derated by 10%), and their power is the specification's full-access figure charged at every clock edge.
 
 ## RTL freeze
