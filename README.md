@@ -26,8 +26,8 @@ Each figure names the run and the commit it came from (runs/runs.csv and the rec
 | static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | 0.66% (VSS, at `sram_clkbuf_5`) | `make ir-map-rse_shard` on `shard_signoff_2` | met (estimate) |
 | static IR drop, top | 1.75% per rail at 1.25 times virus power | VDD 1.32%, VSS 2.65%, both at a shard's single load node | `make ir-map-rse_top` on `top_signoff_3` | VSS missed, in signoff/pending |
 | cells | about 24,000 per shard, 14,000 top | 21,536 per shard, 11,597 top at synthesis; 183,834 logic cells in all, 255,597 placed with taps and buffers | `shard_signoff_2`, `top_signoff_3` | recorded |
-| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `make ci` in a fresh clone (12 passed, 0 failed), 30871be | met |
-| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `make ci` in a fresh clone, 30871be | met; two equivalent survivors listed below |
+| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `make ci` in a fresh clone (12 passed, 0 failed in about 12 minutes), c22910f | met |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `shard_signoff_2`, `top_signoff_3`; `make ci` in a fresh clone, c22910f | met; two equivalent survivors listed below |
 
 ## What is closed and what is open
 
