@@ -39,8 +39,9 @@ Causes and fixes, each in its own commit:
 - The top's grid had a pair of 1.6 um M9 straps every 50 um and 1.6 um M8
   straps every 10 um, and each bump fed one point. M8 and M9 now carry 2 um
   straps at 1 um spacing, and each bump feeds its straps over its pad
-  (49f1936); see ``top_grid_ir.rst``.
-- Skew across the hierarchy and the top's setup: ``top_route_clock.rst``.
+  (49f1936); see the record Top power grid: static IR drop.
+- Skew across the hierarchy and the top's setup: see the record Top routing:
+  one clock across the hierarchy.
 
 Passed on the first run at both levels: lock, design, bench, mutants,
 placement, grid, macros, electrical, clocks, sdc, constrained, exceptions,

@@ -39,7 +39,7 @@ Known weaknesses:
 - In the top's IR analysis each shard's 26 mW enters the top's grid at a single node in the middle of the shard, not over its 14 M7 supply pins; both rails' worst nodes are those points, so the top's figures mix the grid's drop with that crowding. The top's own cells drop at most 0.97% on VSS and 0.91% on VDD at the virus power (clock leaf buffers of the ingress register), within the 1.4%.
 - Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
-- The top's routing moves setup by 60 to 110 ps from the placement estimate on the buses that cross the row (the shards' command responses into `u_maint` and results into `u_merge`), and the top met timing after routing by 15 ps by the flow's own timing: the six routed tops of this work ranged from -77.0 to +34.3 ps (runs/runs.csv, runs/top_route_clock.rst).
+- The top's routing moves setup by 60 to 110 ps from the placement estimate on the buses that cross the row (the shards' command responses into `u_maint` and results into `u_merge`), and the top met timing after routing by 15 ps by the flow's own timing: the six routed tops of this work ranged from -77.0 to +34.3 ps (the run table, and the run record Top routing: one clock across the hierarchy).
 - The top's V4 vias at the shards' pins meet the shards' own V4 cuts at the edge (71 markers of V4 spacing in the windows that were checked). The router left no violation by the LEF's via rules, and the shard's abstract carries its cuts within 2 um of its edge, so the deck's rule and the LEF's differ there; the cause is not yet found.
 - In the virus window the SRAM read data of ways 2 and 3 do not change (seen in the activity of the shard's power run); why has not been looked into. The SRAM views charge an access at every clock edge whatever the data, so the macros' power is not lowered by it, but the switching of the logic behind those ways may be.
 - Figures that rest on the SRAM views are estimates: their timing is typical only (derated by 10%), and their power is the specification's full-access figure charged at every clock edge.
