@@ -71,8 +71,8 @@ checks. LVS traced all 29,039 nets with no open or short, and every one of
 the 595 ports has its label on its pin, so the pins need no copy on another
 datatype. The DRC deck ran on 55 of the die's 272 windows and found nothing
 in the rules that it judges. The routed netlist is proved equal to the RTL
-with ``scan_en`` held at 0 (``make eqcheck-rse_shard`` on ``final.v`` with
-``EQCHECK_SCAN=1``, 19 s).
+with ``scan_en`` held at 0 (the equivalence target of tools/README.rst on
+``final.v``, with the scan chains taken as stitched, 19 s).
 
 Unchecked here: antenna, power, ir, corners, parasitics and the function
 checks. The SRAM timing views are typical only, so every path through a macro
