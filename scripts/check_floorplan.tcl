@@ -4,54 +4,12 @@
 # SC_LEF, ADDITIONAL_LEFS, DESIGN_NAME, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y) and the placed DEF in LAYOUT_DEF.
 
-set failures 0
-
-proc pass {message} {
-  puts "check: ok   $message"
-}
-
-proc fail {message} {
-  upvar #0 failures failures
-  incr failures
-  puts "check: FAIL $message"
-}
-
-proc expect {condition message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    pass $message
-  } else {
-    fail $message
-  }
-}
-
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
+set ::check_tag check
+source [file join [file dirname [info script]] layout_checks.tcl]
 
 # Read the design
-foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS DESIGN_NAME LAYOUT_DEF
-              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "check: FAIL setting $name is missing"
-    exit 1
-  }
-}
-if {![file exists $::env(LAYOUT_DEF)]} {
-  puts "check: FAIL no placed design at $::env(LAYOUT_DEF)"
-  exit 1
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(LAYOUT_DEF)
-set block [ord::get_db_block]
+set block [read_layout {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} placed]
 set design $::env(DESIGN_NAME)
-if {[$block getName] ne $design} {
-  puts "check: FAIL the DEF holds [$block getName], not $design"
-  exit 1
-}
-puts "check: $design from $::env(LAYOUT_DEF)"
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]

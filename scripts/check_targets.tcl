@@ -4,53 +4,12 @@
 # SC_LEF, ADDITIONAL_LEFS, DESIGN_NAME) and the final DEF in LAYOUT_DEF.
 # These are the specification's targets that sign-off does not measure.
 
-set failures 0
-
-proc pass {message} {
-  puts "targets: ok   $message"
-}
-
-proc fail {message} {
-  upvar #0 failures failures
-  incr failures
-  puts "targets: FAIL $message"
-}
-
-proc expect {condition message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    pass $message
-  } else {
-    fail $message
-  }
-}
-
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
+set ::check_tag targets
+source [file join [file dirname [info script]] layout_checks.tcl]
 
 # Read the design
-foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS DESIGN_NAME LAYOUT_DEF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "targets: FAIL setting $name is missing"
-    exit 1
-  }
-}
-if {![file exists $::env(LAYOUT_DEF)]} {
-  puts "targets: FAIL no design at $::env(LAYOUT_DEF)"
-  exit 1
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(LAYOUT_DEF)
-set block [ord::get_db_block]
+set block [read_layout {} routed]
 set design $::env(DESIGN_NAME)
-if {[$block getName] ne $design} {
-  puts "targets: FAIL the DEF holds [$block getName], not $design"
-  exit 1
-}
-puts "targets: $design from $::env(LAYOUT_DEF)"
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
