@@ -26,3 +26,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# The outline at RTL freeze: 54% utilization of the routed shard's 13,020 um2
+# of cells and macros is 24,111 um2, rounded up to the macro columns and the
+# row pitch of the 4.5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 24400

@@ -88,3 +88,9 @@ min = 1000
 [[goal]]
 figure = "bench_desc_latency_max"
 max = 18
+
+# The outline at RTL freeze: eight shards in a row with channels under 10 um,
+# over the southern strip of the top's logic
+[[goal]]
+figure = "die_area_um2"
+max = 250000
