@@ -28,10 +28,6 @@ hash:
 synth-rse_top: views-rse_shard
 views-rse_shard: synth-rse_shard
 
-# prove the placed netlist of a level equal to its RTL
-eqcheck-place-%:
-	$(MAKE) --no-print-directory eqcheck-$* EQCHECK_NETLIST_$*=$(BUILD)/$*/flow/placed.v EQCHECK_SCAN=1
-
 # run lock, design and bench checks of one level
 bench-%: sram-power
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench

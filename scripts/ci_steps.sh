@@ -58,7 +58,7 @@ top_job=$!
 
 # place the shard and hold it to its targets meanwhile
 step place_shard make place-rse_shard THREADS=4
-step equivalence_shard make eqcheck-place-rse_shard THREADS=4
+step equivalence_shard make equivalence-place-rse_shard THREADS=4
 step floorplan_shard make check-floorplan-rse_shard
 step early_shard signoff_step build/ci/shard_early.log \
   signoff run signoff/rse_shard.toml --early build/rse_shard/flow/placed.def -j 4 --out build/signoff/rse_shard.early

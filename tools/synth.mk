@@ -14,7 +14,7 @@ EQCHECK_NETLIST_rse_top ?= $(BUILD)/rse_top/synth/synth.v
 EQCHECK_SCAN ?= 0
 EQCHECK_WALL_S ?= 1800
 
-.PHONY: $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS)) synth-always
+.PHONY: $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equivalence-,$(SYNTH_LEVELS)) synth-always
 
 # Sources of a level, as its file list names them
 synth_sources = $(addprefix rtl/,$(shell sed -e 's/#.*//' tools/$(1).f))
@@ -44,11 +44,15 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha256
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 
 # Prove a netlist of the level equal to the RTL
-eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v
+equivalence-$(1): $(BUILD)/$(1)/synth/synth.v
 	@tclsh tools/eqcheck.tcl $(1) $$(EQCHECK_NETLIST_$(1)) $(BUILD) $(EQCHECK_SCAN) $(EQCHECK_WALL_S) $(THREADS)
 
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# Prove the placed netlist of a level, scan stitched, equal to its RTL
+equivalence-place-%:
+	$(MAKE) --no-print-directory equivalence-$* EQCHECK_NETLIST_$*=$(BUILD)/$*/flow/placed.v EQCHECK_SCAN=1
 
 synth-always:
