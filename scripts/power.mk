@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 TARGETS_OUT := $(BUILD)/targets
 POWER_LEVELS := rse_shard rse_top
 
-.PHONY: sram-power bump-sources latency-rse_shard \
+.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top \
 	$(foreach level,$(POWER_LEVELS),ir-map-$(level) targets-$(level))
 
 # SRAM views at the specification's full-access power, which sign-off reads
@@ -48,3 +48,18 @@ ifeq ($(LATENCY_LOG),)
 else
 	$(PYTHON) scripts/check_latency.py $(LATENCY_LOG)
 endif
+
+# Static drop of the top with each shard's current spread over its pins, at
+# 1.25 times the virus power, from the top's and the shard's sign-off runs
+SPREAD_OUT := $(TARGETS_OUT)/rse_top/ir_spread
+ASAP7_LEF := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+ir-spread-rse_top:
+	$(PYTHON) scripts/ir_spread.py --def $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def) \
+		--lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach lef,$(wildcard $(ASAP7_LEF)/asap7sc7p5t_*.lef),--lef $(lef)) \
+		--lef $(ASAP7_LEF)/fakeram7_256x32.lef \
+		--block rse_shard=$(or $(SHARD_LEF),$(BUILD)/rse_shard/flow/results/asap7/rse_shard/base/final/rse_shard.lef) \
+		--block-power rse_shard=$(SIGNOFF_OUT)/rse_shard/report.json \
+		--power $(SIGNOFF_OUT)/rse_top/power/instances.tsv \
+		--config signoff/rse_top.toml --limits signoff/rse_top.limits.toml \
+		--out $(SPREAD_OUT) --openroad $(OPENROAD) $(SPREAD_ARGS)
