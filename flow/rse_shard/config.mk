@@ -60,7 +60,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/shard_pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/shard_via_band.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -1,15 +1,56 @@
 #!/usr/bin/env python3
-"""Give a block abstract's pins the block's own wire on them."""
+"""Give a block abstract's pins the block's own wire on them, and state its cuts near the edges."""
 
+import argparse
 import re
 import sys
+
+# The abstract details the block's shapes within this distance of each edge
+EDGE_DETAIL_UM = 2.0
+CUT_LAYERS = ("V2", "V3", "V4", "V5", "V6")
+
+
+def layer_numbers(technology):
+    """GDS layer of each cut layer, from the layer map of the kit's KLayout technology."""
+    with open(technology) as handle:
+        text = handle.read()
+    numbers = {}
+    for name, layer, datatype in re.findall(r"'(\w+) : (\d+)/(\d+)'", text):
+        numbers.setdefault(name, (int(layer), int(datatype)))
+    missing = [name for name in CUT_LAYERS if name not in numbers]
+    if missing:
+        sys.exit(f"abstract pins: no GDS layer for {', '.join(missing)} in {technology}")
+    return numbers
+
+
+def edge_cuts(gds, technology):
+    """The block's cuts within reach of the top: those in the detailed band along each edge."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    outline = top.dbbox()
+    inner = outline.enlarged(-EDGE_DETAIL_UM - 0.1, -EDGE_DETAIL_UM - 0.1)
+    numbers = layer_numbers(technology)
+    cuts = {}
+    for name in CUT_LAYERS:
+        index = layout.find_layer(*numbers[name])
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index)) - db.Region(inner.to_itype(layout.dbu))
+        boxes = sorted({(box.left, box.bottom, box.right, box.top)
+                        for box in (polygon.bbox().to_dtype(layout.dbu) for polygon in region.each())})
+        if boxes:
+            cuts[name] = boxes
+    return cuts
 
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def main(path):
+def main(path, gds=None, technology=None):
     with open(path) as handle:
         lines = handle.read().split("\n")
 
@@ -61,15 +102,34 @@ def main(path):
         keep.append((number, line))
 
     # Write the pins with their wires, and the obstructions that remain
+    # The block's cuts near its edges go in as obstructions on their layers,
+    # since the top's router must keep its own cuts their spacing away.
+    cuts = edge_cuts(gds, technology) if gds else {}
     output = []
     for number, line in keep:
+        if cuts and line.split()[:1] == ["OBS"]:
+            output.append(line)
+            for name, boxes in cuts.items():
+                output.append(f"    LAYER {name} ;")
+                output.extend(f"     RECT  {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;" for a, b, c, d in boxes)
+            continue
         output.append(line)
         output.extend(moved.get(number, []))
     with open(path, "w") as handle:
         handle.write("\n".join(output))
     print(f"abstract pins: {sum(len(shapes) for shapes in moved.values())} shapes of the block's "
           f"wires moved onto {len(moved)} pin shapes of {path}")
+    if gds:
+        print(f"abstract pins: {sum(len(boxes) for boxes in cuts.values())} cuts within {EDGE_DETAIL_UM} um "
+              f"of the edges stated on {', '.join(cuts)}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef", help="abstract to rewrite in place")
+    parser.add_argument("--gds", help="the block's layout, whose cuts near the edges are stated")
+    parser.add_argument("--technology", help="KLayout technology file with the layer map")
+    arguments = parser.parse_args()
+    if bool(arguments.gds) != bool(arguments.technology):
+        sys.exit("abstract pins: --gds and --technology go together")
+    main(arguments.lef, arguments.gds, arguments.technology)

@@ -41,10 +41,13 @@ write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 # south edge, and the top's router then finds no access to any of them.
 # The block's own wire on each pin joins the pin, since as an obstruction
 # it broke the M5 end-of-line keep-out of every top wire that met the pin.
+# The block's cuts near its edges are stated, since the top's cuts on the
+# pins otherwise met them within the cut spacing.
 if {$stage eq "3_place"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 } else {
   write_abstract_lef -bloat_factor 0 -edge_detail 2 $views/$::env(DESIGN_NAME).lef
-  exec python3 [file join [file dirname [info script]] abstract_pins.py] $views/$::env(DESIGN_NAME).lef
+  exec python3 [file join [file dirname [info script]] abstract_pins.py] $views/$::env(DESIGN_NAME).lef \
+    --gds $::env(RESULTS_DIR)/6_final.gds --technology $::env(KLAYOUT_TECH_FILE)
 }
 puts "views: wrote the $corner timing view and the abstract of $::env(DESIGN_NAME) from $stage"

@@ -16,6 +16,14 @@ set middle [expr {($die_llx + $die_urx) / 2.0}]
 # clear of them. These figures follow the M5 straps of shard_pdn.tcl.
 set ::shard_pins_m5_straps {offset 2.7 pitch 5.4 span 0.312 clearance 0.1}
 
+# The top lands its vias on the outer end of each pin, and the shard's own
+# vias onto the pin must stand further in than the cut spacing (34 nm), or
+# the two meet across the edge where neither router sees the other. Every
+# pin reaches 0.2 um in, and shard_via_band.tcl keeps the shard's signal
+# vias out of the outer 0.1 um.
+set ::shard_pins_depth 0.2
+set ::shard_pins_width {M3 0.018 M5 0.024}
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -57,7 +65,8 @@ proc place_row {names x_from x_to y} {
     if {$layer eq "M5" && [on_m5_strap $x]} {
       set layer M3
     }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    set size [list [dict get $::shard_pins_width $layer] $::shard_pins_depth]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
     incr index
   }
   puts "pin placement: $count pins from x $x_from to $x_to"
@@ -92,7 +101,9 @@ foreach name $all_ports {
 }
 
 # Place the clock at the middle, then the groups
-place_pin -pin_name clk -layer M5 -location [list $middle $die_lly] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $middle $die_lly] \
+  -pin_size [list [dict get $::shard_pins_width M5] $::shard_pins_depth] -force_to_die_boundary
 place_row [concat $outputs $controls] [expr {$die_llx + 1.0}] [expr {$middle - 0.3}] $die_lly
 place_row [concat $center_inputs $inputs] [expr {$middle + 0.3}] [expr {$die_urx - 1.0}] $die_lly
 puts "pin placement: [llength $all_ports] ports on the south edge"
+
