@@ -24,3 +24,6 @@ top_route_5,rse_top,6_final,13.5,0.0,4.7,119 tracks over capacity (445695 in the
 top_route_6,rse_top,6_final,15.3,0.0,7.7,78 tracks over capacity (445342 in the first routes),0,199729
 top_route_7,rse_top,6_final,15.6,0.0,4.7,not kept,0,not kept
 top_route_8,rse_top,5_route,not extracted,not extracted,not extracted,not kept,27773,not kept
+shard_route_7,rse_shard,5_1_grt,not kept,not kept,not kept,32076 tracks over capacity (103008 in the first routes),not routed,not kept
+shard_route_8,rse_shard,5_route,not kept,not kept,not kept,938 tracks over capacity (38114 in the first routes),not kept,not kept
+shard_route_10,rse_shard,5_route,25.6 (global route),0.0,not kept,86 tracks over capacity (44660 in the first routes),0,not kept
