@@ -80,7 +80,7 @@ STEPS = [
       "CTS_BUF_LIST", "CTS_BUF_DISTANCE", "CTS_CLUSTER_SIZE",
       "CTS_CLUSTER_DIAMETER", "SKIP_CTS_REPAIR_TIMING", "SETUP_SLACK_MARGIN",
       "HOLD_SLACK_MARGIN", "TNS_END_PERCENT",
-      "CELL_PAD_IN_SITES_DETAIL_PLACEMENT"],
+      "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "CLOCK_BALANCE"],
      ["4_1_cts.odb", "4_cts.sdc"]),
     ("4_cts", None, [], ["4_cts.odb"]),
     ("5_1_grt", "global_route",

@@ -68,8 +68,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
 
 # clock tree
 # The shards stay on the tree, whose builder balances them by the insertion
-# delay that their timing views give.
+# delay that their timing views give. After the tree the SRAM and the shards
+# are balanced against the registers on a trial global route.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
+export CLOCK_BALANCE = 1
 export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -85,6 +87,9 @@ export SETUP_SLACK_MARGIN = 40
 export SLEW_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# detailed route, then the clock balance on the extracted routes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_balance_route.tcl
 
 # final report, timed at each corner from the extracted wires
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_metal_rc.tcl

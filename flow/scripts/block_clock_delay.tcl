@@ -3,9 +3,9 @@
 # The tree builder clocks each shard pin early by the insertion delay that
 # the shard's timing view gives, but on the first routed top the shards'
 # registers still ran 65 ps ahead of the top's own (flat timing, slow
-# corner). Buffers at each shard's clock pin close that gap. The shard's
-# insertion is taken as the mean of its view's shortest and longest clock
-# paths, which matched the flat figure within 2 ps.
+# corner). Buffers at each shard's clock pin close that gap, up to the median
+# of the top registers' arrivals. The placement estimate leaves up to 30 ps
+# for the routed top's clock balance to settle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shards {}
@@ -15,46 +15,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc block_clock_insertion {master} {
-  foreach path $::env(SLOW_LIB_FILES) {
-    if {[file tail $path] ne "${master}_slow.lib"} {
-      continue
-    }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set delays {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {![regexp "timing_type : $kind;\[^v\]*values\\(\"(\[0-9.\]+)" $text -> delay]} {
-        error "block clock delay: no $kind in $path"
-      }
-      lappend delays $delay
-    }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
-  }
-  error "block clock delay: no slow view of $master"
-}
-
-proc block_clock_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc block_register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 if {[llength $shards] > 0} {
   # Measure without the derates
   unset_timing_derate
   estimate_parasitics -placement
-  set insertion [block_clock_insertion rse_shard]
-  set target [block_register_mean]
+  set insertion [clock_balance_insertion rse_shard]
+  set target [clock_balance_target]
   puts [format "block clock delay: top registers at %.1f ps, shard insertion %.1f ps" $target $insertion]
 
   # Add buffers at each shard pin until its registers meet the top's
@@ -64,7 +30,7 @@ if {[llength $shards] > 0} {
     lassign [lmap value [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] {expr {$value / double($dbu)}}] pin_x pin_y
     set count 0
     while {$count < 8} {
-      set gap [expr {$target - [block_clock_arrival $name/clk] - $insertion}]
+      set gap [expr {$target - [clock_balance_arrival $name/clk] - $insertion}]
       if {$gap < 6.0} {
         break
       }
@@ -76,7 +42,7 @@ if {[llength $shards] > 0} {
       estimate_parasitics -placement
     }
     puts [format "block clock delay: %s by %d buffers, %.1f ps left" $name $count \
-      [expr {$target - [block_clock_arrival $name/clk] - $insertion}]]
+      [expr {$target - [clock_balance_arrival $name/clk] - $insertion}]]
   }
 
   # Restore the derates

@@ -10,8 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
-# Meet the shards' insertion delay
-source [file join [file dirname [info script]] block_clock_delay.tcl]
+# Balance the SRAMs and the shards against the registers
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  source [file join [file dirname [info script]] sram_clock_balance.tcl]
+  source [file join [file dirname [info script]] block_clock_delay.tcl]
+}
 
 # Report the tree and the slack before repair
 foreach corner $::env(CORNERS) {
