@@ -20,6 +20,8 @@ package rse_tb_env_pkg;
   import rse_pkg::ADDR_COUNTER0;
   import rse_pkg::ADDR_RULE0;
   import rse_pkg::ID_VALUE;
+  import rse_hash_pkg::SELECT_ROWS;
+  import rse_hash_pkg::BUCKET_ROWS;
   import rse_ref_pkg::*;
   import rse_tb_hdr_pkg::*;
   import rse_tb_check_pkg::*;
@@ -63,6 +65,16 @@ package rse_tb_env_pkg;
   // A clear under the same load writes 256 indices in windows of three.
   localparam int CLEAR_BOUND = 12000;
 
+  // The virus preload fills ways 0 and 1 and half of ways 2 and 3. Every
+  // way is read in nearly every cycle of the measuring window, by a lookup
+  // or by the reload's probes, so the read data of a half-full way changes
+  // in a third to a half of the cycles, and that of an empty way never. A
+  // macro whose read data changes in fewer than a fifth of the cycles fails,
+  // because its way then holds too few entries to load the compare and hit
+  // logic behind it.
+  localparam int FILL_FLOOR = 128;
+  localparam int RDATA_CHANGE_FLOOR_PCT = 20;
+
   localparam int STASH_SHARD = 5;
   localparam int DEEP_SHARD = 3;
 
@@ -74,6 +86,32 @@ package rse_tb_env_pkg;
   localparam key_t RANGE_VXLAN_V4 = {24'h0C0DE5, 128'h0000_0000_0000_0000_0000_FFFF_CB00_7100};
   localparam key_t RANGE_VXLAN_V6 = {24'h0C0DE5, 128'h2001_0DB8_0000_0000_0000_0000_0001_0000};
   localparam key_t RANGE_V6 = {24'h000000, 128'h2001_0DB8_0000_0000_0000_0000_0002_0000};
+
+  //--------------------------------------------------------------------
+  // Way macro activity
+
+  // The way macro models count their own pins and read data in the window,
+  // so the counts are found alike in the RTL and in the netlists, and the
+  // testbench reaches into neither. Each model is placed by the u_shard and
+  // g_way parts of its path, which synthesis and layout keep (as in
+  // g_way[2].u_way/u_gid.u_macro of a flat netlist), and by its width.
+  localparam int MACRO_GID = 0;
+  localparam int MACRO_META = 1;
+  localparam int MACROS = 2;
+
+  // Return the digit after the first match of name, past brackets and escapes
+  function automatic int index_after(string path, string name, int limit);
+    int at;
+    int digit;
+    for (int n = 0; n + name.len() < path.len(); n++) begin
+      if (path.substr(n, n + name.len() - 1) != name) continue;
+      at = n + name.len();
+      while (at < path.len() - 1 && (path[at] == "[" || path[at] == "\\")) at++;
+      digit = int'(path[at]) - int'("0");
+      if (digit >= 0 && digit < limit) return digit;
+    end
+    return -1;
+  endfunction
 
   typedef struct {
     bit [15:0] tag;
@@ -982,6 +1020,62 @@ package rse_tb_env_pkg;
       return key;
     endfunction
 
+    // A base key of another form whose range hashes like that of the given
+    // base: VNI and GID[127:112] as given, GID[111:64] solved so that the
+    // select and bucket hashes of the upper bits match, and the low 64 bits
+    // kept. The hashes are linear, so key i of one range then has the shard
+    // and the four buckets of key i of the other.
+    function key_t twin_base(key_t base, bit [23:0] vni, bit [15:0] prefix);
+      bit [47:0]  rows [35];
+      bit         target [35];
+      int         pivot_col [35];
+      bit [151:0] hash_row;
+      bit [47:0]  swap_row;
+      bit         swap_bit;
+      key_t       twin;
+      int         rank;
+      int         pivot;
+      twin = base;
+      twin[151:128] = vni;
+      twin[127:112] = prefix;
+      twin[111:64] = '0;
+      for (int r = 0; r < 35; r++) begin
+        hash_row = r < 3 ? SELECT_ROWS[r] : BUCKET_ROWS[(r - 3) / 8][(r - 3) % 8];
+        rows[r] = hash_row[111:64];
+        target[r] = (^(hash_row & base)) ^ (^(hash_row & twin));
+      end
+
+      // eliminate column by column
+      rank = 0;
+      for (int col = 0; col < 48 && rank < 35; col++) begin
+        pivot = -1;
+        for (int r = rank; r < 35; r++) if (pivot < 0 && rows[r][col]) pivot = r;
+        if (pivot < 0) continue;
+        swap_row = rows[rank];
+        rows[rank] = rows[pivot];
+        rows[pivot] = swap_row;
+        swap_bit = target[rank];
+        target[rank] = target[pivot];
+        target[pivot] = swap_bit;
+        for (int r = 0; r < 35; r++) begin
+          if (r != rank && rows[r][col]) begin
+            rows[r] = rows[r] ^ rows[rank];
+            target[r] = target[r] ^ target[rank];
+          end
+        end
+        pivot_col[rank] = col;
+        rank++;
+      end
+      for (int r = 0; r < rank; r++) twin[64 + pivot_col[r]] = target[r];
+
+      if (rank < 35) fail($sformatf("twin of %038x: hash rows have rank %0d on GID[111:64]", base, rank));
+      if (shard_of(twin) != shard_of(base)) fail($sformatf("twin %038x of %038x: other shard", twin, base));
+      for (int way = 0; way < WAYS; way++)
+        if (bucket_of(way, twin) != bucket_of(way, base))
+          fail($sformatf("twin %038x of %038x: other bucket in way %0d", twin, base, way));
+      return twin;
+    endfunction
+
     // Keys of one shard that all share the same four buckets
     function key_t colliding_key(int shard, int index0, int index1, int index2, int index3);
       key_t upper;
@@ -1068,6 +1162,107 @@ package rse_tb_env_pkg;
       note($sformatf("%s: keys in ways+stash per shard%s", what, line));
     endfunction
 
+    // Report the model's entries per shard and way, and fail a thin way
+    function void fill_report();
+      int used;
+      int lowest [WAYS];
+      string line;
+      foreach (lowest[way]) lowest[way] = BUCKETS;
+      for (int s = 0; s < SHARDS; s++) begin
+        line = "";
+        for (int way = 0; way < WAYS; way++) begin
+          used = 0;
+          for (int index = 0; index < BUCKETS; index++) if (model.shards[s].buckets[way][index].valid) used++;
+          if (used < lowest[way]) lowest[way] = used;
+          line = {line, $sformatf(" %0d", used)};
+        end
+        note($sformatf("shard %0d: entries in ways 0 to 3%s, stash %0d", s, line, model.shards[s].stash_count()));
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        $display("FIGURE virus_way%0d_fill_pct_min %0.1f", way, 100.0 * real'(lowest[way]) / BUCKETS);
+        if (lowest[way] < FILL_FLOOR)
+          fail($sformatf("way %0d holds %0d entries in its emptiest shard, below %0d", way, lowest[way], FILL_FLOOR));
+      end
+    endfunction
+
+    // Print the access rates and read data activity of every way macro over
+    // the window, and fail a macro that was idle or whose read data hardly
+    // changed
+    function void macro_report(longint window_cycles);
+      fakeram_activity_pkg::activity_t found [SHARDS][WAYS][MACROS];
+      int placed [SHARDS][WAYS][MACROS];
+      fakeram_activity_pkg::activity_t macro;
+      string names [MACROS];
+      string name;
+      string line;
+      int shard;
+      int way;
+      int kind;
+      real read_pct;
+      real write_pct;
+      real change_pct;
+      real toggle_pct;
+      real lowest [WAYS];
+      real lowest_access;
+      names = '{"gid", "meta"};
+      foreach (placed[s, w, k]) placed[s][w][k] = 0;
+
+      // place each model by its path and width
+      foreach (fakeram_activity_pkg::macros[n]) begin
+        macro = fakeram_activity_pkg::macros[n];
+        shard = index_after(macro.path, "u_shard", SHARDS);
+        way = index_after(macro.path, "g_way", WAYS);
+        kind = macro.width == 128 ? MACRO_GID : MACRO_META;
+        if (shard < 0 || way < 0) begin
+          fail($sformatf("way macro %s names no shard and way", macro.path));
+          continue;
+        end
+        found[shard][way][kind] = macro;
+        placed[shard][way][kind]++;
+      end
+
+      foreach (lowest[w]) lowest[w] = 100.0;
+      lowest_access = 100.0;
+      for (int s = 0; s < SHARDS; s++) begin
+        line = "";
+        for (int w = 0; w < WAYS; w++) begin
+          for (int k = 0; k < MACROS; k++) begin
+            name = $sformatf("shard%0d_way%0d_%s", s, w, names[k]);
+            macro = found[s][w][k];
+            if (placed[s][w][k] != 1) begin
+              fail($sformatf("%s: %0d macro models found, expected 1", name, placed[s][w][k]));
+              continue;
+            end
+            if (macro.cycles < window_cycles - 2 || macro.cycles > window_cycles + 2) begin
+              fail($sformatf("%s: counted %0d cycles of a %0d-cycle window", name, macro.cycles, window_cycles));
+              continue;
+            end
+            read_pct = 100.0 * real'(macro.reads) / real'(macro.cycles);
+            write_pct = 100.0 * real'(macro.writes) / real'(macro.cycles);
+            change_pct = 100.0 * real'(macro.changes) / real'(macro.cycles);
+            toggle_pct = 100.0 * real'(macro.toggles) / (real'(macro.cycles) * real'(macro.width));
+            $display("FIGURE virus_%s_rdata_change_pct %0.1f", name, change_pct);
+            note($sformatf("%s: reads %0.1f%%, writes %0.1f%% of the cycles, %0.2f%% of the read data bits toggle a cycle",
+                           name, read_pct, write_pct, toggle_pct));
+            if (read_pct + write_pct < lowest_access) lowest_access = read_pct + write_pct;
+            if (change_pct < lowest[w]) lowest[w] = change_pct;
+            if (macro.reads + macro.writes != macro.cycles)
+              fail($sformatf("%s: accessed in %0d of %0d cycles", name, macro.reads + macro.writes, macro.cycles));
+            if (macro.changes == 0)
+              fail($sformatf("%s: read data constant over the window", name));
+            else if (change_pct < RDATA_CHANGE_FLOOR_PCT)
+              fail($sformatf("%s: read data changed in %0.1f%% of the cycles, below %0d%%",
+                             name, change_pct, RDATA_CHANGE_FLOOR_PCT));
+            line = {line, $sformatf(" %0.0f", change_pct)};
+          end
+        end
+        note($sformatf("shard %0d: read data changed in%s%% of the cycles (ways 0 to 3, gid and meta)", s, line));
+      end
+      for (int w = 0; w < WAYS; w++)
+        $display("FIGURE virus_way%0d_rdata_change_pct_min %0.1f", w, lowest[w]);
+      $display("FIGURE virus_macro_access_pct_min %0.1f", lowest_access);
+    endfunction
+
     //------------------------------------------------------------------
     // sustained: full-rate random traffic with inserts and deletes
 
@@ -1132,6 +1327,7 @@ package rse_tb_env_pkg;
 
     task run_virus();
       key_t base;
+      bit [1:0] present [key_t];
       bit [31:0] cycles_start;
       bit [31:0] cycles_end;
       bit [31:0] access_start;
@@ -1148,12 +1344,42 @@ package rse_tb_env_pkg;
       watchdog_cycles = 60000;
       start_up();
 
-      note("phase preload: 4096 keys");
+      // Load the table to 75% of its buckets, 768 keys a shard, with
+      // entries in every way. The reloaded range of 4096 IPv4 keys would on
+      // its own fill ways 0 and 1 and leave ways 2 and 3 empty. The bucket
+      // hashes are linear, and for each of them the two keys of a shard that
+      // share a bucket differ in key bit 11, so either half of the range
+      // takes all 256 buckets of a way: the first half fills way 0, the
+      // second way 1. Four IPv6 ranges of 512 keys go in first, three twins
+      // of the range's keys 0 to 511 and one of its keys 512 to 1023, with
+      // the shards and buckets of those keys. The range's own keys then
+      // land in all four ways, leaving ways 0 and 1 full and ways 2 and 3
+      // half full, so the reload reads and updates entries in every way.
+      // Random keys at this load would fill the ways to about 95%, 87%, 74%
+      // and 44%.
       set_miss_action(13'h0FFF);
       set_rule(8'h21, 32'h4000_07A5);
+      set_rule(8'h22, 32'h0000_0000);
+      set_rule(8'h23, 32'h4000_0C3C);
       base = {24'h0, 80'h0, 16'hffff, 32'h0A01_0000};
+
+      // Leave out the twins with +virus_range_only, a preload that must fail
+      if ($test$plusargs("virus_range_only")) begin
+        note("phase preload: 4096 IPv4 keys alone");
+      end else begin
+        note("phase preload: four ranges of 512 IPv6 keys, then 4096 IPv4 keys");
+        reload_range(twin_base(base, 24'h000000, 16'hfd00), 512, 8'h22, 12'h800);
+        reload_range(twin_base(base, 24'h0C0DE5, 16'h2001), 512, 8'h23, 12'hA00);
+        reload_range(twin_base(base, 24'h000000, 16'hfd01), 512, 8'h22, 12'hC00);
+        reload_range(twin_base(range_key(base, 512), 24'h0C0DE5, 16'h2002), 512, 8'h23, 12'hE00);
+      end
       reload_range(base, 4096, 8'h21, 12'h400);
-      pool_add_range(base, 4096);
+      fill_report();
+
+      // draw lookups from every key held
+      model.present_keys(present);
+      foreach (present[key]) pool.push_back(key);
+      note($sformatf("%0d keys in the lookup pool", pool.size()));
 
       note("phase lookups: every header hits, all forms");
       valid_pct = 100;
@@ -1172,11 +1398,13 @@ package rse_tb_env_pkg;
         reg_read(ADDR_CYCLES, cycles_start);
         read_start = request_core_cycle;
         window_from_ns = $realtime;
+        fakeram_activity_pkg::restart();
         reg_read(ADDR_ALL_ACCESS, access_start);
         wait_cycles(wait_for);
         reg_read(ADDR_CYCLES, cycles_end);
         read_end = request_core_cycle;
         window_to_ns = $realtime;
+        fakeram_activity_pkg::counting = 0;
         reg_read(ADDR_ALL_ACCESS, access_end);
         reg_read(ADDR_CMD_STATUS, status);
         if (status[0]) begin
@@ -1186,6 +1414,7 @@ package rse_tb_env_pkg;
           $display("FIGURE all_access_pct %0.1f", percent);
           $display("FIGURE virus_from_ns %0d", longint'(window_from_ns));
           $display("FIGURE virus_to_ns %0d", longint'(window_to_ns));
+          macro_report(longint'((window_to_ns - window_from_ns) / period_ns));
           if (access_end - access_start != cycles_end - cycles_start)
             fail($sformatf("only %0d of %0d cycles accessed every memory", access_end - access_start,
                            cycles_end - cycles_start));
