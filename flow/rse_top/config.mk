@@ -88,8 +88,8 @@ export SLEW_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
-# detailed route, then the clock balance on the extracted routes
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_balance_route.tcl
+# detailed route, then the clock balance and hold repair on the extracted routes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 
 # final report, timed at each corner from the extracted wires
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_metal_rc.tcl

@@ -41,3 +41,14 @@ proc clock_balance_insertion {master} {
   }
   error "clock balance: no slow view of $master"
 }
+
+# Extract the routes and time both corners on them
+proc balance_extract {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_balance.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  unset_timing_derate
+}

@@ -12,17 +12,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set half_buffer 11.0
 
-# Extract the routes and time both corners on them
-proc balance_extract {} {
-  set spef $::env(RESULTS_DIR)/5_2_route_balance.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  unset_timing_derate
-}
-
 proc balance_driver {iterm} {
   set net [$iterm getNet]
   foreach other [$net getITerms] {
