@@ -31,19 +31,20 @@ over the core.
      - 8,427
      - 4 x (256x128 + 256x64), 16.72 um wide, 126 um a way
    * - cells after synthesis
-     - 3,303
-     - 21,522 cells, 6,063 registers, a stash of 12 entries
+     - 3,306
+     - 21,544 cells, 6,063 registers, a stash of 12 entries
    * - cells after placement
-     - 3,917
-     - scan flops, taps, port buffers and repair (+19%)
+     - 4,231
+     - scan flops, 3,205 taps, port buffers and repair (23,946 cells and the taps, ``shard_route_11``)
    * - cells after routing
-     - 4,668
-     - clock buffers, and about 3,500 hold buffers, most of them on the scan chains
+     - 4,539
+     - clock and hold buffers (27,137 cells and the taps, ``shard_route_11``)
    * - core at 54%
-     - 24,250
-     - (8,427 + 4,668) / 0.54
+     - 24,011
+     - (8,427 + 4,539) / 0.54
 
-A 4.5:1 strip of 24,250 um2 is 73.4 um wide and 330 um tall. The height is
+The outline was drawn from an earlier estimate of 4,668 um2 of routed cells,
+which gave a core of 24,250 um2. A 4.5:1 strip of that area is 73.4 um wide and 330 um tall. The height is
 rounded to 330.48 um, which is 1,224 rows and a multiple of 2.16 um, and the
 width to 1,367 sites of 0.054 um (73.818 um). The first figure matters because
 the macro columns are flush with the north edge, and their M4 pins land on the

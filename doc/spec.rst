@@ -3,7 +3,7 @@ Barletta-RSE specification
 
 Barletta-RSE is the receive GID steering engine of the container RoCE NIC. For every received header it finds the destination GID and the VXLAN network ID (VNI), looks the pair up in a cuckoo hash table split over eight shards, applies the rule of the function that the entry names, and returns a 48-bit steering descriptor. It takes one header per core clock at 1.125 GHz and returns the descriptors in header order, 17 cycles after their headers.
 
-The engine is built on ASAP7 in two levels. The shard (``rse_shard``) is a hardened block that the top places eight times, as ``u_shard0`` to ``u_shard7`` from west to east. The top (``rse_top``) holds the parser, the dispatcher, the result merge, the rule table, the maintenance sequencer and the register port. The engine comes to about 206,000 cells and 65 SRAM macros.
+The engine is built on ASAP7 in two levels. The shard (``rse_shard``) is a hardened block that the top places eight times, as ``u_shard0`` to ``u_shard7`` from west to east. The top (``rse_top``) holds the parser, the dispatcher, the result merge, the rule table, the maintenance sequencer and the register port. The engine comes to about 184,000 cells after synthesis (206,000 in the first estimate) and 65 SRAM macros.
 
 What can be seen at the ports and registers is specified in the Barletta-RSE interface, and this document does not repeat it. Sections of the interface are named where they apply.
 
@@ -450,7 +450,7 @@ Floorplan
 Shard
 ~~~~~
 
-Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard is planned at 24,000 cells of about 4,200 um2 and 8,427 um2 of macros, so 54% needs a core of 23,383 um2. As a 4.5:1 strip that is 72 um by 324 um.
+Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard was first estimated at 24,000 cells of about 4,200 um2. Synthesis gives 21,544 cells, and the routed shard holds 27,137 cells and 3,205 taps, of 4,539 um2 together (run ``shard_route_11``, see `Sizes`_). With 8,427 um2 of macros, 54% needs a core of 24,011 um2. As a strip of about 4.5:1 that is 73.818 um by 330.48 um (24,395 um2, 53.2% used), within the outline goal of 24,400 um2.
 
 The long edges face the neighbouring shards. Ways 0 and 1 stand in a column along the west edge, mirrored so that their pins face east, and ways 2 and 3 along the east edge with their pins facing west. Each way's two macros abut, the ``fakeram_256x64`` on the south side of its ``fakeram_256x128``. The columns are flush with the north edge and the side edges and are 252 um tall (two ways of 84 um and 42 um). The coordinates below are from the south-west corner of the core.
 
@@ -713,24 +713,45 @@ Sizes
 
 .. list-table:: Sizes
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 14 14 20 20 8 8
 
    * - level
-     - cells
+     - first estimate
+     - planned (synthesis)
+     - placed, without and with taps
+     - routed, without and with taps
      - macros
      - locked cell limit
    * - shard
-     - 24,000 each; 21,834 at the first synthesis, with a 12-entry stash
+     - 24,000
+     - 21,544
+     - 23,946 and 27,151
+     - 27,137 and 30,342
      - 8
      - 48,000
    * - top, without the shards
      - 14,000
+     - 11,613
+     - 20,623 and 23,708
+     - 27,222 and 30,307
      - 1
      - 28,000
    * - engine
      - 206,000
+     - 183,965
+     - 212,191 and 240,916
+     - 244,318 and 273,043
      - 65
      -
+
+The first estimate is that of the design description. The planned size is the
+synthesized netlist with a 12-entry stash, which neither pads the design nor
+cuts its function. The placed and routed counts are those of the shard of run
+``shard_route_11`` and the top of run ``top_route_12``. Besides the taps, the
+routed shard holds 55,335 filler and decap cells and the routed top 111,521.
+Placement adds scan flops, port buffers and repair buffers, and the clock
+tree, routing repair and hold repair add the rest. At the top, most of the
+growth is repair and hold buffers on the buses along the row.
 
 The stash moves the shard's size most. A stash entry is about 175 flops with a 152-bit comparator and its share of the read and allocate logic. ``STASH_DEPTH`` was set at the first synthesis, within the allowed 4 to 12, to come nearest 24,000 cells. The shard came to 19,141 cells with 8 entries and 21,834 with 12, about 670 cells an entry, so every allowed depth stays under 24,000 and 12 comes nearest. ``STASH_DEPTH`` is 12, and the interface's stash size follows it.
 

@@ -27,3 +27,12 @@ top_route_8,rse_top,5_route,not extracted,not extracted,not extracted,not kept,2
 shard_route_7,rse_shard,5_1_grt,not kept,not kept,not kept,32076 tracks over capacity (103008 in the first routes),not routed,not kept
 shard_route_8,rse_shard,5_route,not kept,not kept,not kept,938 tracks over capacity (38114 in the first routes),not kept,not kept
 shard_route_10,rse_shard,5_route,25.6 (global route),0.0,not kept,86 tracks over capacity (44660 in the first routes),0,not kept
+shard_route_9,rse_shard,6_final,58.2,0.0,3.5,131 tracks over capacity (41153 in the first routes),0,12966
+shard_route_11,rse_shard,6_final,58.2,0.0,3.5,131 tracks over capacity (41153 in the first routes),0,12966
+shard_route_12,rse_shard,6_final,52.9,0.0,6.7,986 tracks over capacity,0,12978
+top_route_9,rse_top,6_final,79.8,0.0,1.9,30 tracks over capacity (474796 in the first routes),0,not kept
+top_route_10,rse_top,6_final,-5.4,-6.0,1.9,not kept,0,not kept
+top_route_11,rse_top,6_final,32.9,0.0,1.9,30 tracks over capacity (474796 in the first routes),0,not kept
+top_route_12,rse_top,6_final,32.9,0.0,12.0,30 tracks over capacity (474796 in the first routes),0,199355
+shard_route_13,rse_shard,6_final,58.2,0.0,10.0,131 tracks over capacity (41153 in the first routes),0,13038
+top_route_13,rse_top,6_final,-75.6,-765.3,12.2,493804 in the first routes,not kept,not kept

@@ -70,6 +70,13 @@ Runs
      - 59
      - 109% at (35.3, 147.1), 4.3%
 
+   * - ``shard_route_12``
+     - as ``shard_route_9``, with the M5 supply straps at 10.8 um in place of 5.4 um
+     - (not kept)
+     - 986
+     - 86
+     - 112% at (36.5, 182.4), 6.7%
+
 Fencing the south-end units where the floorplan puts them moved the whole
 load to the mouth of the channel: every bus between those units and the
 ways then crossed y = 78 um within the 36 um channel, and the wire length
@@ -81,10 +88,26 @@ left 86 tracks and moved the tightest area 60 um south, and it cost setup:
 ``shard_route_9`` (the pin change of commit 0147374, made for the top's
 DRC) is kept: 131 tracks after global routing, 85 after repair, detailed
 routing with no violation, and +58.2 ps of setup at the slow corner in the
-flow's final report. None of the three attempts at the cause reached a
+flow's final report. None of the attempts at the cause reached a
 global route with no overflow. In every run the router's extra iterations
 stopped while the remaining edges still had free tracks (GRT-9010), and
 detailed routing has ended with no violation on each routed shard.
+
+``shard_route_12`` tested whether the grid's share of the vertical tracks
+was the cause. Of the 131 tracks of ``shard_route_9``, 89 were on M3 and 42
+on M5, and the tightest gcells lay at the mouth of the channel (y = 75 um,
+58 tracks) and at the way boundary (y = 180 to 210 um, 66 tracks). Halving
+the M5 straps freed about 3.3% of the M5 tracks in the channel, but the
+placement moved with the grid, and global routing ended with 986 tracks
+over, 478 on M3 and 495 on M5 (85 after repair). Setup fell from +58.2 to
++52.9 ps at the slow corner, and the grid change was not kept.
+
+``shard_route_11`` is the shard of commit 9397269 built again on a new
+machine from an empty build folder. It gave the figures of
+``shard_route_9`` exactly (131 tracks after global routing, 85 after
+repair, +58.2 ps of setup at the slow corner and +3.5 ps of hold at the
+fast corner in the flow's final report), and it is the shard that the top
+and the sign-off runs read from here on.
 
 Open: a global route with no overflow. The south end still holds no logic,
 and the channel carries both the buses and the units that the floorplan
