@@ -5,13 +5,11 @@
 # the same placed database and script as the other two.
 $(foreach level,$(FLOW_LEVELS),views-typical-$(level)): views-typical-%:
 	$(call flow_make,$*) run CORNERS=typical VIEWS_STAGE=3_place \
-		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=3_views_typical
 
-# The same for the routed block, beside its slow and fast views
-TYPICAL_VIEW_LEVELS := rse_shard
+# The same for each routed level, beside its slow and fast views
+TYPICAL_VIEW_LEVELS := rse_shard rse_top
 
 $(foreach level,$(TYPICAL_VIEW_LEVELS),views-typical-final-$(level)): views-typical-final-%:
 	$(call flow_make,$*) run CORNERS=typical VIEWS_STAGE=6_final \
-		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=6_views_typical
