@@ -17,6 +17,7 @@ include tools/flow.mk
 include scripts/power.mk
 include tools/views.mk
 include tools/flat.mk
+include scripts/handoff.mk
 include tools/sim.mk
 include protocol/model.mk
 

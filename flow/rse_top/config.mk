@@ -22,6 +22,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SHARD_VIEWS)/
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_typical.lib
 export ADDITIONAL_GDS = $(abspath $(SHARD_VIEWS)/../6_final.gds)
 
 # The platform sets its own list after this file is read, so the whole list

@@ -1,0 +1,22 @@
+# Hand-off views of each routed level
+
+HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF_LEVELS := rse_shard rse_top
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# Collect the views of the routed level, write the constraints of each mode
+# and list the order of every scan chain
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: scan-cells
+	mkdir -p $(HANDOFF)/$*
+	cp $(call flow_results,$*)/final/$*.lef $(call flow_results,$*)/final/$*.v $(HANDOFF)/$*/
+	cp $(foreach corner,slow typical fast,$(call flow_results,$*)/final/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp $(call flow_results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call flow_results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=handoff_sdc HANDOFF_DIR=$(HANDOFF)/$* PROJECT_CONSTRAINTS=$(CURDIR)/constraints
+	$(PYTHON) scripts/scan_chains.py --top $* --cells $(SCAN_CELLS) --json $(HANDOFF)/$*/scan_chains.json \
+		$(call flow_results,$*)/final/$*.v $(if $(filter rse_top,$*),$(call flow_results,rse_shard)/final/rse_shard.v)
+	@echo "hand-off: views of $* in $(HANDOFF)/$*"
