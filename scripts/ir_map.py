@@ -159,6 +159,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the maps and the summary")
     parser.add_argument("--limits", help="limits file with ir_drop_pct at the virus power (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--supply", type=float, help="supply in volts (default: the power rail's feed voltage)")
+    parser.add_argument("--solved-at", type=float, default=1.0,
+                        help="multiple of the virus power that the voltage files were solved at (default 1)")
     arguments = parser.parse_args()
 
     files = sorted(glob.glob(os.path.join(arguments.ir, "*.voltage.csv")))
@@ -181,7 +183,7 @@ def main():
     for net, rows in rails.items():
         volts = numpy.array([row[3] for row in rows])
         ground = volts.max() < supply / 2
-        drops = (volts if ground else supply - volts) * SCALE
+        drops = (volts if ground else supply - volts) * SCALE / arguments.solved_at
         node = int(drops.argmax())
         loads = [index for index, row in enumerate(rows) if row[0] and not physical(row[0], cells)]
         if not loads:

@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 TARGETS_OUT := $(BUILD)/targets
 POWER_LEVELS := rse_shard rse_top
 
-.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top \
+.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top drc-strip-rse_top \
 	$(foreach level,$(POWER_LEVELS),ir-map-$(level) targets-$(level))
 
 # SRAM views at the specification's full-access power, which sign-off reads
@@ -63,3 +63,17 @@ ir-spread-rse_top:
 		--power $(SIGNOFF_OUT)/rse_top/power/instances.tsv \
 		--config signoff/rse_top.toml --limits signoff/rse_top.limits.toml \
 		--out $(SPREAD_OUT) --openroad $(OPENROAD) $(SPREAD_ARGS)
+	$(PYTHON) scripts/ir_map.py $(SPREAD_OUT) --level rse_top --solved-at 1.25 --supply 0.63 --out $(SPREAD_OUT)/ir_map
+
+# Kit DRC of the cuts along the shards' south edge, in every window of it
+# Sign-off runs the deck on a fifth of the top's windows. This runs the
+# kit's deck on the whole strip where the top's vias on the shard pins meet
+# the shards' own cuts, and judges the cut spacing rules there. The other
+# rules that mark the strip are the ones that the kit's own cells and grids
+# break as well, which sign-off leaves out too; their counts are printed.
+# DRC_STRIP_ARGS=--plant adds a V4 spacing fault, to see the check fail.
+DRC_STRIP_BOX ?= 0 50 650 58
+drc-strip-rse_top:
+	$(PYTHON) scripts/drc_strip.py --gds $(or $(TOP_GDS),$(BUILD)/rse_top/flow/final.gds) --top rse_top \
+		--box $(DRC_STRIP_BOX) --deck $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/drc/asap7.lydrc \
+		--judge '^V[0-9]\.S\.' --out $(TARGETS_OUT)/rse_top/drc_strip$(if $(DRC_STRIP_ARGS),_planted) $(DRC_STRIP_ARGS)
