@@ -42,7 +42,7 @@ signoff-rse_top: sram-power final-rse_top signoff-rse_shard
 
 # the project's own checks of each routed level
 checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard
-checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-map-rse_top flat-timing flat-skew drc-strip-rse_top
+checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-spread-rse_top flat-timing flat-skew drc-strip-rse_top
 
 # Every check runs, and make fails at the end if any of them failed
 signoff:
