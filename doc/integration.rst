@@ -6,37 +6,85 @@ You integrate Barletta-RSE as one hard block, ``rse_top``, of 650 um by 384.48 u
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for the top and for the shard.
+``make handoff`` collects the views of both routed levels in ``build/handoff/rse_top`` and ``build/handoff/rse_shard``. From a clean checkout it first builds both levels to GDS (``make final-rse_top`` and the shard before it).
 
-.. list-table:: Views
+.. list-table:: Views of each level
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 24 40 36
 
-   * - view
+   * - file
      - contents
      - corners and modes
-   * - GDS
-     - the top with the shards and macros merged in
+   * - ``LEVEL.gds``
+     - the layout, the top with the shards merged in; the SRAM macros are black boxes of the kit's abstracts
      -
-   * - LEF
-     - outline, pins, routing obstructions and supply pins
+   * - ``LEVEL.lef``
+     - outline, pins, routing and cut obstructions, supply pins
      -
-   * - Liberty
-     - timing model of the block at its ports
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - Verilog of the top, with the shards as instances, and of the shard
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at the ports, each written in a session of its own from constraints without a driving cell
+     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - the routed netlist with its scan chains stitched; the top instantiates the shards
      -
-   * - SPEF
-     - extracted parasitics of each level
-     -
-   * - SDC
-     - clocks, port budgets, driver and load
+   * - ``LEVEL.spef``
+     - the routed wires, extracted with the kit's one set of extraction rules
+     - one set, used at every corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - clocks, port budgets resolved on the routed tree, drivers and loads
      - ``func`` and ``shift``
+   * - ``scan_chains.json``
+     - every scan chain from its ``scan_in`` port to its ``scan_out`` port, flop by flop, with its length and inversion
+     - ``shift``
 
-The SRAM macro views have one timing and power table each, so the SRAM timing inside the Liberty models and every power and IR figure of the block are estimates. Sign-off reads copies of them made by ``make sram-power``, whose power tables give the specification's full-access power (3.0, 1.8 and 1.1 mW) and whose timing is the kit's.
+The SRAM macro views have one timing and power table each, so the SRAM timing inside the Liberty models and every power and IR figure of the block are estimates. Sign-off reads copies of them made by ``make sram-power``, whose power tables give the specification's full-access power (3.0, 1.8 and 1.1 mW) and whose timing is the kit's. Sign-off extracts the wires itself at its slow and fast corners. The hand-off SPEF is the flow's extraction, which has no corners of its own.
 
-The shard's LEF is written from its routed database, one Liberty view for each corner in a session of its own (SS, TT and FF) from constraints without a driving cell. It keeps the shard's exact shapes within 2 um of its edge and closes the rest of each layer, and the shard's own wire on each pin is part of that pin. Near the pins the top's V4 vias can still break the deck's V4 spacing against the shard's own cuts (see the open items in the README).
+Pin map
+~~~~~~~
+
+Every signal pin of the top is on the south or the west edge, on M3 and M5 (south) or M4 and M6 (west), 0.2 um deep.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - pins
+     - edge
+     - layers
+     - place (um from the south-west corner)
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_tag``
+     - south
+     - M3, M5
+     - x = 205.1 to 208.9
+   * - ``hdr_data`` (1,024)
+     - south
+     - M3, M5
+     - x = 209.2 to 444.9
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - south
+     - M3, M5
+     - x = 324.3 to 325.5
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``, ``desc_tag``
+     - south
+     - M3, M5
+     - x = 447.2 to 466.8
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - south
+     - M3
+     - x = 19.7 to 611.6, chain k under ``u_shard<k>``
+   * - ``mgmt_clk``, ``mgmt_rst_n``, ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_err``
+     - west
+     - M4, M6
+     - y = 3.2 to 5.6
+   * - ``csr_addr``, ``csr_wdata``, ``csr_rdata``
+     - west
+     - M4, M6
+     - y = 6.0 to 42.8
+
+The shard's abstract
+~~~~~~~~~~~~~~~~~~~~
+
+You only need the shard's views to re-implement the top. The shard's LEF is written from its routed database. Its signal pins are on the south edge, on M3 and M5, 0.2 um deep, and the shard's own wire on each pin is part of that pin. The shard keeps its own V2 to V5 cuts out of a band 0.1 um deep along the south edge, so that a via of the top on a pin's outer end stays more than the cut spacing from them. The abstract keeps the shard's exact shapes, cuts included, within 2 um of its edges as obstructions and closes the rest of each layer that it uses. Its supply pins are the M7 straps, 14 of VDD and 14 of VSS, 0.544 um wide and the shard's full height, which the top's M8 crosses.
 
 Clocks
 ------
@@ -58,7 +106,7 @@ Clocks
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top, and the Liberty model gives the insertion delay that your tree must match at ``clk``.
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (66.8 ps at SS and 69.0 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_12``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 535 to 623 ps at SS and 294 to 372 ps at FF, at the smallest input slew of the tables.
 
 Resets and sequencing
 ---------------------
@@ -142,14 +190,43 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
      - ``mgmt_clk``
      - the management flops
 
-``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The chain lengths are reported by the flow with the netlist.
+``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Every chain inverts, because the scan flops' only output is QN. The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 is filled with 2 um straps of each net in turn at a 6 um pitch, so a bump of either net lands on straps of its own net wherever it stands; the sign-off analysis takes the bumps on a 50 um grid from (25, 25) um. M8 and M9 carry only power and may not be used for signals over the block.
 
-The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top and the shards. Drop in the package and bumps is outside that budget. With every macro accessed in every cycle, the 65 SRAMs take about 155 mW. The full virus power is given by the power run of the block.
+The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top (1.75%) and the shards (1.25%). Drop in the package and bumps is outside that budget. The virus takes a header in every cycle over a loaded table while every shard runs a bulk reload, with every SRAM accessed in every cycle (run record Power virus).
+
+.. list-table:: Power and static drop at the virus load, SS
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - level
+     - power
+     - worst VDD drop at 1.25 times
+     - worst VSS drop at 1.25 times
+   * - shard, each
+     - 26.6 mW
+     - 0.60%, 3.78 mV (``sram_clkbuf_5``)
+     - 0.59%, 3.73 mV (``sram_clkbuf_4``)
+   * - top, its own cells and the rule table
+     - 13.5 mW
+     - 1.09%, 6.89 mV (``clkbuf_2_2__f_u_ingress__0813_``)
+     - 1.17%, 7.35 mV (``clkbuf_leaf_4_u_ingress__0813_``)
+   * - block
+     - 226.5 mW
+     - 1.69%, 10.7 mV
+     - 1.76%, 11.1 mV
+
+The shard figures are from its sign-off (``shard_signoff_3``) and the top's from ``make ir-spread-rse_top`` on ``top_signoff_5``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.69% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate.
+
+.. image:: images/rse_top_VSS_ir.png
+   :width: 600
+   :alt: VSS drop of the top at 1.25 times the virus power
+
+The maps of both rails of both levels are in doc/images (``LEVEL_RAIL_ir.png``): blue is no drop and red the level's share, white above it, grey no cell, and the worst instance is crossed.
 
 Software after a reset
 ----------------------

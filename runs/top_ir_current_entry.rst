@@ -88,3 +88,45 @@ sign-off item stays open with a 'tool:' reason in ``signoff/pending``.
 Not run: the same analysis with the shard's internal grid in place of the
 split pins (a flat analysis of the top with its shards); the shard's own drop
 (0.53% at the virus power, ``shard_signoff_2``) is judged at its own level.
+
+Again on the routed top of ``top_route_12``
+-------------------------------------------
+
+The virus window now loads every way, and sign-off 1.6d was run on
+``top_route_12`` (``top_signoff_5``). Its voltage file again puts the worst
+VSS node at ``u_shard0``'s current node (38.765, 116.39), and its current
+file again shows the largest M7 currents over ``u_shard0`` leaving each VSS
+pin at its middle (y = 219.24 um) towards the VSS strap at 221.14 um
+(5.5 mA on the eastmost pin). The way the solver joins a block to the top is
+unchanged, and the item stays open as a 'tool:' row.
+
+.. code-block:: text
+
+   fail drop/VSS: 2.1502 % (at most 1.4), 13.5 mV at u_shard0 (38.765, 116.39)
+
+A first sign-off of the same top, started while the shard's own run was still
+going, took each shard at 0 mW, since a hardened block's power is that of its
+own run's report, and passed the drop (VSS 1.17% at 1.25 times). It was not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``top_route_12``, activity of ``top_signoff_5``, shards at 26.6 mW)
+     - VDD at 1.25 times
+     - VSS at 1.25 times
+   * - sign-off's solver, pins whole
+     - 1.34% (u_shard3)
+     - 2.69% (u_shard0)
+   * - own analysis, current at the shard's M6 straps
+     - 1.09%, 6.89 mV (clkbuf_2_2__f_u_ingress__0813_)
+     - 1.17%, 7.35 mV (clkbuf_leaf_4_u_ingress__0813_)
+
+The shard's own worst drop at 1.25 times is 0.60% (3.78 mV at
+``sram_clkbuf_5``) on VDD and 0.59% (3.73 mV at ``sram_clkbuf_4``) on VSS
+(``shard_signoff_3``). Summed over the two levels the worst drops are 1.69%
+(10.7 mV) on VDD and 1.76% (11.1 mV) on VSS, against the 3% (18.9 mV) of the
+specification, and each level stays within its share (1.25% for the shard,
+1.75% for the top). The per-rail maps are doc/images/rse_shard_VDD_ir.png,
+rse_shard_VSS_ir.png (from ``make ir-map-rse_shard``) and rse_top_VDD_ir.png,
+rse_top_VSS_ir.png (from ``make ir-spread-rse_top``).
