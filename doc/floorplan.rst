@@ -32,7 +32,7 @@ over the core.
      - 4 x (256x128 + 256x64), 16.72 um wide, 126 um a way
    * - cells after synthesis
      - 3,306
-     - 21,544 cells, 6,063 registers, a stash of 12 entries
+     - 21,536 cells besides the macros, 6,063 registers, a stash of 12 entries
    * - cells after placement
      - 4,231
      - scan flops, 3,205 taps, port buffers and repair (23,946 cells and the taps, ``shard_route_11``)

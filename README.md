@@ -8,7 +8,7 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `signoff run signoff/rse_shard.toml` gives SIGNOFF PASS (`shard_signoff_3` on `shard_route_11`, recorded in runs/signoff.csv). On the top, core skew across the hierarchy (66.8 ps at SS), flat timing at SS and FF in both modes, and the DRC of the cut spacing along the shards' south edge over its whole length now pass.
 
-Open: the top is not signed off, so the design is not signed off. `signoff run signoff/rse_top.toml` fails one check on `top_route_12` (`top_signoff_5`): the static IR drop on VSS, 2.15% at the virus power against 1.4%. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.93% at the virus power (1.17% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists, each with its best figure, the shard's global routing overflow (131 tracks), the top's flat setup margin (+23.7 ps against the 30 ps aimed at) and the shard's hold margin (+1.3 ps at FF against the +5.9 ps of the earlier shard), and the top's DRC row, which stays until sign-off's own DRC of the top passes.
+Open: the top is not signed off, so the design is not signed off. `signoff run signoff/rse_top.toml` fails one check on `top_route_12` (`top_signoff_5`, with the DRC row it no longer needed taken off the pending list): the static IR drop on VSS, 2.15% at the virus power against 1.4%. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.93% at the virus power (1.17% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists, each with its best figure, the shard's global routing overflow (131 tracks), the top's flat setup margin (+23.7 ps against the 30 ps aimed at) and the shard's hold margin (+1.3 ps at FF against the +5.9 ps of the earlier shard). The top's DRC row is gone: sign-off's DRC found none of the 71 V4 spacing markers of the earlier top in its windows.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | setup +64.5 ps (SS), hold +1.3 ps (FF), both modes | `shard_signoff_3` on `shard_route_11` | met; SIGNOFF PASS |
-| core clock, top | 1.125 GHz | sign-off with the shard views: setup +154.4 ps (SS), hold +11.9 ps (FF); flat with the eight shards: setup +23.7 ps (SS, on the `scan_in[7]` port path), hold +9.8 ps (FF) | `top_signoff_5` and `make flat-timing` on `top_route_12` | met; flat setup under the 30 ps aimed at, in signoff/pending |
+| core clock, top | 1.125 GHz | sign-off with the shard views: setup +27.5 ps (SS, on the `scan_in[7]` port path), hold +11.9 ps (FF); flat with the eight shards: setup +23.7 ps (SS, same path), hold +9.8 ps (FF) | `top_signoff_5` and `make flat-timing` on `top_route_12` | met; under the 30 ps aimed at, in signoff/pending |
 | management clock, scan shift | 200 MHz, asynchronous; 100 MHz | timed in both modes, crossings listed and checked | `top_signoff_5` | met |
 | throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained`, in both sign-off runs | met in simulation |
 | header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb` | met in simulation |
@@ -33,8 +33,8 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.60% (3.78 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | `make ir-map-rse_shard` on `shard_signoff_3` | met (estimate) |
 | static IR drop, top | 1.75% per rail at 1.25 times virus power | own analysis: VDD 1.09% (6.89 mV), VSS 1.17% (7.35 mV), at clock buffers of `u_ingress`; sign-off: VSS 2.69%, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` on `top_signoff_5` | own analysis met; sign-off fails, a tool item in signoff/pending |
 | static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | VDD 1.69% (10.7 mV), VSS 1.76% (11.1 mV) | the two rows above | met (estimate, own analysis at the top) |
-| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; sign-off's windows see below | `make drc-strip-rse_top` on `top_route_12` | met |
-| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,597 top (183,885 in all); placed 23,946 and 20,623 (27,151 and 23,708 with taps); routed 27,137 and 27,222 (30,342 and 30,307 with taps; 244,318 logic cells in all) | `shard_signoff_3`, `top_signoff_5`; `shard_route_11`, `top_route_12` | recorded; the specification's sizes are corrected |
+| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `top_signoff_5` on `top_route_12` | met |
+| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,623 (27,151 and 23,708 with taps); routed 27,137 and 27,222 (30,342 and 30,307 with taps; 244,318 logic cells in all) | `shard_signoff_3`, `top_signoff_5`; `shard_route_11`, `top_route_12` | recorded; the specification's sizes are corrected |
 | shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_11` | missed, in signoff/pending |
 | coverage | 90% of lines and branches | shard and top above 99% | both sign-off runs | met |
 | mutants | 85% of 30, 70% of 20 in control | caught as required at both levels | both sign-off runs | met; two equivalent survivors listed below |
