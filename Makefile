@@ -37,8 +37,13 @@ bench-%: sram-power
 signoff-rse_shard: sram-power final-rse_shard
 	signoff run signoff/rse_shard.toml
 
-signoff-rse_top: sram-power final-rse_top signoff-rse_shard
+# The top's sign-off reads the shard's power and verdict from the shard's own
+# run, which it needs before it starts, but need not repeat
+signoff-rse_top: sram-power final-rse_top $(SIGNOFF_OUT)/rse_shard/report.json
 	signoff run signoff/rse_top.toml
+
+$(SIGNOFF_OUT)/rse_shard/report.json:
+	$(MAKE) --no-print-directory signoff-rse_shard
 
 # the project's own checks of each routed level
 checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard
