@@ -292,6 +292,16 @@ only then are setup and hold repaired, at SS and FF together, with a hold
 margin of 10 ps. Global routing repairs both once more on its own wire
 estimates.
 
+At the top, the rule table's SRAM buffer is fed one level up the tree, and
+each shard's clock pin gets delay buffers up to the median arrival of the top
+registers, less the shard's insertion delay. The placement estimate cannot
+see the detours of the routed clock across the row, so after detailed routing
+the top is extracted, each shard pin and the SRAM are measured against that
+median once more and given or relieved of a delay buffer where they are more
+than 11 ps off, and hold is then repaired once more on the extracted routes
+(run record Top clock balance and hold on the routed top). Core skew across
+the hierarchy is 66.8 ps at SS on ``top_route_12``.
+
 The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that
 repair sizes its buffer tree, which in the functional mode is held at 0 and

@@ -1,0 +1,57 @@
+Release 1.0 sign-off
+====================
+
+Release 1.0 is commit bf663e9 (release notes: Barletta-RSE release 1.0).
+
+Fresh clone: make signoff
+-------------------------
+
+``git clone`` of the project at commit b512c4d beside the specification
+folder, ``build`` linked to an empty folder, then ``make signoff``
+(``release_clone``, started 00:03 UTC). While its top was being built and
+signed off, the clone was fast-forwarded to bf663e9, whose changes since
+b512c4d are the top's recorded figures in runs/signoff.csv, the pending list
+without the DRC row, documents and run records.
+
+The clone rebuilt both levels from an empty folder to the same layouts as
+the project's own build: the routed DEFs of the shard and of the top are
+byte for byte those of ``shard_route_11`` and ``top_route_12`` (equal MD5
+sums), and the shard's targets report 27,137 logic cells and 3,205 taps at
+53.2% utilization.
+
+.. code-block:: text
+
+   SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       95 of 95 items passed, 0 s
+   SCAN FLUSH PASS: 4 chains
+   XCHECK PASS
+   targets: all implementation targets are met
+   ir-map: every rail of rse_shard is within 1.25%
+   latency: the shard meets its latency bound
+
+@@CLONE_TOP@@
+
+The top's target in the Makefile of the release repeated the shard's whole
+sign-off before the top's (half an hour); that was mended after the release
+(commit d4338bb).
+
+Release bars
+------------
+
+``signoff run signoff/rse_shard.toml --release --out
+build/signoff/rse_shard_release`` on the shard of ``shard_route_11``
+(``shard_release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rse_top.toml --release`` was not run: the recorded run
+of the top (``top_signoff_5``) took two hours, most of it in DRC, and under the
+release bars the open IR item fails the top in any case.
+
+.. code-block:: text
+
+   top_signoff_5: SIGNOFF FAIL rse_top (not signed off): 27 passed; failed: ir, drc
+         fail drop/VSS: 2.1502 % (at most 1.4), 13.5 mV at u_shard0 (38.765, 116.39)
+         fail pending/*: nothing fails under the pending row rse_top:drc: remove the row
