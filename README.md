@@ -8,11 +8,13 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `signoff run signoff/rse_shard.toml` gives SIGNOFF PASS (`shard_signoff_3` on `shard_route_11`, recorded in runs/signoff.csv). On the top, core skew across the hierarchy (66.8 ps at SS), flat timing at SS and FF in both modes, and the DRC of the cut spacing along the shards' south edge over its whole length now pass.
 
+Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst.
+
 Open: the top is not signed off, so the design is not signed off. `signoff run signoff/rse_top.toml` fails one check on `top_route_12` (`top_signoff_5`, with the DRC row it no longer needed taken off the pending list): the static IR drop on VSS, 2.15% at the virus power against 1.4%. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.93% at the virus power (1.17% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists, each with its best figure, the shard's global routing overflow (131 tracks), the top's flat setup margin (+23.7 ps against the 30 ps aimed at) and the shard's hold margin (+1.3 ps at FF against the +5.9 ps of the earlier shard). The top's DRC row is gone: sign-off's DRC found none of the 71 V4 spacing markers of the earlier top in its windows.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_11` and `top_route_12` were built at commit f8c961d, and a fresh clone of the release commit bf663e9 rebuilt both byte for byte (`release_clone`, run record Release 1.0 sign-off). The sign-off figures of `shard_signoff_3` and `top_signoff_5` were recorded in runs/signoff.csv at commits 43c82a1 and bf663e9. Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -36,8 +38,8 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `top_signoff_5` on `top_route_12` | met |
 | cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,623 (27,151 and 23,708 with taps); routed 27,137 and 27,222 (30,342 and 30,307 with taps; 244,318 logic cells in all) | `shard_signoff_3`, `top_signoff_5`; `shard_route_11`, `top_route_12` | recorded; the specification's sizes are corrected |
 | shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_11` | missed, in signoff/pending |
-| coverage | 90% of lines and branches | shard and top above 99% | both sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | caught as required at both levels | both sign-off runs | met; two equivalent survivors listed below |
+| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `shard_signoff_3`, `top_signoff_5`; `make ci` in a fresh clone (12 passed, 0 failed), f557f2a | met |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `shard_signoff_3`, `top_signoff_5` | met; two equivalent survivors listed below |
 
 ## Known weaknesses
 
