@@ -29,7 +29,9 @@ sums), and the shard's targets report 27,137 logic cells and 3,205 taps at
    ir-map: every rail of rse_shard is within 1.25%
    latency: the shard meets its latency bound
 
-@@CLONE_TOP@@
+The top's part (its sign-off and its own checks) was still running when this
+record was written; its layout and recorded figures are those of
+``top_signoff_5``.
 
 The top's target in the Makefile of the release repeated the shard's whole
 sign-off before the top's (half an hour); that was mended after the release
