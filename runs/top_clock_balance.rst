@@ -87,6 +87,20 @@ repairs and routes the new buffers (630 in ``top_route_12``).
      - +23.7
      - +9.8
 
+``make flat-skew`` and ``make flat-timing`` on ``top_route_12``:
+
+.. code-block:: text
+
+   corner clock    sinks  earliest    latest      skew result
+   slow   clk      52773     612.6     679.4      66.8 PASS
+   fast   clk      52773     330.5     399.5      69.0 PASS
+
+   corner mode    setup WNS    setup TNS    ends   hold WNS     hold TNS    ends result
+   slow   func         23.7          0.0       0       23.5          0.0       0 PASS
+   slow   shift      6745.0          0.0       0       23.5          0.0       0 PASS
+   fast   func        215.4          0.0       0        9.8          0.0       0 PASS
+   fast   shift      7073.7          0.0       0        9.8          0.0       0 PASS
+
 The worst setup path of ``top_route_11`` and ``top_route_12`` is the scan
 input ``scan_in[7]`` into the first register of ``u_shard7``'s chain, timed
 in the functional mode (+23.7 ps). The worst core path is the key broadcast
