@@ -1,7 +1,7 @@
 Barletta-RSE release 1.0
 ========================
 
-Release 1.0 of Barletta-RSE is commit bf663e9. It is released as **not signed off**. The shard passes its whole sign-off, also under the release bars. The top fails one sign-off item, its static IR drop, because the sign-off command's analysis draws each shard's current at one point; the project's own analysis, with the current where the shard's grid feeds its pins, meets the limit and stands in.
+Release 1.0 of Barletta-RSE is commit bf663e9. It is released as **not signed off**. The shard passes its whole sign-off, also under the release bars. The top passes every sign-off item but one, its static IR drop, which stays open, because the sign-off command's analysis draws each shard's current at one point; the project's own analysis, with the current where the shard's grid feeds its pins, meets the limit and stands in.
 
 Contents
 --------
@@ -24,7 +24,7 @@ Sign-off runs of the release
      - verdict
    * - ``release_clone``
      - ``make signoff`` in a fresh clone beside the project's specification folder, with an empty build folder
-     - shard: ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and its own checks (scan flush, reset check, targets, IR maps, latency) pass. Top: its sign-off was still running when these notes were written; see the run record Release 1.0 sign-off
+     - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults``. Every own check of both levels passed, and ``make signoff`` reported no failed target
    * - ``shard_release``
      - ``signoff run signoff/rse_shard.toml --release`` on the shard of ``shard_route_11``
      - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``

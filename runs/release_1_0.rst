@@ -29,9 +29,29 @@ sums), and the shard's targets report 27,137 logic cells and 3,205 taps at
    ir-map: every rail of rse_shard is within 1.25%
    latency: the shard meets its latency bound
 
-The top's part (its sign-off and its own checks) was still running when this
-record was written; its layout and recorded figures are those of
-``top_signoff_5``.
+The top's sign-off in the clone read the pending list and the recorded
+figures of bf663e9:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 1133 s
+         fail drop/VSS: 2.1502 % (at most 1.4), 13.5 mV at u_shard0 (38.765, 116.39) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3263 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       96 of 96 items passed, 0 s
+   SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   SCAN FLUSH PASS: 9 chains
+   XCHECK PASS
+   targets: all implementation targets are met
+   ir-spread: PASS, every rail within 1.4% at the virus power
+   ir-map: every rail of rse_top is within 1.75%
+   flat timing: slow func 23.7 ps setup, fast func 9.8 ps hold: PASS
+   flat skew: 66.8 ps at SS, 69.0 ps at FF: PASS
+   drc strip: PASS, no marker of the rules ^V[0-9]\.S\. in the strip [0.0, 50.0, 650.0, 58.0]
+
+``make signoff`` reported no failed target (started 00:03, ended 02:19 UTC).
+With the open item on the pending list, SIGNOFF OPEN ends with exit 0, so the
+release is not signed off although the command passes.
 
 The top's target in the Makefile of the release repeated the shard's whole
 sign-off before the top's (half an hour); that was mended after the release
