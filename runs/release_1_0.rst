@@ -45,8 +45,10 @@ figures of bf663e9:
    targets: all implementation targets are met
    ir-spread: PASS, every rail within 1.4% at the virus power
    ir-map: every rail of rse_top is within 1.75%
-   flat timing: slow func 23.7 ps setup, fast func 9.8 ps hold: PASS
-   flat skew: 66.8 ps at SS, 69.0 ps at FF: PASS
+   slow   func         23.7          0.0       0       23.5          0.0       0 PASS
+   fast   func        215.4          0.0       0        9.8          0.0       0 PASS
+   slow   clk      52773     612.6     679.4      66.8 PASS
+   fast   clk      52773     330.5     399.5      69.0 PASS
    drc strip: PASS, no marker of the rules ^V[0-9]\.S\. in the strip [0.0, 50.0, 650.0, 58.0]
 
 ``make signoff`` reported no failed target (started 00:03, ended 02:19 UTC).
