@@ -35,7 +35,7 @@ Sign-off runs of the release
      - ``signoff run signoff/rse_top.toml --release``
      - not run: one sign-off of the top took two hours, and under the release bars the open IR item fails it in any case
 
-The clone was made at commit b512c4d and fast-forwarded to bf663e9 at 01:00 UTC, after its shard's sign-off and before its top's sign-off started. The commits between them change only the recorded figures of the top in runs/signoff.csv, the pending list (the DRC row removed), the documents and the run records, none of which the builds read.
+The clone was made at commit b512c4d and fast-forwarded to bf663e9 at 01:00 UTC, while the shard's sign-off ran a second time (the top's target repeated it) and before the top's sign-off started. The commits between them change only the recorded figures of the top in runs/signoff.csv, the pending list (the DRC row removed), the documents and the run records, none of which the builds read.
 
 Figures
 -------

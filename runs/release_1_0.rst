@@ -8,8 +8,8 @@ Fresh clone: make signoff
 
 ``git clone`` of the project at commit b512c4d beside the specification
 folder, ``build`` linked to an empty folder, then ``make signoff``
-(``release_clone``, started 00:03 UTC). At 01:00 UTC, after the shard's
-sign-off and before the top's, the clone was fast-forwarded to bf663e9, whose
+(``release_clone``, started 00:03 UTC). At 01:00 UTC, while the shard's
+sign-off ran a second time and before the top's, the clone was fast-forwarded to bf663e9, whose
 changes since
 b512c4d are the top's recorded figures in runs/signoff.csv, the pending list
 without the DRC row, documents and run records.
