@@ -1,4 +1,4 @@
 # Changes on the routed top
 
 source [file join [file dirname [info script]] clock_balance_route.tcl]
-source [file join [file dirname [info script]] hold_route.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
