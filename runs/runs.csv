@@ -36,3 +36,4 @@ top_route_11,rse_top,6_final,32.9,0.0,1.9,30 tracks over capacity (474796 in the
 top_route_12,rse_top,6_final,32.9,0.0,12.0,30 tracks over capacity (474796 in the first routes),0,199355
 shard_route_13,rse_shard,6_final,58.2,0.0,10.0,131 tracks over capacity (41153 in the first routes),0,13038
 top_route_13,rse_top,6_final,-75.6,-765.3,12.2,493804 in the first routes,not kept,not kept
+top_route_14,rse_top,6_final,62.9,0.0,12.0,30 tracks over capacity (474796 in the first routes),0,199355

@@ -54,7 +54,8 @@ the median.
 
 Flat timing then showed the routed top's hold at the fast corner at +2.4 ps
 (``csr_wdata[20]`` into ``u_cdc``) against +7.7 ps in ``top_route_6``.
-``flow/scripts/hold_route.tcl``, sourced after the balance, repairs hold once
+``flow/scripts/hold_route.tcl`` (since commit 9b2b605 part of
+``flow/scripts/repair_route.tcl``), sourced after the balance, repairs hold once
 more on the extracted routes with the 10 ps margin of the flow's earlier
 repairs and routes the new buffers (630 in ``top_route_12``).
 
