@@ -32,8 +32,8 @@ Sign-off runs of the release
      - ``signoff run signoff/rse_top.toml --record`` on the top of ``top_route_12``
      - ``SIGNOFF FAIL rse_top (not signed off): 27 passed; failed: ir, drc``; drc failed only on the pending row that the run showed to be empty, which was then removed
    * - ``top_release``
-     - ``signoff run signoff/rse_top.toml --release``
-     - not run: one sign-off of the top took two hours, and under the release bars the open IR item fails it in any case
+     - ``signoff run signoff/rse_top.toml --release`` on the top of ``top_route_12``, in the same clone, after these notes were first written
+     - ``SIGNOFF FAIL rse_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults``. Under the release bars the open IR item fails; every other check passed (run record Release 1.0 sign-off)
 
 The clone was made at commit b512c4d and fast-forwarded to bf663e9 at 01:00 UTC, while the shard's sign-off ran a second time (the top's target repeated it) and before the top's sign-off started. The commits between them change only the recorded figures of the top in runs/signoff.csv, the pending list (the DRC row removed), the documents and the run records, none of which the builds read.
 
@@ -86,5 +86,4 @@ See the README, section Known weaknesses.
 Not run
 -------
 
-- ``signoff run signoff/rse_top.toml --release`` (see above).
 - Sign-off's DRC of the top with other seeds: six of the 65 windows along the shards' south edge were not in the default draw; the kit's deck on the whole strip covers them.

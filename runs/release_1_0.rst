@@ -71,9 +71,26 @@ build/signoff/rse_shard_release`` on the shard of ``shard_route_11``
 
    SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/rse_top.toml --release`` was not run: the recorded run
-of the top (``top_signoff_5``) took two hours, most of it in DRC, and under the
-release bars the open IR item fails the top in any case.
+``signoff run signoff/rse_top.toml --release --out
+build/signoff/rse_top_release`` ran later, in the same clone at bf663e9 on
+the top of ``top_route_12`` (``top_release``, 02:36 to 03:41 UTC on the day
+after, signoff 1.6d). Under the release bars a pending item is no excuse, so
+the open IR item fails the top; every other check passed, DRC in 3,646 s:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1290 s
+         fail drop/VSS: 2.1502 % (at most 1.4), 13.5 mV at u_shard0 (38.765, 116.39) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3646 s
+   PASS  record       96 of 96 items passed, 0 s
+   SIGNOFF FAIL rse_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The run also tried the IR item again: the analysis gave the same drop,
+2.1502% on VSS at ``u_shard0``, to the fourth digit, so the tool item stays
+open as it was.
+
+Before that run the record named the earlier full run of the top
+(``top_signoff_5``, two hours, most of it in DRC):
 
 .. code-block:: text
 

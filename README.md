@@ -8,7 +8,7 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `signoff run signoff/rse_shard.toml` gives SIGNOFF PASS (`shard_signoff_3` on `shard_route_11`, recorded in runs/signoff.csv). On the top, core skew across the hierarchy (66.8 ps at SS), flat timing at SS and FF in both modes, and the DRC of the cut spacing along the shards' south edge over its whole length now pass.
 
-Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed.
+Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed. Under the release bars (`signoff run ... --release`) the shard passes and the top fails on the same IR item alone (`shard_release`, `top_release`).
 
 Open: the top is not signed off, so the design is not signed off. `signoff run signoff/rse_top.toml` fails one check on `top_route_12` (`top_signoff_5`, with the DRC row it no longer needed taken off the pending list): the static IR drop on VSS, 2.15% at the virus power against 1.4%. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.93% at the virus power (1.17% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists, each with its best figure, the shard's global routing overflow (131 tracks), the top's flat setup margin (+23.7 ps against the 30 ps aimed at) and the shard's hold margin (+1.3 ps at FF against the +5.9 ps of the earlier shard). The top's DRC row is gone: sign-off's DRC found none of the 71 V4 spacing markers of the earlier top in its windows.
 
