@@ -28,8 +28,12 @@ export ADDITIONAL_GDS = $(abspath $(SHARD_VIEWS)/../6_final.gds)
 # The platform sets its own list after this file is read, so the whole list
 # is forced here. The flops without a scan twin stay barred. Scan flops and
 # clock gates come only from the netlist and the scan swap, and repair may
-# size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
+# size them. The weak xp cells are barred by their families, all but the
+# delay cells (HB1xp67 to HB4xp67), which serve hold repair as in the shard:
+# with plain buffers alone the routed top held 6,385 hold buffers, 4,006 of
+# them in chains (top_route_14).
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # wire values, with clock wires priced as M5
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
@@ -78,6 +82,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree put 3,839 buffers into the top, 86% of its
+# default cap of a fifth of the cells (top_route_12). A top placed against
+# slightly changed shard views met the cap (RSZ-0508 at 4,460 buffers) and
+# left hold misses of 76 ps to global routing, which added 6,000 buffers
+# more; the routed top kept +4.4 ps of setup in the flow (top_route_15),
+# against +26.4 ps with the cap set well clear (top_route_16).
+export HOLD_BUFFER_PERCENT = 40
 # Repair setup with room for routing, which took 60 to 110 ps from the
 # placement estimate on the long wires across the row in three trial tops
 export SETUP_SLACK_MARGIN = 40

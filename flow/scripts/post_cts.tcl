@@ -24,7 +24,13 @@ foreach corner $::env(CORNERS) {
 source [file join [file dirname [info script]] corner_slack.tcl]
 
 # Repair setup and hold at both corners
-repair_timing_helper
+# Hold repair stops at a share of the cells in new buffers, a fifth unless
+# HOLD_BUFFER_PERCENT says otherwise
+set repair_args {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,11 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 # Cells stay where they stand, so that no routed wire is left behind
 repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $route_hold_margin
+set hold_args {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  lappend hold_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_args
 
 # New and resized cells move, the rest are held
 set movable {}
