@@ -81,5 +81,8 @@ export HOLD_SLACK_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
+# detailed route, with hold padding on the extracted routes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_pad_route.tcl
+
 # final report, timed at each corner from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -1,0 +1,84 @@
+# Hold padding of the routed shard
+
+# The shard met hold at the fast corner by 3.5 ps in the flow and by 1.3 ps
+# at sign-off, on input ports whose one buffer feeds a register clocked
+# 27 ps after the registers' mean arrival, to which the port budget refers
+# (cmd_key into u_engine/command_key, lk_key into lookup_key_q;
+# shard_route_11). Twenty-one registers met hold by less than 10 ps in the
+# flow.
+# Each such register gets one buffer at its data pin, beside it, and only the
+# short net between the input buffer and the register is routed again. The
+# registers and input buffers lie 70 um and more from the south edge, so the
+# wires near the pins stay as they were; one register stands at the east
+# edge, where the abstract changes by a few shapes (shard_route_14). A
+# repair over the whole shard had added 1,228 buffers and changed the band
+# along the pins (shard_route_13).
+source [file join [file dirname [info script]] clock_balance.tcl]
+set pad_target 10.0
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_setup_floor 60.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+balance_extract
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+
+set padded {}
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $pad_target]
+  set count 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      puts "hold pad: $name is no register pin, left as it is"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $pad_setup_floor} {
+      puts [format "hold pad: %s keeps %.1f ps of setup, left as it is" $name $setup]
+      continue
+    }
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set pad "hold_pad_[llength $padded]"
+    set pad [get_full_name [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name] \
+      -location $location -buffer_name $pad -net_name $pad]]
+    lappend padded $pad
+    puts [format "hold pad: %s met hold by %.1f ps, %s added" $name [get_property $path slack] $pad]
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+}
+
+# Place the new buffers among the standing cells, and route their nets
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $padded [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name $padded {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "hold pad: [llength $padded] buffers added"
+global_route -end_incremental
+if {[llength $padded] > 0} {
+  detailed_route {*}$::all_args
+}
