@@ -34,13 +34,15 @@ bench-%: sram-power
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
 
 # build a level to GDS and its views, and run the whole sign-off on it
+# (SIGNOFF_ARGS=--record renews the level's figures in runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff-rse_shard: sram-power final-rse_shard
-	signoff run signoff/rse_shard.toml
+	signoff run signoff/rse_shard.toml $(SIGNOFF_ARGS)
 
 # The top's sign-off reads the shard's power and verdict from the shard's own
 # run, which it needs before it starts, but need not repeat
 signoff-rse_top: sram-power final-rse_top $(SIGNOFF_OUT)/rse_shard/report.json
-	signoff run signoff/rse_top.toml
+	signoff run signoff/rse_top.toml $(SIGNOFF_ARGS)
 
 $(SIGNOFF_OUT)/rse_shard/report.json:
 	$(MAKE) --no-print-directory signoff-rse_shard

@@ -37,3 +37,8 @@ top_route_12,rse_top,6_final,32.9,0.0,12.0,30 tracks over capacity (474796 in th
 shard_route_13,rse_shard,6_final,58.2,0.0,10.0,131 tracks over capacity (41153 in the first routes),0,13038
 top_route_13,rse_top,6_final,-75.6,-765.3,12.2,493804 in the first routes,not kept,not kept
 top_route_14,rse_top,6_final,62.9,0.0,12.0,30 tracks over capacity (474796 in the first routes),0,199355
+shard_route_14,rse_shard,6_final,58.2,0.0,10.0,131 tracks over capacity (41153 in the first routes),0,12968
+top_route_15,rse_top,6_final,4.4,0.0,11.8,29 tracks over capacity (503928 in the first routes),0,not kept
+top_route_16,rse_top,6_final,26.4,0.0,11.9,28 tracks over capacity (503861 in the first routes),0,not kept
+top_route_17,rse_top,6_final,48.6,0.0,12.1,72 tracks over capacity (435238 in the first routes),0,not kept
+top_route_18,rse_top,6_final,57.4,0.0,12.3,20 tracks over capacity (506175 in the first routes),0,199362
