@@ -35,13 +35,13 @@ over the core.
      - 21,536 cells besides the macros, 6,063 registers, a stash of 12 entries
    * - cells after placement
      - 4,231
-     - scan flops, 3,205 taps, port buffers and repair (23,946 cells and the taps, ``shard_route_11``)
+     - scan flops, 3,205 taps, port buffers and repair (23,946 cells and the taps, ``shard_route_14``)
    * - cells after routing
-     - 4,539
-     - clock and hold buffers (27,137 cells and the taps, ``shard_route_11``)
+     - 4,541
+     - clock and hold buffers (27,158 cells and the taps, ``shard_route_14``)
    * - core at 54%
-     - 24,011
-     - (8,427 + 4,539) / 0.54
+     - 24,015
+     - (8,427 + 4,541) / 0.54
 
 The outline was drawn from an earlier estimate of 4,668 um2 of routed cells,
 which gave a core of 24,250 um2. A 4.5:1 strip of that area is 73.4 um wide and 330 um tall. The height is
@@ -300,7 +300,7 @@ the top is extracted, each shard pin and the SRAM are measured against that
 median once more and given or relieved of a delay buffer where they are more
 than 11 ps off, and hold is then repaired once more on the extracted routes
 (run record Top clock balance and hold on the routed top). Core skew across
-the hierarchy is 66.8 ps at SS on ``top_route_12``.
+the hierarchy is 62.3 ps at SS on ``top_route_18``.
 
 The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that

@@ -450,7 +450,7 @@ Floorplan
 Shard
 ~~~~~
 
-Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard was first estimated at 24,000 cells of about 4,200 um2. Synthesis gives 21,536 cells besides the macros, and the routed shard holds 27,137 cells and 3,205 taps, of 4,539 um2 together (run ``shard_route_11``, see `Sizes`_). With 8,427 um2 of macros, 54% needs a core of 24,011 um2. As a strip of about 4.5:1 that is 73.818 um by 330.48 um (24,395 um2, 53.2% used), within the outline goal of 24,400 um2.
+Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard was first estimated at 24,000 cells of about 4,200 um2. Synthesis gives 21,536 cells besides the macros, and the routed shard holds 27,158 cells and 3,205 taps, of 4,541 um2 together (run ``shard_route_14``, see `Sizes`_). With 8,427 um2 of macros, 54% needs a core of 24,015 um2. As a strip of about 4.5:1 that is 73.818 um by 330.48 um (24,395 um2, 53.2% used), within the outline goal of 24,400 um2.
 
 The long edges face the neighbouring shards. Ways 0 and 1 stand in a column along the west edge, mirrored so that their pins face east, and ways 2 and 3 along the east edge with their pins facing west. Each way's two macros abut, the ``fakeram_256x64`` on the south side of its ``fakeram_256x128``. The columns are flush with the north edge and the side edges and are 252 um tall (two ways of 84 um and 42 um). The coordinates below are from the south-west corner of the core.
 
@@ -726,29 +726,29 @@ Sizes
      - 24,000
      - 21,536
      - 23,946 and 27,151
-     - 27,137 and 30,342
+     - 27,158 and 30,363
      - 8
      - 48,000
    * - top, without the shards
      - 14,000
      - 11,604
-     - 20,623 and 23,708
-     - 27,222 and 30,307
+     - 20,740 and 23,825
+     - 27,051 and 30,136
      - 1
      - 28,000
    * - engine
      - 206,000
      - 183,892
-     - 212,191 and 240,916
-     - 244,318 and 273,043
+     - 212,308 and 241,033
+     - 244,315 and 273,040
      - 65
      -
 
 The first estimate is that of the design description. The planned size is the
 synthesized netlist with a 12-entry stash, without its macros, as sign-off's
 size check counts it, which neither pads the design nor cuts its function. The placed and routed counts are those of the shard of run
-``shard_route_11`` and the top of run ``top_route_12``. Besides the taps, the
-routed shard holds 55,335 filler and decap cells and the routed top 111,521.
+``shard_route_14`` and the top of run ``top_route_18``. Besides the taps, the
+routed shard holds 55,336 filler and decap cells and the routed top 112,671.
 Placement adds scan flops, port buffers and repair buffers, and the clock
 tree, routing repair and hold repair add the rest. At the top, most of the
 growth is repair and hold buffers on the buses along the row.
