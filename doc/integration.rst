@@ -106,7 +106,7 @@ Clocks
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (66.8 ps at SS and 69.0 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_12``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 535 to 623 ps at SS and 294 to 372 ps at FF, at the smallest input slew of the tables.
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (62.3 ps at SS and 58.9 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_18``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 500 to 594 ps at SS and 282 to 356 ps at FF, at the smallest input slew of the tables.
 
 Resets and sequencing
 ---------------------
@@ -190,7 +190,7 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
      - ``mgmt_clk``
      - the management flops
 
-``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Every chain inverts, because the scan flops' only output is QN. The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
+``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Each scan flop inverts, because its only output is QN, so a chain inverts from end to end when it holds an odd number of flops: chain 8 does, chains 0 to 7 do not (``make handoff`` prints each chain's length and sense). The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
 
 Power
 -----
