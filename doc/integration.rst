@@ -212,15 +212,15 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - 0.60%, 3.78 mV (``sram_clkbuf_5``)
      - 0.59%, 3.73 mV (``sram_clkbuf_4``)
    * - top, its own cells and the rule table
-     - 13.5 mW
-     - 1.09%, 6.89 mV (``clkbuf_2_2__f_u_ingress__0813_``)
-     - 1.17%, 7.35 mV (``clkbuf_leaf_4_u_ingress__0813_``)
+     - 12.7 mW
+     - 0.87%, 5.50 mV (``clkbuf_leaf_14_u_ingress__0813_``)
+     - 0.99%, 6.22 mV (``clkbuf_2_1__f_u_ingress__0813_``)
    * - block
-     - 226.5 mW
-     - 1.69%, 10.7 mV
-     - 1.76%, 11.1 mV
+     - 225.6 mW
+     - 1.47%, 9.28 mV
+     - 1.58%, 9.95 mV
 
-The shard figures are from its sign-off (``shard_signoff_3``) and the top's from ``make ir-spread-rse_top`` on ``top_signoff_5``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.69% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate.
+The figures are from ``make signoff`` in a fresh clone (``closure_clone``, shard ``shard_route_14``, top ``top_route_18``): the shard's from its sign-off and ``make ir-map-rse_shard``, the top's power from its sign-off and its drop from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.69% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate.
 
 .. image:: images/rse_top_VSS_ir.png
    :width: 600

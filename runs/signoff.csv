@@ -80,18 +80,18 @@ rse_shard,bench_virus_way2_fill_pct_min,50
 rse_shard,bench_virus_way2_rdata_change_pct_min,37.1
 rse_shard,bench_virus_way3_fill_pct_min,50
 rse_shard,bench_virus_way3_rdata_change_pct_min,51.3
-rse_shard,cell_area_um2,4446.04
+rse_shard,cell_area_um2,4447.57
 rse_shard,core_area_um2,24395.4
 rse_shard,die_area_um2,24395.4
 rse_shard,excepted_endpoints,0
 rse_shard,exceptions,2
-rse_shard,hold_slack_ns,0.001323
+rse_shard,hold_slack_ns,0.007017
 rse_shard,period_ns,0.8889
-rse_shard,power_mw,26.6171
-rse_shard,setup_slack_ns,0.064477
+rse_shard,power_mw,26.6181
+rse_shard,setup_slack_ns,0.064473
 rse_shard,synth_cells,21536
 rse_shard,timed_endpoints,26420
-rse_shard,wire_length_um,391405
+rse_shard,wire_length_um,391430
 rse_top,bench_all_access_pct,100
 rse_top,bench_clear_cycles,6524
 rse_top,bench_cmd_cycles_max,223
@@ -173,16 +173,16 @@ rse_top,bench_virus_way2_fill_pct_min,50
 rse_top,bench_virus_way2_rdata_change_pct_min,37.1
 rse_top,bench_virus_way3_fill_pct_min,50
 rse_top,bench_virus_way3_rdata_change_pct_min,51.3
-rse_top,cell_area_um2,3750.81
+rse_top,cell_area_um2,3757.76
 rse_top,core_area_um2,33695.9
 rse_top,die_area_um2,249911
 rse_top,excepted_endpoints,372
 rse_top,exceptions,20
-rse_top,hold_slack_ns,0.011865
+rse_top,hold_slack_ns,0.012034
 rse_top,max_delays_ns,23.3889
 rse_top,period_ns,0.8889
-rse_top,power_mw,226.455
-rse_top,setup_slack_ns,0.027475
+rse_top,power_mw,225.605
+rse_top,setup_slack_ns,0.057354
 rse_top,synth_cells,11604
 rse_top,timed_endpoints,23398
-rse_top,wire_length_um,791684
+rse_top,wire_length_um,790671

@@ -6,51 +6,53 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `signoff run signoff/rse_shard.toml` gives SIGNOFF PASS (`shard_signoff_3` on `shard_route_11`, recorded in runs/signoff.csv). On the top, core skew across the hierarchy (66.8 ps at SS), flat timing at SS and FF in both modes, and the DRC of the cut spacing along the shards' south edge over its whole length now pass.
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `make signoff` in a fresh clone of commit 5163ad9 (`closure_clone`) gave SIGNOFF PASS for the shard (`shard_route_14`), with setup +64.5 ps at SS and hold +7.0 ps at FF. On the top (`top_route_18`) every sign-off check but one passes, and so do flat timing at SS and FF in both modes (setup +47.1 ps, hold +10.2 ps), core skew across the hierarchy (62.3 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, and every own check of both levels.
 
-Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed. Under the release bars (`signoff run ... --release`) the shard passes and the top fails on the same IR item alone (`shard_release`, `top_release`).
+Open: the top is not signed off, so the design is not signed off. In the same run the top's sign-off ended SIGNOFF OPEN (28 passed; open: ir): the static IR drop on VSS, 2.15% at the virus power against 1.4%, stays open. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.70% on VDD and 0.79% on VSS at the virus power (0.87% and 0.99% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists the shard's global routing overflow (131 tracks after global routing, four attempts; detailed routing ends clean).
 
-Open: the top is not signed off, so the design is not signed off. `signoff run signoff/rse_top.toml` fails one check on `top_route_12` (`top_signoff_5`, with the DRC row it no longer needed taken off the pending list): the static IR drop on VSS, 2.15% at the virus power against 1.4%. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.93% at the virus power (1.17% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists, each with its best figure, the shard's global routing overflow (131 tracks), the top's flat setup margin (+23.7 ps against the 30 ps aimed at) and the shard's hold margin (+1.3 ps at FF against the +5.9 ps of the earlier shard). The top's DRC row is gone: sign-off's DRC found none of the 71 V4 spacing markers of the earlier top in its windows.
+Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed. Under the release bars (`signoff run ... --release`) the shard passes and the top fails on the same IR item alone (`shard_release`, `top_release`). Since the release, setup and hold are repaired once more on the routed top's extracted wires, the top's hold repair uses delay cells with room under its buffer cap, and the shard's input hold paths are padded on its routed database (run records Setup repair on the routed top, Shard hold padding and the top's hold repair).
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_11` and `top_route_12` were built at commit f8c961d, and a fresh clone of the release commit bf663e9 rebuilt both byte for byte (`release_clone`, run record Release 1.0 sign-off). The sign-off figures of `shard_signoff_3` and `top_signoff_5` were recorded in runs/signoff.csv at commits 43c82a1 and bf663e9. Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_14` and `top_route_18` were built at commit 8b5a34b; `closure_clone`, a fresh clone of commit 5163ad9 (which changes only records, the pending list and the Makefile's `SIGNOFF_ARGS` since 8b5a34b), rebuilt both byte for byte from an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`, whose recorded figures are committed in runs/signoff.csv (run record Closure sign-off). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | setup +64.5 ps (SS), hold +1.3 ps (FF), both modes | `shard_signoff_3` on `shard_route_11` | met; SIGNOFF PASS |
-| core clock, top | 1.125 GHz | sign-off with the shard views: setup +27.5 ps (SS, on the `scan_in[7]` port path), hold +11.9 ps (FF); flat with the eight shards: setup +23.7 ps (SS, same path), hold +9.8 ps (FF) | `top_signoff_5` and `make flat-timing` on `top_route_12` | met; under the 30 ps aimed at, in signoff/pending |
-| management clock, scan shift | 200 MHz, asynchronous; 100 MHz | timed in both modes, crossings listed and checked | `top_signoff_5` | met |
+| core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | setup +64.5 ps (SS), hold +7.0 ps (FF), both modes | `closure_clone` on `shard_route_14` | met; SIGNOFF PASS |
+| core clock, top | 1.125 GHz | sign-off with the shard views: setup +57.4 ps (SS), hold +12.0 ps (FF); flat with the eight shards: setup +47.1 ps (SS), hold +10.2 ps (FF) | `closure_clone` and `make flat-timing` on `top_route_18` | met, with the 30 ps aimed at flat |
+| management clock, scan shift | 200 MHz, asynchronous; 100 MHz | timed in both modes, crossings listed and checked | `closure_clone` | met |
 | throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained`, in both sign-off runs | met in simulation |
 | header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb` | met in simulation |
 | shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `make latency-rse_shard` | met in simulation |
-| power virus | every macro accessed in every cycle, table loaded in every way | every macro in 100% of the window's cycles; read data of ways 0 to 3 change in at least 90.6, 91.2, 37.1 and 51.3% of them; shard 26.6 mW, top with its shards 226.5 mW (estimates) | `rse_tb +test=virus`, `shard_signoff_3`, `top_signoff_5` | met in simulation |
-| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC of both modes; timed by sign-off | `top_signoff_5` | met |
-| skew across the hierarchy | 100 ps | 66.8 ps at SS, 69.0 ps at FF, over 52,773 clock pins | `make flat-skew` on `top_route_12` | met |
-| SLVT share | at most 28% of cells | shard 4.7%, top 22.3% | `make targets-LEVEL` on `shard_route_11`, `top_route_12` | met |
-| shard utilization | 54% | 53.2% | `make targets-rse_shard` on `shard_route_11` | met |
-| outline goals | shard at most 24,400 um2, top at most 250,000 um2 | 24,395 um2 and 249,911 um2 | `shard_signoff_3`, `top_signoff_5` | met |
-| channels between shards | at most 10 um | 7.974 um | `make targets-rse_top` on `top_route_12` | met |
+| power virus | every macro accessed in every cycle, table loaded in every way | every macro in 100% of the window's cycles; read data of ways 0 to 3 change in at least 90.6, 91.2, 37.1 and 51.3% of them; shard 26.6 mW, top with its shards 225.6 mW (estimates) | `rse_tb +test=virus`, `closure_clone` | met in simulation |
+| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC of both modes; timed by sign-off | `closure_clone` | met |
+| skew across the hierarchy | 100 ps | 62.3 ps at SS, 58.9 ps at FF, over 52,773 clock pins | `make flat-skew` on `top_route_18` | met |
+| SLVT share | at most 28% of cells | shard 4.7%, top 22.1% | `make targets-LEVEL` on `shard_route_14`, `top_route_18` | met |
+| shard utilization | 54% | 53.2% | `make targets-rse_shard` on `shard_route_14` | met |
+| outline goals | shard at most 24,400 um2, top at most 250,000 um2 | 24,395 um2 and 249,911 um2 | `closure_clone` | met |
+| channels between shards | at most 10 um | 7.974 um | `make targets-rse_top` on `top_route_18` | met |
 | signal layers | shard M1 to M6, top M1 to M7 | within them; M8 and M9 carry only power | sign-off routing check of both levels | met |
-| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.60% (3.78 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | `make ir-map-rse_shard` on `shard_signoff_3` | met (estimate) |
-| static IR drop, top | 1.75% per rail at 1.25 times virus power | own analysis: VDD 1.09% (6.89 mV), VSS 1.17% (7.35 mV), at clock buffers of `u_ingress`; sign-off: VSS 2.69%, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` on `top_signoff_5` | own analysis met; sign-off fails, a tool item in signoff/pending |
-| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | VDD 1.69% (10.7 mV), VSS 1.76% (11.1 mV) | the two rows above | met (estimate, own analysis at the top) |
-| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `top_signoff_5` on `top_route_12` | met |
-| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,623 (27,151 and 23,708 with taps); routed 27,137 and 27,222 (30,342 and 30,307 with taps; 244,318 logic cells in all) | `shard_signoff_3`, `top_signoff_5`; `shard_route_11`, `top_route_12` | recorded; the specification's sizes are corrected |
-| shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_11` | missed, in signoff/pending |
-| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `shard_signoff_3`, `top_signoff_5`; `make ci` in a fresh clone (12 passed, 0 failed), f557f2a | met |
-| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `shard_signoff_3`, `top_signoff_5` | met; two equivalent survivors listed below |
+| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.60% (3.78 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | `make ir-map-rse_shard` in `closure_clone` | met (estimate) |
+| static IR drop, top | 1.75% per rail at 1.25 times virus power | own analysis: VDD 0.87% (5.50 mV, `clkbuf_leaf_14_u_ingress__0813_`), VSS 0.99% (6.22 mV, `clkbuf_2_1__f_u_ingress__0813_`); sign-off: VSS 2.69% at 1.25 times, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` in `closure_clone` | own analysis met; sign-off fails, a tool item in signoff/pending |
+| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | VDD 1.47% (9.28 mV), VSS 1.58% (9.95 mV) | the two rows above | met (estimate, own analysis at the top) |
+| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `closure_clone` on `top_route_18` | met |
+| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,740 (27,151 and 23,825 with taps); routed 27,158 and 27,051 (30,363 and 30,136 with taps; 244,315 logic cells in all) | `closure_clone`; `make targets-LEVEL` on `shard_route_14`, `top_route_18` | recorded; the specification's sizes are corrected |
+| shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_14` (as `shard_route_11`) | missed, in signoff/pending |
+| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `closure_clone`; `make ci` in a fresh clone of f2d8c75 (12 passed, 0 failed) | met |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `closure_clone` | met; two equivalent survivors listed below |
 
 ## Known weaknesses
 
 - The sign-off command's IR analysis of the top joins each supply pin shape of a shard to the shard's one current node at the shape's middle, so each shard's 26.6 mW enters the top at mid-height of its M7 pins, and the VSS pin middles lie between the M8 VSS straps. Its VSS figure (2.15% at the virus power) is therefore the solver's placement of the current (run record Top IR drop: where the shards' current enters the grid). A top sign-off started while the shard's own run is still going takes the shards at 0 mW: run the shard first, as `make signoff` does.
-- The shard keeps +1.3 ps of hold at FF, on its input ports. Hold repair on the routed shard reached +10.0 ps, but the top placed against the changed abstract missed setup by 96.6 ps at global routing, and the top's global route overflows by about 475,000 tracks in its first routes: the top's timing depends on small changes of the shard's abstract (run record Top clock balance and hold on the routed top).
-- The top's setup moves 46 ps from the placement estimate to the routed top (+79.1 to +32.9 ps in the flow), on the buses along the row; flat setup is +23.7 ps at SS, on the port paths `scan_in[7]` and `desc_ready`.
+- The top's result follows small changes of the shard's views. The same top configuration ended at +48.6 ps of setup in the flow on one shard and +57.4 ps on the shard with padded input hold, and the top's first global routes overflow by 435,000 to 506,000 tracks in the southern strip (run record Shard hold padding and the top's hold repair).
+- Routing still takes the top's setup about 50 ps below the placement estimate (+72.5 ps after the tree, +21.6 ps after detailed routing, `top_route_18`); the repair on the extracted wires makes it up (+57.4 ps), but the cause on the buses along the row is unchanged (run record Setup repair on the routed top).
+- The top's hold repairs put about 5,600 cells into the top (2,320 after the tree, 2,758 after global routing, 643 on the routed top, `top_route_18`); in `top_route_14` the hold chains ended mostly on the header inputs of `u_ingress` and on scan inputs.
 - The shard's global route ends 131 tracks over the adjusted capacity of M3 and M5 at the channel's mouth and at the way boundary; four attempts did not remove it (run record Shard global routing overflow). Detailed routing ends with no violation.
 - In the virus window only 3 to 9.5% of the read data bits of a way toggle in a cycle, because the keys of one range differ only in their low bits, and way 2 takes no write in the window.
 - Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
 - The hand-off SPEF is the flow's single extraction; sign-off extracts its own at SS and FF.
+- Flat timing finds 3,277 drivers without parasitics; each is a full adder's CON output that drives nothing (run record Setup repair on the routed top).
 - Figures that rest on the SRAM views are estimates: their timing is typical only (derated by 10%), and their power is the specification's full-access figure charged at every clock edge.
 
 ## Hand-off
@@ -68,8 +70,8 @@ The project needs the `signoff` command (version 1.6d), the OpenROAD flow script
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, as CI runs them: lock, design, bench and mutants of both levels, the shard through placement, equivalence of its placed netlist with the RTL, the floorplan and scan check, early sign-off of both levels, and coverage of both levels |
-| `make signoff` | both levels from a clean checkout to GDS and their views, the whole sign-off of each, and the project's own checks of each; it fails at the end if any of them failed |
-| `make final-rse_shard`, `make final-rse_top` | a level through routing, the clock balance and hold repair on the routed top, extraction, GDS and its timing views |
+| `make signoff` | both levels from a clean checkout to GDS and their views, the whole sign-off of each, and the project's own checks of each; it fails at the end if any of them failed (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make final-rse_shard`, `make final-rse_top` | a level through routing, the hold padding of the routed shard or the clock balance and setup and hold repair of the routed top, extraction, GDS and its timing views |
 | `make handoff` | the hand-off views of both routed levels |
 | `make checks-rse_shard`, `make checks-rse_top` | the project's own checks of a routed level: scan flush, four-state reset check, implementation targets, IR maps, shard latency, and at the top flat timing, flat skew and the DRC of the shards' south edge |
 | `make flat-timing`, `make flat-skew` | the top timed flat with its eight shards at SS and FF in both modes, and core skew across the hierarchy |
