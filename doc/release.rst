@@ -81,7 +81,7 @@ These are in signoff/pending, each with its best figure:
 Known weaknesses
 ----------------
 
-See the README, section Known weaknesses.
+See the README at commit bf663e9, section Known weaknesses; the README of later commits gives the state after the release.
 
 Not run
 -------
