@@ -71,5 +71,5 @@ it) and ``clkbuf_2_1__f_u_ingress__0813_`` on VSS (6.22 mV). Sign-off's DRC
 ran on 507 of the top's 2,535 windows, its default draw; the strip check
 covers the whole south edge of the shards.
 
-``make ci`` in a fresh clone of f2d8c75 (``bash .ci/run``, empty HOME):
-``ci: 12 passed, 0 failed``.
+``make ci`` in fresh clones of f2d8c75 and a9e8b0b (``bash .ci/run``, empty
+HOME): ``ci: 12 passed, 0 failed`` both times.
