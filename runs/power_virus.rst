@@ -11,35 +11,93 @@ steps of the same run.
 What the window holds
 ---------------------
 
-Before the window, four ranges of 512 IPv6 keys and one of 4,096 IPv4 keys
-are loaded by bulk reload. The upper GID bits of the IPv6 ranges are solved so
-that they land in the shards and buckets of the IPv4 range's first 1,024
-keys, and every shard ends with 768 entries: ways 0 and 1 full, ways 2 and 3
-half full, no entry in the stash.
+Before the window, every shard is loaded with 768 entries, 75% of its
+buckets, without a command on the register port. The bench draws keys at
+random in all 152 bits (one key in sixteen has VNI 0, and one in sixteen VNI 0
+and an IPv4-mapped GID, so that every header form can hit), with random
+functions and vports, and inserts them into the reference model. The model
+places each key as the engine's INSERT does, in its lowest empty way, or by a
+walk of kick-outs where all four buckets are full. Each way macro model then
+takes its 256 words of the model's table, parity bits included, in a cycle in
+which it is not accessed. The models find their shard and way from their
+instance path (``u_shard`` and ``g_way``), alike in the RTL and in the routed
+netlists, and a READ_LOC of one location in each way checks the load against
+the model.
+
+320 entries of each shard are keys of the range that the window reloads,
+2,560 keys from a random base whose low 11 bits are zero. Its first 256 keys
+in a shard have different buckets in every way. They go in among the random
+keys after the first 90 inserts and before the last 100. Inserted from the
+start, they would take more than half of way 0, and inserted to the end,
+nearly half of way 3. A shard in which the range holds half of a way or more
+is filled again with other random keys. The table comes from a fixed seed
+unless you give ``+seed``, so every run on the RTL and on the netlists
+measures the same table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - entries
+     - of them range keys
+   * - 0
+     - 256
+     - 111 to 125
+   * - 1
+     - 224 to 237
+     - 99 to 116
+   * - 2
+     - 171 to 184
+     - 61 to 74
+   * - 3
+     - 92 to 111
+     - 25 to 31
+
+The load has limits. The engine never runs these inserts, so the preload
+does not exercise its insert path. The table has no history of deletes or
+updates, and only the model's walks move entries. The stash is empty in
+every shard, because a walk that would end in the stash is settled by
+deleting an entry outside the range from one of the key's buckets (none was
+needed in the recorded runs). Empty buckets hold zeros, as after the clear
+walk.
+
+In the window the parser takes a header in every cycle, and every header
+hits. The rule table is read for steered headers alone, so a miss would
+leave it idle in its cycle. The hits come from the entries of way 3 outside
+the range, 256 draws a shard (keys of VNI 0 count five times), because a key
+held in way 3 finds an entry in each of its four buckets. Every shard reloads
+the range meanwhile and rewrites its 320 keys in place with function 0x23 and
+new vports. The window opens when the CMD write is answered and closes after
+the four counter reads, 345 cycles apart, so it lasts 512 core cycles (3,267
+to 3,722 ns on the RTL, 3,257 to 3,712 ns on the routed shard). Every one of
+the 64 way macros and the rule table is accessed in every cycle of it
+(``virus_macro_access_pct_min`` 100), and every way of every shard is written
+in it.
 
 .. code-block:: text
 
-   [20110] shard 0: entries in ways 0 to 3 256 256 128 128, stash 0
-   [21461] phase measure: reload with a window of 623 cycles
-   [22345] CYCLES 21496 to 22199, ALL_ACCESS 1430 to 2133
+   [1607] shard 0: range keys/entries in ways 0 to 3 115/256 109/234 70/179 26/99, 25 placed by walks, 0 deleted to empty the stash, fill 1
+   [3229] 2048 draws in the lookup pool
+   [4237] CYCLES 3669 to 4091, ALL_ACCESS 288 to 710, reload still busy after the window
    FIGURE all_access_pct 100.0
-   FIGURE virus_from_ns 19137
-   FIGURE virus_to_ns 19762
-
-In the window of 623 core cycles (19,137 to 19,762 ns) the parser takes a
-header in every cycle, drawn at random from the 6,144 keys held, in all
-header forms, and every shard's insert engine runs a bulk reload of the
-4,096-key range. Every one of the 64 way macros and the rule table is
-accessed in every cycle of the window (``virus_macro_access_pct_min`` 100).
+   FIGURE virus_from_ns 3267
+   FIGURE virus_to_ns 3722
+   FIGURE virus_window_cycles 512
+   [4237] headers in the window by form, hits/misses, VXLAN IPv4 45/0, VXLAN IPv6 377/0, IPv4 18/0, IPv6 35/0, RoCE v1 37/0
+   FIGURE virus_rule_access_pct 100.0
 
 Read data of each way
 ---------------------
 
-Each way macro model counts its enables and the changes of its read data in
-the window, and the run fails when a macro is not accessed in every cycle,
-when its read data stays constant, or when it changes in fewer than 20% of
-the cycles. Over the eight shards, with equal change rates for the GID and
-meta macros of a way:
+Each memory model counts its enables, and each way macro model the changes
+of its read data and the read data bits that toggle, in the window. For each
+way of each shard the run prints the toggled bits of its GID and meta macros
+over the cycles times 192 (``virus_shardS_wayW_toggle_pct``) and, for each way,
+the lowest share over the shards (``virus_wayW_toggle_pct_min``). The run
+fails when a memory is not accessed in every cycle, when a macro's read data
+changes in fewer than 20% of the cycles, when a way of a shard takes no
+write, or when a way of a shard toggles less than 25% of its read data bits a
+cycle. On the RTL, over the eight shards:
 
 .. list-table::
    :header-rows: 1
@@ -49,29 +107,70 @@ meta macros of a way:
      - read data changed (% of cycles)
      - read data bits toggling a cycle
    * - 0
-     - 81.8% / 18.2%
-     - 90.6 to 93.2
-     - GID 5.9 to 7.1%, meta 8.0 to 9.5%
+     - 76.4 to 79.1% / 20.9 to 23.6%
+     - 97.7 to 99.0
+     - 31.7 to 34.3%
    * - 1
-     - 78.4 to 80.5% / 19.5 to 21.6%
-     - 91.2 to 94.0
-     - GID 4.0 to 4.7%, meta 7.9 to 9.0%
+     - 78.6 to 81.9% / 18.1 to 21.4%
+     - 95.7 to 98.2
+     - 32.9 to 35.1%
    * - 2
-     - 100% / 0%
-     - 37.1 to 41.5
-     - GID 4.6 to 5.8%, meta 3.5 to 4.2%
+     - 87.1 to 90.3% / 9.7 to 12.9%
+     - 87.7 to 92.0
+     - 31.6 to 33.4%
    * - 3
-     - 94.2 to 94.6% / 5.4 to 5.8%
-     - 51.3 to 58.4
-     - GID 3.0 to 4.2%, meta 4.3 to 5.4%
+     - 95.1 to 97.3% / 2.7 to 4.9%
+     - 65.3 to 74.1
+     - 26.9 to 32.0%
 
-Before the fix, the preload was the IPv4 range alone. On a shard's 512 keys of
-it, each of the four linear bucket hashes pairs keys that differ in key bit
-11, so each half of the range took all 256 buckets of one way, and ways 2 and
-3 stayed empty: their read data never changed (0% in every shard). The check
-was seen to fail on that preload (``+virus_range_only``) with "read data
-constant over the window" for ways 2 and 3 of every shard, on the RTL and on
-the routed netlists, and to pass without it.
+Way 3 has the least margin. It is about 40% full, so its reads often meet two
+empty buckets in a row. Over 32 other seeds the lowest way 3 figure of a
+shard was 26.0% (mean 29.5%), and ways 0 to 2 stayed above 29%.
+
+The earlier preload is kept behind ``+virus_ranged_preload``: the 4,096 IPv4
+keys after the four IPv6 ranges, with lookups drawn from every key held. Its
+keys differ only in their low bits, and the check fails on it. The lowest
+share of each way over the shards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - way 0
+     - way 1
+     - way 2
+     - way 3
+   * - RTL, ranged preload
+     - 6.5%
+     - 5.4%
+     - 4.6%
+     - 3.6%
+   * - RTL, random table
+     - 31.7%
+     - 32.9%
+     - 31.6%
+     - 26.9%
+   * - routed shard, random table (sign-off's power step)
+     - 31.9%
+     - 32.4%
+     - 31.2%
+     - 27.0%
+
+.. code-block:: text
+
+   ERROR cycle 20859: way 2: 16 macros of the shards not written in the window
+   ERROR cycle 20859: way 0: 6.5% of the read data bits toggle a cycle in shard 3, below 25%
+   ERROR cycle 20859: way 1: 5.4% of the read data bits toggle a cycle in shard 2, below 25%
+   ERROR cycle 20859: way 2: 4.6% of the read data bits toggle a cycle in shard 2, below 25%
+   ERROR cycle 20859: way 3: 3.6% of the read data bits toggle a cycle in shard 6, below 25%
+   BENCH FAIL
+
+The simulator of the scan and reset checks gives the same pass and fail on
+the RTL, on the top with the routed shard, and on the routed top with the
+routed shard, with identical figures on all three (its own random draws give
+a lowest way 3 share of 27.7% and 3.4% with the ranged preload).
+``+virus_range_only`` still loads the IPv4 range alone, which leaves ways 2
+and 3 empty and fails on constant read data.
 
 Power at SS
 -----------

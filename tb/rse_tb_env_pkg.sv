@@ -65,15 +65,30 @@ package rse_tb_env_pkg;
   // A clear under the same load writes 256 indices in windows of three.
   localparam int CLEAR_BOUND = 12000;
 
-  // The virus preload fills ways 0 and 1 and half of ways 2 and 3. Every
-  // way is read in nearly every cycle of the measuring window, by a lookup
-  // or by the reload's probes, so the read data of a half-full way changes
-  // in a third to a half of the cycles, and that of an empty way never. A
-  // macro whose read data changes in fewer than a fifth of the cycles fails,
-  // because its way then holds too few entries to load the compare and hit
-  // logic behind it.
-  localparam int FILL_FLOOR = 128;
+  // The virus preload places 768 random entries in each shard, 75% of its
+  // buckets, as the engine's inserts would, which fills way 0 and about
+  // 90%, 70% and 40% of ways 1 to 3. A way below the fill floor, a macro
+  // whose read data changes in fewer than a fifth of the window's cycles,
+  // or a way whose read data bits toggle less than a quarter of the time
+  // fails, because the compare and hit logic behind it is then not loaded.
+  localparam int VIRUS_ENTRIES = 768;
+  localparam int FILL_FLOOR = 80;
   localparam int RDATA_CHANGE_FLOOR_PCT = 20;
+  localparam int TOGGLE_FLOOR_PCT = 25;
+
+  // The reload of the window rewrites 320 of each shard's entries. Under
+  // full-rate lookups it takes about 1.84 cycles a key, so it outlasts a
+  // window of 514 cycles: 345 cycles between the counter reads, and the
+  // four reads themselves.
+  localparam int VIRUS_RANGE_KEYS = 320;
+  localparam int VIRUS_HEAD = 90;
+  localparam int VIRUS_TAIL = 100;
+  localparam int VIRUS_FILL_TRIES = 8;
+  localparam int VIRUS_WAIT = 345;
+  localparam int VIRUS_WINDOW_FLOOR = 500;
+  localparam int VIRUS_RULES = 16;
+  localparam int VIRUS_DRAWS = 256;
+  localparam int VIRUS_SEED = 1;
 
   localparam int STASH_SHARD = 5;
   localparam int DEEP_SHARD = 3;
@@ -180,6 +195,10 @@ package rse_tb_env_pkg;
     int          ready_pct = 100;
     bit          stall = 0;
     bit [15:0]   next_tag = 16'h0000;
+
+    // headers taken by form, misses then hits, while tally_on is set
+    bit          tally_on = 0;
+    longint      tally [6][2];
 
     function key_t random_key();
       key_t key;
@@ -307,6 +326,7 @@ package rse_tb_env_pkg;
       if (parsed.form != FORM_NONE) begin
         item.look_new = model.lookup(parsed.key);
         accepted_steered++;
+        if (tally_on) tally[parsed.form][item.look_new.hit]++;
         if (windows.size() > 0) begin
           window = windows[windows.size() - 1];
           if (window.open_at(cycle) && window.old_result.exists(parsed.key)) begin
@@ -1185,13 +1205,23 @@ package rse_tb_env_pkg;
       end
     endfunction
 
+    // Whether every memory model was accessed in every cycle it counted
+    function bit all_models_accessed();
+      foreach (fakeram_activity_pkg::macros[n])
+        if (fakeram_activity_pkg::macros[n].reads + fakeram_activity_pkg::macros[n].writes !=
+            fakeram_activity_pkg::macros[n].cycles) return 0;
+      return 1;
+    endfunction
+
     // Print the access rates and read data activity of every way macro over
     // the window, and fail a macro that was idle or whose read data hardly
-    // changed
+    // changed, and a way whose read data bits hardly toggled
     function void macro_report(longint window_cycles);
       fakeram_activity_pkg::activity_t found [SHARDS][WAYS][MACROS];
       int placed [SHARDS][WAYS][MACROS];
       fakeram_activity_pkg::activity_t macro;
+      fakeram_activity_pkg::activity_t rules;
+      int rule_models;
       string names [MACROS];
       string name;
       string line;
@@ -1204,12 +1234,25 @@ package rse_tb_env_pkg;
       real toggle_pct;
       real lowest [WAYS];
       real lowest_access;
+      longint way_toggles;
+      longint way_bits;
+      real way_toggle_pct;
+      real lowest_toggle [WAYS];
+      int lowest_toggle_shard [WAYS];
+      int unwritten [WAYS];
+      string toggle_line;
       names = '{"gid", "meta"};
       foreach (placed[s, w, k]) placed[s][w][k] = 0;
+      rule_models = 0;
 
       // place each model by its path and width
       foreach (fakeram_activity_pkg::macros[n]) begin
         macro = fakeram_activity_pkg::macros[n];
+        if (macro.width == 32) begin
+          rules = macro;
+          rule_models++;
+          continue;
+        end
         shard = index_after(macro.path, "u_shard", SHARDS);
         way = index_after(macro.path, "g_way", WAYS);
         kind = macro.width == 128 ? MACRO_GID : MACRO_META;
@@ -1222,10 +1265,26 @@ package rse_tb_env_pkg;
       end
 
       foreach (lowest[w]) lowest[w] = 100.0;
+      foreach (lowest_toggle[w]) lowest_toggle[w] = 100.0;
+      foreach (unwritten[w]) unwritten[w] = 0;
       lowest_access = 100.0;
+
+      // the rule table is read for every steered header
+      if (rule_models != 1) begin
+        fail($sformatf("%0d rule table models found, expected 1", rule_models));
+      end else begin
+        read_pct = 100.0 * real'(rules.reads + rules.writes) / real'(rules.cycles);
+        $display("FIGURE virus_rule_access_pct %0.1f", read_pct);
+        if (read_pct < lowest_access) lowest_access = read_pct;
+        if (rules.reads + rules.writes != rules.cycles)
+          fail($sformatf("rule table: accessed in %0d of %0d cycles", rules.reads + rules.writes, rules.cycles));
+      end
       for (int s = 0; s < SHARDS; s++) begin
         line = "";
+        toggle_line = "";
         for (int w = 0; w < WAYS; w++) begin
+          way_toggles = 0;
+          way_bits = 0;
           for (int k = 0; k < MACROS; k++) begin
             name = $sformatf("shard%0d_way%0d_%s", s, w, names[k]);
             macro = found[s][w][k];
@@ -1248,19 +1307,41 @@ package rse_tb_env_pkg;
             if (change_pct < lowest[w]) lowest[w] = change_pct;
             if (macro.reads + macro.writes != macro.cycles)
               fail($sformatf("%s: accessed in %0d of %0d cycles", name, macro.reads + macro.writes, macro.cycles));
+            if (macro.writes == 0) unwritten[w]++;
             if (macro.changes == 0)
               fail($sformatf("%s: read data constant over the window", name));
             else if (change_pct < RDATA_CHANGE_FLOOR_PCT)
               fail($sformatf("%s: read data changed in %0.1f%% of the cycles, below %0d%%",
                              name, change_pct, RDATA_CHANGE_FLOOR_PCT));
             line = {line, $sformatf(" %0.0f", change_pct)};
+            way_toggles += macro.toggles;
+            way_bits += macro.cycles * macro.width;
+          end
+
+          // toggled bits of the gid and meta macros over cycles x 192
+          if (way_bits == 0) continue;
+          way_toggle_pct = 100.0 * real'(way_toggles) / real'(way_bits);
+          $display("FIGURE virus_shard%0d_way%0d_toggle_pct %0.1f", s, w, way_toggle_pct);
+          toggle_line = {toggle_line, $sformatf(" %0.1f", way_toggle_pct)};
+          if (way_toggle_pct < lowest_toggle[w]) begin
+            lowest_toggle[w] = way_toggle_pct;
+            lowest_toggle_shard[w] = s;
           end
         end
         note($sformatf("shard %0d: read data changed in%s%% of the cycles (ways 0 to 3, gid and meta)", s, line));
+        note($sformatf("shard %0d: read data bits toggling a cycle in ways 0 to 3:%s%%", s, toggle_line));
       end
       for (int w = 0; w < WAYS; w++)
         $display("FIGURE virus_way%0d_rdata_change_pct_min %0.1f", w, lowest[w]);
+      for (int w = 0; w < WAYS; w++)
+        $display("FIGURE virus_way%0d_toggle_pct_min %0.1f", w, lowest_toggle[w]);
       $display("FIGURE virus_macro_access_pct_min %0.1f", lowest_access);
+      for (int w = 0; w < WAYS; w++)
+        if (unwritten[w] > 0) fail($sformatf("way %0d: %0d macros of the shards not written in the window", w, unwritten[w]));
+      for (int w = 0; w < WAYS; w++)
+        if (lowest_toggle[w] < TOGGLE_FLOOR_PCT)
+          fail($sformatf("way %0d: %0.1f%% of the read data bits toggle a cycle in shard %0d, below %0d%%",
+                         w, lowest_toggle[w], lowest_toggle_shard[w], TOGGLE_FLOOR_PCT));
     endfunction
 
     //------------------------------------------------------------------
@@ -1323,11 +1404,214 @@ package rse_tb_env_pkg;
     endtask
 
     //------------------------------------------------------------------
-    // virus: full-rate hits while every shard reloads a loaded range
+    // Virus table
+
+    bit virus_range [key_t];
+
+    // Random in all 152 bits, but for one key in sixteen with VNI 0 and one
+    // in sixteen with VNI 0 and an IPv4-mapped GID, so that hits come in
+    // every form
+    function key_t virus_key();
+      key_t key;
+      key = {24'($urandom), 32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+      case ($urandom % 16)
+        0: key[151:32] = {24'h0, 80'h0, 16'hffff};
+        1: key[151:128] = '0;
+        default: ;
+      endcase
+      return key;
+    endfunction
+
+    // Move a key into a shard through key[2:0], on which the select hash is the identity
+    function key_t key_to_shard(key_t key, int shard);
+      key[2:0] = key[2:0] ^ 3'(shard_of(key) ^ shard);
+      return key;
+    endfunction
+
+    // The word of an entry as the engine writes it, zero where the bucket is empty
+    function bit [191:0] entry_word(bucket_t entry);
+      bit gid_parity;
+      bit meta_parity;
+      if (!entry.valid) return '0;
+      gid_parity = ^entry.key[127:0];
+      meta_parity = ^{1'b1, gid_parity, entry.vport, entry.func, entry.key[151:128]};
+      return {entry.key[127:0], 1'b1, meta_parity, gid_parity, 17'h0, entry.vport, entry.func, entry.key[151:128]};
+    endfunction
+
+    // A walk that leaves a key in the stash is settled as a DELETE settles
+    // it: a key outside the range is deleted from one of the key's buckets,
+    // and the key moves into its place.
+    function int settle_stash(int shard);
+      bucket_t held;
+      key_t left;
+      int deleted;
+      deleted = 0;
+      for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+        if (!model.shards[shard].stash_used[slot]) continue;
+        left = model.shards[shard].stash[slot].key;
+        for (int way = 0; way < WAYS; way++) begin
+          held = model.shards[shard].buckets[way][bucket_of(way, left)];
+          if (held.valid && !virus_range.exists(held.key)) begin
+            void'(model.shards[shard].delete_key(held.key));
+            deleted++;
+            break;
+          end
+        end
+      end
+      if (model.shards[shard].stash_count() > 0)
+        fail($sformatf("shard %0d: %0d keys left in the stash by the preload", shard, model.shards[shard].stash_count()));
+      return deleted;
+    endfunction
+
+    // Count the entries of each way of a shard and those of the range
+    function void count_ways(int shard, output int entries [WAYS], output int held [WAYS]);
+      for (int way = 0; way < WAYS; way++) begin
+        entries[way] = 0;
+        held[way] = 0;
+        for (int index = 0; index < BUCKETS; index++) begin
+          if (!model.shards[shard].buckets[way][index].valid) continue;
+          entries[way]++;
+          if (virus_range.exists(model.shards[shard].buckets[way][index].key)) held[way]++;
+        end
+      end
+    endfunction
+
+    // Insert a shard's range keys among random keys into the model, as
+    // INSERT places them, until it holds VIRUS_ENTRIES entries and an empty
+    // stash. The first VIRUS_HEAD and the last VIRUS_TAIL inserts take
+    // random keys only, and the range's keys are spread evenly over the
+    // inserts between. Without the head, the range would take more than half
+    // of way 0, because its first 256 keys have different buckets in every
+    // way and so never collide with each other. Without the tail, it would
+    // take nearly half of way 3, whose reads would then often meet two range
+    // entries in a row, which differ in a few bits.
+    function void fill_shard(int shard, key_t keys [$], output int walks, output int settled);
+      key_t key;
+      lookup_t found;
+      int left;
+      int status;
+      walks = 0;
+      settled = 0;
+      model.shards[shard].clear();
+      while (keys.size() > 0 || model.shards[shard].key_count() < VIRUS_ENTRIES) begin
+        left = VIRUS_ENTRIES - VIRUS_TAIL - model.shards[shard].key_count();
+        if (keys.size() > 0 && model.shards[shard].key_count() >= VIRUS_HEAD &&
+            (left <= keys.size() || $urandom % left < keys.size())) begin
+          key = keys.pop_front();
+        end else begin
+          do begin
+            key = key_to_shard(virus_key(), shard);
+            found = model.shards[shard].lookup(key);
+          end while (found.hit || virus_range.exists(key) || shard_of(key) != shard);
+        end
+        status = model.shards[shard].insert(key, 8'($urandom), 12'($urandom));
+        if (status != ST_DONE) begin
+          fail($sformatf("shard %0d: preload INSERT of %038x gave outcome %0d", shard, key, status));
+          return;
+        end
+        if (model.shards[shard].moves > 0) walks++;
+        settled += settle_stash(shard);
+      end
+    endfunction
+
+    // Fill every shard, again with other random keys where the range is not
+    // a minority of each of its ways
+    function void place_virus_entries(key_t base, int count);
+      key_t range [SHARDS][$];
+      key_t key;
+      int entries [WAYS];
+      int held [WAYS];
+      int walks;
+      int settled;
+      int tries;
+      bit minority;
+      string line;
+      virus_range.delete();
+      for (int i = 0; i < count; i++) begin
+        key = range_key(base, i);
+        virus_range[key] = 1;
+        range[shard_of(key)].push_back(key);
+      end
+      for (int s = 0; s < SHARDS; s++) begin
+        tries = 0;
+        do begin
+          fill_shard(s, range[s], walks, settled);
+          count_ways(s, entries, held);
+          minority = 1;
+          for (int w = 0; w < WAYS; w++) if (held[w] == 0 || 2 * held[w] >= entries[w]) minority = 0;
+          tries++;
+        end while (!minority && tries < VIRUS_FILL_TRIES);
+        line = "";
+        for (int w = 0; w < WAYS; w++) line = {line, $sformatf(" %0d/%0d", held[w], entries[w])};
+        note($sformatf("shard %0d: range keys/entries in ways 0 to 3%s, %0d placed by walks, %0d deleted to empty the stash, fill %0d",
+                       s, line, walks, settled, tries));
+        if (!minority) fail($sformatf("shard %0d: the range is no minority of every way after %0d fills", s, tries));
+      end
+    endfunction
+
+    // Give every way macro model its part of the model's table, which the
+    // models take in their next idle cycle
+    task load_table_image();
+      fakeram_activity_pkg::activity_t macro;
+      bit [191:0] word;
+      int shard;
+      int way;
+      int ways_loaded;
+      ways_loaded = 0;
+      foreach (fakeram_activity_pkg::macros[n]) begin
+        macro = fakeram_activity_pkg::macros[n];
+        if (macro.width == 32) continue;
+        ways_loaded++;
+        shard = index_after(macro.path, "u_shard", SHARDS);
+        way = index_after(macro.path, "g_way", WAYS);
+        if (shard < 0 || way < 0) begin
+          fail($sformatf("way macro %s names no shard and way", macro.path));
+          continue;
+        end
+        for (int index = 0; index < BUCKETS; index++) begin
+          word = entry_word(model.shards[shard].buckets[way][index]);
+          fakeram_activity_pkg::set_word(n, index, macro.width == 128 ? word[191:64] : {64'h0, word[63:0]});
+        end
+      end
+      if (ways_loaded != SHARDS * WAYS * MACROS)
+        fail($sformatf("%0d way macro models, expected %0d", ways_loaded, SHARDS * WAYS * MACROS));
+      fakeram_activity_pkg::load_round++;
+      wait_cycles(4);
+      foreach (fakeram_activity_pkg::macros[n])
+        if (fakeram_activity_pkg::macros[n].width != 32 &&
+            fakeram_activity_pkg::rounds_taken[n] != fakeram_activity_pkg::load_round)
+          fail($sformatf("way macro %s did not take its image", fakeram_activity_pkg::macros[n].path));
+    endtask
+
+    // Print the headers taken in the window by form, hits and misses
+    function void tally_report();
+      string names [6];
+      string line;
+      longint hits;
+      longint total;
+      names = '{"none", "VXLAN IPv4", "VXLAN IPv6", "IPv4", "IPv6", "RoCE v1"};
+      line = "";
+      hits = 0;
+      total = 0;
+      for (int form = FORM_VXLAN_V4; form <= FORM_V1; form++) begin
+        line = {line, $sformatf(", %s %0d/%0d", names[form], tally[form][1], tally[form][0])};
+        hits += tally[form][1];
+        total += tally[form][1] + tally[form][0];
+        if (tally[form][1] + tally[form][0] == 0) fail($sformatf("no header of the %s form in the window", names[form]));
+      end
+      note($sformatf("headers in the window by form, hits/misses%s", line));
+      if (total > 0) $display("FIGURE virus_hit_pct %0.1f", 100.0 * real'(hits) / real'(total));
+    endfunction
+
+    //------------------------------------------------------------------
+    // virus: full-rate lookups while every shard reloads a loaded range
 
     task run_virus();
       key_t base;
+      key_t held_keys [$];
       bit [1:0] present [key_t];
+      bucket_t entry;
+      bit ranged;
       bit [31:0] cycles_start;
       bit [31:0] cycles_end;
       bit [31:0] access_start;
@@ -1335,86 +1619,129 @@ package rse_tb_env_pkg;
       bit [31:0] status;
       longint read_start;
       longint read_end;
-      longint reload_cycles;
+      longint window_cycles;
+      int count;
       int wait_for;
       bit measured;
       real percent;
       realtime window_from_ns;
       realtime window_to_ns;
       watchdog_cycles = 60000;
+
       start_up();
 
-      // Load the table to 75% of its buckets, 768 keys a shard, with
-      // entries in every way. The reloaded range of 4096 IPv4 keys would on
-      // its own fill ways 0 and 1 and leave ways 2 and 3 empty. The bucket
-      // hashes are linear, and for each of them the two keys of a shard that
-      // share a bucket differ in key bit 11, so either half of the range
-      // takes all 256 buckets of a way: the first half fills way 0, the
-      // second way 1. Four IPv6 ranges of 512 keys go in first, three twins
-      // of the range's keys 0 to 511 and one of its keys 512 to 1023, with
-      // the shards and buckets of those keys. The range's own keys then
-      // land in all four ways, leaving ways 0 and 1 full and ways 2 and 3
-      // half full, so the reload reads and updates entries in every way.
-      // Random keys at this load would fill the ways to about 95%, 87%, 74%
-      // and 44%.
+      // Draw from a fixed seed unless +seed is given, so that every run, on
+      // the RTL and on each netlist, measures the same table
+      if (!$test$plusargs("seed=")) void'($urandom(VIRUS_SEED));
       set_miss_action(13'h0FFF);
       set_rule(8'h21, 32'h4000_07A5);
       set_rule(8'h22, 32'h0000_0000);
       set_rule(8'h23, 32'h4000_0C3C);
-      base = {24'h0, 80'h0, 16'hffff, 32'h0A01_0000};
 
-      // Leave out the twins with +virus_range_only, a preload that must fail
-      if ($test$plusargs("virus_range_only")) begin
-        note("phase preload: 4096 IPv4 keys alone");
+      // The ranged preload, kept with +virus_ranged_preload, loads the table
+      // with bulk reloads: 4096 IPv4 keys after four ranges of 512 IPv6 keys
+      // that share the shards and buckets of its first 1024 keys. Every way
+      // then holds entries, but the keys of a range differ only in their low
+      // bits, so their read data hardly toggles and the run must fail.
+      // +virus_range_only leaves out the four ranges, which leaves ways 2
+      // and 3 empty.
+      ranged = $test$plusargs("virus_ranged_preload") || $test$plusargs("virus_range_only");
+      if (ranged) begin
+        base = {24'h0, 80'h0, 16'hffff, 32'h0A01_0000};
+        count = 4096;
+        virus_range.delete();
+        for (int i = 0; i < count; i++) virus_range[range_key(base, i)] = 1;
+        if ($test$plusargs("virus_range_only")) begin
+          note("phase preload: 4096 IPv4 keys alone");
+        end else begin
+          note("phase preload: four ranges of 512 IPv6 keys, then 4096 IPv4 keys");
+          reload_range(twin_base(base, 24'h000000, 16'hfd00), 512, 8'h22, 12'h800);
+          reload_range(twin_base(base, 24'h0C0DE5, 16'h2001), 512, 8'h23, 12'hA00);
+          reload_range(twin_base(base, 24'h000000, 16'hfd01), 512, 8'h22, 12'hC00);
+          reload_range(twin_base(range_key(base, 512), 24'h0C0DE5, 16'h2002), 512, 8'h23, 12'hE00);
+        end
+        reload_range(base, count, 8'h21, 12'h400);
       end else begin
-        note("phase preload: four ranges of 512 IPv6 keys, then 4096 IPv4 keys");
-        reload_range(twin_base(base, 24'h000000, 16'hfd00), 512, 8'h22, 12'h800);
-        reload_range(twin_base(base, 24'h0C0DE5, 16'h2001), 512, 8'h23, 12'hA00);
-        reload_range(twin_base(base, 24'h000000, 16'hfd01), 512, 8'h22, 12'hC00);
-        reload_range(twin_base(range_key(base, 512), 24'h0C0DE5, 16'h2002), 512, 8'h23, 12'hE00);
+        base = {24'($urandom), 32'($urandom), 32'($urandom), 32'($urandom), 1'b0, 20'($urandom), 11'h000};
+        count = SHARDS * VIRUS_RANGE_KEYS;
+        note($sformatf("phase preload: %0d random entries a shard, %0d of them from the range of %0d keys at %038x",
+                       VIRUS_ENTRIES, VIRUS_RANGE_KEYS, count, base));
+        for (int n = 0; n < VIRUS_RULES; n++) set_rule($urandom % 256, $urandom);
+        place_virus_entries(base, count);
+        load_table_image();
+        for (int way = 0; way < WAYS; way++) read_location($urandom % SHARDS, way, $urandom % BUCKETS);
       end
-      reload_range(base, 4096, 8'h21, 12'h400);
       fill_report();
 
-      // draw lookups from every key held
-      model.present_keys(present);
-      foreach (present[key]) pool.push_back(key);
-      note($sformatf("%0d keys in the lookup pool", pool.size()));
+      // Draw the hits from the entries of way 3 outside the range. A key
+      // held in way 3 nearly always finds an entry in each of its four
+      // buckets, while way 3 is more than half empty. Keys of VNI 0 count
+      // five times, so that every header form comes often enough to count,
+      // and every shard gets the same number of draws, so that the lookups
+      // hold back the reload alike in every shard. The ranged preload keeps
+      // its own draw from every key held.
+      if (ranged) begin
+        model.present_keys(present);
+        foreach (present[key]) pool.push_back(key);
+      end else begin
+        for (int s = 0; s < SHARDS; s++) begin
+          held_keys.delete();
+          for (int index = 0; index < BUCKETS; index++) begin
+            entry = model.shards[s].buckets[3][index];
+            if (!entry.valid || virus_range.exists(entry.key)) continue;
+            repeat (entry.key[151:128] == 0 ? 5 : 1) held_keys.push_back(entry.key);
+          end
+          if (held_keys.size() == 0) fail($sformatf("shard %0d: no entry in way 3 outside the range", s));
+          else repeat (VIRUS_DRAWS) pool.push_back(held_keys[$urandom % held_keys.size()]);
+        end
+      end
+      note($sformatf("%0d draws in the lookup pool", pool.size()));
 
+      // The rule table is read for steered headers alone, so a miss would
+      // leave it idle in its cycle. Every lookup hits.
       note("phase lookups: every header hits, all forms");
       valid_pct = 100;
       hit_pct = 100;
       junk_pct = 0;
       traffic_on = 1;
       wait_cycles(100);
-      reload_range(base, 4096, 8'h21, 12'h400);
-      reload_cycles = command_cycles;
-
+      wait_for = VIRUS_WAIT;
+      set_key(base);
+      set_entry(8'h23, 12'h900, model.op_entry[20]);
+      set_count(count);
       measured = 0;
-      wait_for = int'(reload_cycles) / 2;
       for (int attempt = 0; attempt < 3 && !measured; attempt++) begin
-        note($sformatf("phase measure: reload with a window of %0d cycles", wait_for));
+        note($sformatf("phase measure: reload with %0d cycles between the counter reads", wait_for));
+        foreach (tally[form, hit]) tally[form][hit] = 0;
         issue_command(OP_RELOAD);
-        reg_read(ADDR_CYCLES, cycles_start);
-        read_start = request_core_cycle;
         window_from_ns = $realtime;
         fakeram_activity_pkg::restart();
+        tally_on = 1;
+        reg_read(ADDR_CYCLES, cycles_start);
+        read_start = request_core_cycle;
         reg_read(ADDR_ALL_ACCESS, access_start);
         wait_cycles(wait_for);
         reg_read(ADDR_CYCLES, cycles_end);
         read_end = request_core_cycle;
+        reg_read(ADDR_ALL_ACCESS, access_end);
         window_to_ns = $realtime;
         fakeram_activity_pkg::counting = 0;
-        reg_read(ADDR_ALL_ACCESS, access_end);
+        tally_on = 0;
         reg_read(ADDR_CMD_STATUS, status);
-        if (status[0]) begin
-          measured = 1;
+        measured = all_models_accessed() || attempt == 2;
+        if (measured) begin
+          window_cycles = longint'((window_to_ns - window_from_ns) / period_ns);
           percent = 100.0 * real'(access_end - access_start) / real'(cycles_end - cycles_start);
-          note($sformatf("CYCLES %0d to %0d, ALL_ACCESS %0d to %0d", cycles_start, cycles_end, access_start, access_end));
+          note($sformatf("CYCLES %0d to %0d, ALL_ACCESS %0d to %0d, reload %s after the window", cycles_start,
+                         cycles_end, access_start, access_end, status[0] ? "still busy" : "done"));
           $display("FIGURE all_access_pct %0.1f", percent);
           $display("FIGURE virus_from_ns %0d", longint'(window_from_ns));
           $display("FIGURE virus_to_ns %0d", longint'(window_to_ns));
-          macro_report(longint'((window_to_ns - window_from_ns) / period_ns));
+          $display("FIGURE virus_window_cycles %0d", window_cycles);
+          tally_report();
+          macro_report(window_cycles);
+          if (window_cycles < VIRUS_WINDOW_FLOOR)
+            fail($sformatf("window of %0d cycles, below %0d", window_cycles, VIRUS_WINDOW_FLOOR));
           if (access_end - access_start != cycles_end - cycles_start)
             fail($sformatf("only %0d of %0d cycles accessed every memory", access_end - access_start,
                            cycles_end - cycles_start));
@@ -1422,12 +1749,10 @@ package rse_tb_env_pkg;
               (cycles_end - cycles_start) + 64 < 32'(read_end - read_start))
             fail($sformatf("CYCLES advanced %0d over %0d core cycles", cycles_end - cycles_start, read_end - read_start));
         end else begin
-          wait_for = wait_for / 2;
+          wait_for = wait_for - 60;
         end
         complete_command(OP_RELOAD);
       end
-      if (!measured) fail("no measurement window fell inside a reload");
-      reload_range(base, 4096, 8'h21, 12'h400);
 
       note("phase drain and counters");
       drain();

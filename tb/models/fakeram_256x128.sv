@@ -1,6 +1,6 @@
 // Behavioural 256x128 macro
 
-// Both way macro models carry this package, and the first one read defines it
+// Every macro model carries this package, and the first one read defines it
 `ifndef FAKERAM_ACTIVITY_PKG
 `define FAKERAM_ACTIVITY_PKG
 
@@ -19,9 +19,31 @@ package fakeram_activity_pkg;
   bit        counting = 0;
   activity_t macros [$];
 
+  // Table images, 256 words a macro in enrolment order. A model takes its
+  // image in its next cycle without access after load_round is raised.
+  int         load_round = 0;
+  int         rounds_taken [$];
+  bit [127:0] images [$];
+
   function automatic int enrol(string path, int width);
     macros.push_back('{path, width, 0, 0, 0, 0, 0});
+    rounds_taken.push_back(0);
+    repeat (256) images.push_back('0);
     return macros.size() - 1;
+  endfunction
+
+  function automatic void set_word(int id, int index, bit [127:0] word);
+    images[256 * id + index] = word;
+  endfunction
+
+  function automatic bit [127:0] image_word(int id, int index);
+    return images[256 * id + index];
+  endfunction
+
+  function automatic bit image_due(int id);
+    if (rounds_taken[id] == load_round) return 0;
+    rounds_taken[id] = load_round;
+    return 1;
   endfunction
 
   function automatic void restart();
@@ -57,9 +79,11 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  int activity_id;
 
-  // write replaces the word, read returns the old word
-  always_ff @(posedge clk) begin
+  // Write replaces the word, read returns the old word. A plain always
+  // block, because the image load also writes the package's bookkeeping.
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
@@ -67,11 +91,15 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
     end else begin
       rd_out <= 'x;
+      // take a preloaded image in a cycle without access
+      if (fakeram_activity_pkg::image_due(activity_id)) begin
+        for (int index = 0; index < 256; index++)
+          memory[index] <= 128'(fakeram_activity_pkg::image_word(activity_id, index));
+      end
     end
   end
 
   // Count pins and read data changes for a testbench's window
-  int activity_id;
   logic [127:0] last_read;
 
   initial activity_id = fakeram_activity_pkg::enrol($sformatf("%m"), 128);
