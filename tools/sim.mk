@@ -55,3 +55,19 @@ $(addprefix xcheck-,$(SIM_LEVELS)): xcheck-%:
 	@mkdir -p $(BUILD)/xcheck/$*
 	@$(call sim_run,$(BUILD)/xcheck/$*/xcheck.log,XCHECK PASS,$(poppy_sim) --top $*_xcheck_tb \
 		$(XCHECK_RTL_$*) $(XCHECK_MODELS_$*) tb/xcheck/$*_xcheck_tb.sv)
+
+# The top bench's virus run on a level's routed netlist: the shard's in the
+# top's RTL, or the top's with the shard's (VIRUS_ARGS adds plusargs, such as
+# +virus_ranged_preload, the old preload that the toggle check must fail)
+VIRUS_ARGS ?=
+VIRUS_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rse_shard.json"))["bench"]["files"]))')
+VIRUS_FILES_rse_shard = rtl/rse_pkg.sv rtl/rse_hash_pkg.sv rtl/rse_clock_gate.sv $(SCAN_NETLIST_rse_shard) \
+	$(SCAN_MODELS_rse_top) $(SCAN_CELLS) $(VIRUS_BENCH)
+VIRUS_FILES_rse_top = rtl/rse_pkg.sv rtl/rse_hash_pkg.sv $(SCAN_NETLISTS_rse_top) \
+	$(SCAN_MODELS_rse_top) $(SCAN_CELLS) $(filter tb/%,$(VIRUS_BENCH))
+
+.PHONY: $(addprefix virus-netlist-,$(SIM_LEVELS))
+$(addprefix virus-netlist-,$(SIM_LEVELS)): virus-netlist-%: scan-cells
+	@mkdir -p $(BUILD)/virus/$*
+	@$(call sim_run,$(BUILD)/virus/$*/virus$(subst +,_,$(subst =,_,$(VIRUS_ARGS))).log,BENCH PASS,$(poppy_sim) --top rse_tb \
+		$(VIRUS_FILES_$*) +test=virus +period_ns=0.8889 $(VIRUS_ARGS))
