@@ -48,14 +48,16 @@ $(SIGNOFF_OUT)/rse_shard/report.json:
 	$(MAKE) --no-print-directory signoff-rse_shard
 
 # the project's own checks of each routed level
-checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard
-checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-spread-rse_top flat-timing flat-skew drc-strip-rse_top
+checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard \
+	virus-netlist-rse_shard power-groups-rse_shard
+checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-spread-rse_top flat-timing flat-skew drc-strip-rse_top \
+	virus-netlist-rse_top power-groups-rse_top ir-flat-rse_top
 
 # Every check runs, and make fails at the end if any of them failed
 signoff:
 	status=0; \
 	for target in signoff-rse_shard checks-rse_shard signoff-rse_top checks-rse_top; do \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+		$(MAKE) -k --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 

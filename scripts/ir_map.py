@@ -15,6 +15,7 @@ import sys
 import tomllib
 import zlib
 
+import klayout.db
 import numpy
 
 SCALE = 1.25
@@ -61,22 +62,28 @@ def read_rail(path):
 
 
 def limit_pct(level, limits):
-    path = limits or f"signoff/{level}.limits.toml"
-    try:
-        with open(path, "rb") as stream:
-            value = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        fail(f"cannot read the limit from {path}: {error}")
-    if not isinstance(value, (int, float)) or value <= 0:
-        fail(f"{path} gives no ir_drop_pct")
-    return value * SCALE
+    """The limit at SCALE times; with several levels' files, the sum of their shares."""
+    total = 0.0
+    for path in limits or [f"signoff/{level}.limits.toml"]:
+        try:
+            with open(path, "rb") as stream:
+                value = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            fail(f"cannot read the limit from {path}: {error}")
+        if not isinstance(value, (int, float)) or value <= 0:
+            fail(f"{path} gives no ir_drop_pct")
+        total += value
+    return total * SCALE
 
 
-def cells_of(folder):
-    """{instance: cell} from the power report beside the ir folder, if there is one."""
-    path = os.path.join(folder, os.pardir, "power", "instances.tsv")
-    if not os.path.exists(path):
-        return {}
+def cells_of(folder, path=None):
+    """{instance: cell} from the given table, else from the power report beside the ir folder, if there is one."""
+    if path is None:
+        path = os.path.join(folder, os.pardir, "power", "instances.tsv")
+        if not os.path.exists(path):
+            return {}
+    elif not os.path.exists(path):
+        fail(f"{path} is missing")
     with open(path) as stream:
         return {fields[0]: fields[1] for fields in (line.rstrip("\n").split("\t") for line in stream) if len(fields) > 1}
 
@@ -111,7 +118,20 @@ def write_png(path, rgb):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw(path, rows, drops, limit, worst):
+def caption(text, width):
+    """A strip of the given width with the text in white on grey, in the kit's layout font."""
+    letters = klayout.db.TextGenerator.default_generator().text(text, 0.001)
+    box = letters.bbox()
+    pixel = max(-(-box.width() // (width - 8)), -(-box.height() // 11), 1)
+    columns, lines = -(-box.width() // pixel), -(-box.height() // pixel)
+    cover = numpy.array(letters.rasterize(klayout.db.Point(box.left, box.bottom), klayout.db.Vector(pixel, pixel),
+                                          columns, lines), dtype=float)[::-1, :, None] / pixel ** 2
+    strip = numpy.full((lines + 8, width, 3), EMPTY, dtype=float)
+    strip[4:4 + lines, 4:4 + columns] = strip[4:4 + lines, 4:4 + columns] * (1 - cover) + 255 * cover
+    return strip.astype(numpy.uint8)
+
+
+def draw(path, rows, drops, limit, worst, text=None):
     """One pixel per patch of the die, each showing the largest drop in it, north up."""
     xs = numpy.array([row[1] for row in rows])
     ys = numpy.array([row[2] for row in rows])
@@ -148,19 +168,27 @@ def draw(path, rows, drops, limit, worst):
     # add a scale bar, no drop at the bottom and the limit at the top
     bar = numpy.linspace(limit, 0, height)[:, None].repeat(12, axis=1)
     gap = numpy.full((height, 4, 3), 255, dtype=numpy.uint8)
-    write_png(path, numpy.concatenate([rgb, gap, colours(bar, limit)], axis=1))
+    picture = numpy.concatenate([rgb, gap, colours(bar, limit)], axis=1)
+    if text:
+        picture = numpy.concatenate([picture, caption(text, picture.shape[1])], axis=0)
+    write_png(path, picture)
     return pitch
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ir", help="a sign-off run's ir folder, with NET.voltage.csv for each rail")
-    parser.add_argument("--level", required=True, help="rse_shard or rse_top")
+    parser.add_argument("--level", required=True, help="rse_shard, rse_top or rse_engine (both levels solved flat)")
     parser.add_argument("--out", required=True, help="folder for the maps and the summary")
-    parser.add_argument("--limits", help="limits file with ir_drop_pct at the virus power (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--limits", action="append",
+                        help="limits file with ir_drop_pct at the virus power (default signoff/LEVEL.limits.toml); "
+                             "given for each level, their shares add up")
     parser.add_argument("--supply", type=float, help="supply in volts (default: the power rail's feed voltage)")
     parser.add_argument("--solved-at", type=float, default=1.0,
                         help="multiple of the virus power that the voltage files were solved at (default 1)")
+    parser.add_argument("--cells", help="table of instance and cell, for a folder with no power report beside it")
+    parser.add_argument("--picture", help="path of each map, with {net} for the rail (default OUT/LEVEL_NET_ir.png)")
+    parser.add_argument("--caption", action="store_true", help="name the worst instance under each map")
     arguments = parser.parse_args()
 
     files = sorted(glob.glob(os.path.join(arguments.ir, "*.voltage.csv")))
@@ -174,7 +202,7 @@ def main():
     supply = arguments.supply or max(max(row[3] for row in rows) for rows in rails.values())
     if supply <= 0:
         fail("no rail holds a positive voltage")
-    cells = cells_of(arguments.ir)
+    cells = cells_of(arguments.ir, arguments.cells)
     os.makedirs(arguments.out, exist_ok=True)
 
     lines = [f"IR drop of {arguments.level} at {SCALE:g} times the virus power, supply {supply:g} V, "
@@ -192,9 +220,14 @@ def main():
         share = 100 * drops[instance] / supply
         good = share <= limit
         failed |= not good
-        picture = os.path.join(arguments.out, f"{arguments.level}_{net}_ir.png")
-        pitch = draw(picture, rows, drops, limit * supply / 100, rows[instance])
         name = rows[instance][0]
+        if arguments.picture:
+            picture = arguments.picture.replace("{net}", net)
+            os.makedirs(os.path.dirname(picture) or ".", exist_ok=True)
+        else:
+            picture = os.path.join(arguments.out, f"{arguments.level}_{net}_ir.png")
+        text = f"{net} worst {name} {drops[instance] * 1e3:.3g} mV {share:.3g}%" if arguments.caption else None
+        pitch = draw(picture, rows, drops, limit * supply / 100, rows[instance], text)
         lines += [
             f"{net}: worst node {drops[node] * 1e3:.3g} mV at ({rows[node][1]:g}, {rows[node][2]:g}) um, "
             f"the pin of {rows[node][0] or 'no instance'}",

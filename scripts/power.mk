@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 TARGETS_OUT := $(BUILD)/targets
 POWER_LEVELS := rse_shard rse_top
 
-.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top drc-strip-rse_top \
+.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top ir-flat-rse_top drc-strip-rse_top \
 	$(foreach level,$(POWER_LEVELS),ir-map-$(level) targets-$(level))
 
 # SRAM views at the specification's full-access power, which sign-off reads
@@ -26,6 +26,21 @@ bump-sources:
 # with the ir check (IR_DIR names another run's ir folder)
 $(foreach level,$(POWER_LEVELS),ir-map-$(level)): ir-map-%:
 	$(PYTHON) scripts/ir_map.py $(or $(IR_DIR),$(SIGNOFF_OUT)/$*/ir) --level $* --out $(TARGETS_OUT)/$*/ir_map
+
+# Power by group (macro, clock, sequential, combinational) from a sign-off
+# run's instance power, the top with its shards at the shard's own groups
+power-groups-rse_shard:
+	mkdir -p $(TARGETS_OUT)/rse_shard
+	$(PYTHON) scripts/power_groups.py --netlist $(BUILD)/rse_shard/flow/final.v \
+		--power $(SIGNOFF_OUT)/rse_shard/power/instances.tsv --clock clk \
+		--level rse_shard --out $(TARGETS_OUT)/rse_shard/power_groups.json
+
+power-groups-rse_top: power-groups-rse_shard
+	mkdir -p $(TARGETS_OUT)/rse_top
+	$(PYTHON) scripts/power_groups.py --netlist $(BUILD)/rse_top/flow/final.v \
+		--power $(SIGNOFF_OUT)/rse_top/power/instances.tsv --clock clk --clock mgmt_clk \
+		--block rse_shard=$(TARGETS_OUT)/rse_shard/power_groups.json \
+		--level rse_top --out $(TARGETS_OUT)/rse_top/power_groups.json
 
 # Implementation targets of the routed design (LAYOUT_DEF names another DEF)
 $(foreach level,$(POWER_LEVELS),targets-$(level)): targets-%:
@@ -64,6 +79,26 @@ ir-spread-rse_top:
 		--config signoff/rse_top.toml --limits signoff/rse_top.limits.toml \
 		--out $(SPREAD_OUT) --openroad $(OPENROAD) $(SPREAD_ARGS)
 	$(PYTHON) scripts/ir_map.py $(SPREAD_OUT) --level rse_top --solved-at 1.25 --supply 0.63 --out $(SPREAD_OUT)/ir_map
+
+# Static drop of the whole engine, the top and the eight shards solved as one
+# grid, at 1.25 times the virus power, from the top's and the shard's
+# sign-off runs (TOP_POWER and SHARD_POWER name other runs' instances.tsv).
+# The limit is the two levels' shares together, 3% a rail. The maps of each
+# rail go beside the results. FLAT_ARGS='--limit-pct 1' sees the check fail.
+FLAT_OUT := $(TARGETS_OUT)/rse_top/ir_flat
+FLAT_LIMITS := --limits signoff/rse_top.limits.toml --limits signoff/rse_shard.limits.toml
+ir-flat-rse_top:
+	$(PYTHON) scripts/ir_flat.py --def $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def) \
+		--block rse_shard --block-def $(or $(SHARD_DEF),$(BUILD)/rse_shard/flow/final.def) \
+		--power $(or $(TOP_POWER),$(SIGNOFF_OUT)/rse_top/power/instances.tsv) \
+		--block-power $(or $(SHARD_POWER),$(SIGNOFF_OUT)/rse_shard/power/instances.tsv) \
+		--lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach lef,$(wildcard $(ASAP7_LEF)/asap7sc7p5t_*.lef),--lef $(lef)) \
+		$(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram_256x64,--lef $(ASAP7_LEF)/$(macro).lef) \
+		--config signoff/rse_top.toml $(FLAT_LIMITS) \
+		--out $(FLAT_OUT) --openroad $(OPENROAD) $(FLAT_ARGS)
+	$(PYTHON) scripts/ir_map.py $(FLAT_OUT) --level rse_engine --solved-at 1.25 --supply 0.63 $(FLAT_LIMITS) \
+		--cells $(FLAT_OUT)/cells.tsv --out $(FLAT_OUT)/ir_map --caption
 
 # Kit DRC of the cuts along the shards' south edge, in every window of it
 # Sign-off runs the deck on a fifth of the top's windows. This runs the
