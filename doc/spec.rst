@@ -615,7 +615,7 @@ The IR limit is 3% per rail at 1.25 times the power-virus power, which is 18.9 m
      - 3.0%
      - 15.1 mV
 
-Power is taken at the SS corner. With every macro accessed in every cycle, a shard's SRAMs draw 19.2 mW (4 x 3.0 mW + 4 x 1.8 mW), about 30 mA, and the engine's 65 macros 154.7 mW. The unscaled views would charge 24.2 mW per shard and 197 mW in all. The power virus is its own testbench run (full-rate lookups that all hit, over a table with entries in all four ways, while every shard reloads a range that is already loaded), and it prints the measured access rate. Every power and IR figure rests on the scaled SRAM views and is an estimate.
+Power is taken at the SS corner. With every macro accessed in every cycle, a shard's SRAMs draw 19.2 mW (4 x 3.0 mW + 4 x 1.8 mW), about 30 mA, and the engine's 65 macros 154.7 mW. The unscaled views would charge 24.2 mW per shard and 197 mW in all. The power virus is its own testbench run (full-rate lookups that all hit, over a table of random entries in all four ways, while every shard reloads a range of its entries), and it prints the measured access rate and read data activity. Every power and IR figure rests on the scaled SRAM views and is an estimate.
 
 Port budgets
 ------------
@@ -760,4 +760,4 @@ Measured figures
 
 The top's testbench prints ``hdr_per_kcycle`` from the sustained lookup run, counted over a steady window of at least 10,000 cycles that starts after the clear walk, and ``desc_latency_max`` from every run that carries traffic, counted over the descriptors that met ``desc_ready`` high when they first became valid behind an empty queue. The goals are at least 1,000 headers per 1,000 cycles and at most 18 cycles. The shard's unit testbench measures the 9-cycle latency with and without a retry.
 
-The virus run loads the table to 75% of its buckets before it measures, 768 keys a shard, so that ways 0 and 1 are full and ways 2 and 3 half full. A range of consecutive keys alone would fill only ways 0 and 1, because the bucket hashes are linear, so four smaller ranges whose keys share the buckets of the range's first keys are loaded ahead of it. The lookups in the window draw their keys at random from all those held. For every way macro of every shard the run prints its read and write rates and the share of the window's cycles in which its read data changed. It fails when a macro is not accessed in every cycle of the window, or when its read data changes in fewer than 20% of them.
+The virus run loads the table to 75% of its buckets before it measures, 768 entries a shard whose keys, functions and vports are random, placed as INSERT places them, so that way 0 is full and ways 1 to 3 hold about 90%, 70% and 40%. The entries are written into the memory models rather than inserted through the register port, which would take too long in simulation. In the window every header hits, because a miss leaves the rule table unread in its cycle, and every shard reloads a range of 320 of its keys, spread over all four ways. For every way macro of every shard the run prints its read and write rates, the share of the window's cycles in which its read data changed, and for every way the share of its 192 read data bits that toggle a cycle. It fails when a memory is not accessed in every cycle of the window, when a way takes no write, when a macro's read data changes in fewer than 20% of the cycles, or when a way's read data bits toggle less than 25% of the time. Random entries toggle about half of the bits on a read that returns another entry.
