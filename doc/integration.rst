@@ -197,7 +197,7 @@ Power
 
 The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 is filled with 2 um straps of each net in turn at a 6 um pitch, so a bump of either net lands on straps of its own net wherever it stands; the sign-off analysis takes the bumps on a 50 um grid from (25, 25) um. M8 and M9 carry only power and may not be used for signals over the block.
 
-The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top (1.75%) and the shards (1.25%). Drop in the package and bumps is outside that budget. The virus takes a header in every cycle over a loaded table while every shard runs a bulk reload, with every SRAM accessed in every cycle (run record Power virus).
+The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top (1.75%) and the shards (1.25%). Drop in the package and bumps is outside that budget. The virus takes a header in every cycle, every one a hit, over a table loaded to 75% with random entries, while every shard runs a bulk reload that writes all four ways, with every SRAM accessed in every cycle and 27 to 35% of the read data bits of each way toggling a cycle (run record Power virus).
 
 .. list-table:: Power and static drop at the virus load, SS
    :header-rows: 1
@@ -208,25 +208,25 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - worst VDD drop at 1.25 times
      - worst VSS drop at 1.25 times
    * - shard, each
-     - 26.6 mW
-     - 0.60%, 3.78 mV (``sram_clkbuf_5``)
+     - 29.6 mW
+     - 0.61%, 3.82 mV (``sram_clkbuf_5``)
      - 0.59%, 3.73 mV (``sram_clkbuf_4``)
    * - top, its own cells and the rule table
-     - 12.7 mW
-     - 0.87%, 5.50 mV (``clkbuf_leaf_14_u_ingress__0813_``)
-     - 0.99%, 6.22 mV (``clkbuf_2_1__f_u_ingress__0813_``)
-   * - block
-     - 225.6 mW
-     - 1.47%, 9.28 mV
-     - 1.58%, 9.95 mV
+     - 17.5 mW
+     - 1.15%, 7.27 mV (``u_dispatch/load_slew15475``)
+     - 1.12%, 7.07 mV (``u_dispatch/rebuffer4409``)
+   * - block, solved flat
+     - 254.2 mW
+     - 1.14%, 7.15 mV (``u_dispatch/load_slew15475``)
+     - 1.15%, 7.25 mV (``u_dispatch/rebuffer4409``)
 
-The figures are from ``make signoff`` in a fresh clone (``closure_clone``, shard ``shard_route_14``, top ``top_route_18``): the shard's from its sign-off and ``make ir-map-rse_shard``, the top's power from its sign-off and its drop from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.69% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate.
+The shard's figures are from its sign-off (``shard_signoff_4``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_6``), both on ``shard_route_14`` and ``top_route_18`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.5 mW in the macros, 20.8 mW in the clock network, 38.0 mW in registers and 30.9 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.99% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
 
-.. image:: images/rse_top_VSS_ir.png
+.. image:: images/rse_engine_VSS_ir.png
    :width: 600
-   :alt: VSS drop of the top at 1.25 times the virus power
+   :alt: VSS drop of the whole block at 1.25 times the virus power
 
-The maps of both rails of both levels are in doc/images (``LEVEL_RAIL_ir.png``): blue is no drop and red the level's share, white above it, grey no cell, and the worst instance is crossed.
+The maps of both rails of both levels, and of the block solved flat, are in doc/images (``LEVEL_RAIL_ir.png``, with ``rse_engine`` for the block): blue is no drop and red the level's share, or 3% for the block, white above it, grey no cell, and the worst instance is crossed.
 
 Software after a reset
 ----------------------

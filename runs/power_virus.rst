@@ -166,35 +166,75 @@ share of each way over the shards:
    BENCH FAIL
 
 The simulator of the scan and reset checks gives the same pass and fail on
-the RTL, on the top with the routed shard, and on the routed top with the
-routed shard, with identical figures on all three (its own random draws give
-a lowest way 3 share of 27.7% and 3.4% with the ranged preload).
+the RTL, on the top with the routed shard (``make virus-netlist-rse_shard``),
+and on the routed top with the routed shard (``make virus-netlist-rse_top``),
+with identical figures on all three (its own random draws give a lowest way 3
+share of 27.7%, and 3.4% with ``VIRUS_ARGS=+virus_ranged_preload``).
 ``+virus_range_only`` still loads the IPv4 range alone, which leaves ways 2
 and 3 empty and fails on constant read data.
 
 Power at SS
 -----------
 
+Sign-off's power step on the routed netlists, split into groups by ``make
+power-groups-LEVEL`` (the clock group is every buffer, inverter and clock
+gate that the clock ports reach). The old window's figures are from
+``shard_virus_old`` and ``top_virus_old``, the power and IR checks alone on
+``shard_route_14`` and ``top_route_18`` with the bench of commit dd8c987;
+the new window's from the whole sign-off of each level, ``shard_signoff_4``
+and ``top_signoff_6``, on the same layouts.
+
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - ways 2 and 3 empty
-     - every way loaded
-   * - shard, each
-     - 26.23 mW (``shard_signoff_2``)
-     - 26.62 mW (``shard_signoff_3``)
-   * - top with its eight shards
-     - 222.6 mW (``top_signoff_3``)
-     - see the top's sign-off run below
+   * - group, mW
+     - shard, old window
+     - shard, new window
+     - top's own cells, old
+     - top's own cells, new
+     - top with its shards, old
+     - top with its shards, new
+   * - macro
+     - 19.39
+     - 20.43
+     - 1.13
+     - 1.11
+     - 156.29
+     - 164.51
+   * - clock
+     - 2.30
+     - 2.31
+     - 2.29
+     - 2.29
+     - 20.72
+     - 20.75
+   * - sequential
+     - 3.69
+     - 4.15
+     - 4.42
+     - 4.80
+     - 33.97
+     - 38.03
+   * - combinational
+     - 1.23
+     - 2.70
+     - 4.82
+     - 9.26
+     - 14.63
+     - 30.88
+   * - total
+     - 26.62
+     - 29.59
+     - 12.66
+     - 17.46
+     - 225.61
+     - 254.17
 
-The figures are estimates. The SRAM views charge the specification's
-full-access power (3.0, 1.8 and 1.1 mW for the 256x128, 256x64 and 256x32
-macros) at every clock edge, whatever the data, so the macros' power does not
-move with the read data; the rise comes from the logic behind the ways.
-
-Not measured: the read data of one range's keys differ only in their low
-bits, so only 3.0 to 9.5% of the read data bits toggle a cycle. A virus with
-random GIDs would need keys loaded one at a time, which the bench's run time
-does not allow. Way 2 takes no write in the window, because the range's keys
-of way 2 come in the second half of the reload.
+The new window adds 11% to a shard and 13% to the engine. The SRAM views
+charge the specification's full-access power (3.0, 1.8 and 1.1 mW for the
+256x128, 256x64 and 256x32 macros) at every clock edge, whatever the data,
+so the macro group moves only with the switching of the read data nets,
+which count to the macro that drives them. The combinational group doubles
+in the shard, behind the comparators of the ways, and in the top, where the
+parser now takes random headers. The clock group does not move. The figures
+are estimates.

@@ -6,9 +6,9 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus with every way of every shard loaded and every macro accessed in every cycle. The shard is signed off: `make signoff` in a fresh clone of commit 5163ad9 (`closure_clone`) gave SIGNOFF PASS for the shard (`shard_route_14`), with setup +64.5 ps at SS and hold +7.0 ps at FF. On the top (`top_route_18`) every sign-off check but one passes, and so do flat timing at SS and FF in both modes (setup +47.1 ps, hold +10.2 ps), core skew across the hierarchy (62.3 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, and every own check of both levels.
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard is signed off: `make signoff` in a fresh clone of commit 5163ad9 (`closure_clone`) gave SIGNOFF PASS for the shard (`shard_route_14`), with setup +64.5 ps at SS and hold +7.0 ps at FF. On the top (`top_route_18`) every sign-off check but one passes, and so do flat timing at SS and FF in both modes (setup +47.1 ps, hold +10.2 ps), core skew across the hierarchy (62.3 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, and every own check of both levels.
 
-Open: the top is not signed off, so the design is not signed off. In the same run the top's sign-off ended SIGNOFF OPEN (28 passed; open: ir): the static IR drop on VSS, 2.15% at the virus power against 1.4%, stays open. The sign-off command's analysis draws each shard's 26.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; the project's own analysis with the current fed where the shard's grid meets its pins (`make ir-spread-rse_top`) gives 0.70% on VDD and 0.79% on VSS at the virus power (0.87% and 0.99% at 1.25 times, within the top's 1.75%) and stands in. signoff/pending also lists the shard's global routing overflow (131 tracks after global routing, four attempts; detailed routing ends clean).
+Open: the top is not signed off, so the design is not signed off. In the same run the top's sign-off ended SIGNOFF OPEN (28 passed; open: ir): the static IR drop on VSS stays open. On the virus with random entries it is 2.39% at the virus power against 1.4% (`top_signoff_6`). The sign-off command's analysis draws each shard's 29.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending. The project's own analyses stand in: the whole engine solved flat, with every shard's own grid and cells in one network with the top's (`make ir-flat-rse_top`), drops 1.14% on VDD and 1.15% on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.15% and 1.12%, within 1.75%. signoff/pending also lists the shard's global routing overflow (131 tracks after global routing, four attempts; detailed routing ends clean).
 
 Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed. Under the release bars (`signoff run ... --release`) the shard passes and the top fails on the same IR item alone (`shard_release`, `top_release`). Since the release, setup and hold are repaired once more on the routed top's extracted wires, the top's hold repair uses delay cells with room under its buffer cap, and the shard's input hold paths are padded on its routed database (run records Setup repair on the routed top, Shard hold padding and the top's hold repair).
 
@@ -24,7 +24,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained`, in both sign-off runs | met in simulation |
 | header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb` | met in simulation |
 | shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `make latency-rse_shard` | met in simulation |
-| power virus | every macro accessed in every cycle, table loaded in every way | every macro in 100% of the window's cycles; read data of ways 0 to 3 change in at least 90.6, 91.2, 37.1 and 51.3% of them; shard 26.6 mW, top with its shards 225.6 mW (estimates) | `rse_tb +test=virus`, `closure_clone` | met in simulation |
+| power virus | full-rate lookups on random headers over a loaded table, every shard reloading, every macro accessed in every cycle | 768 random entries a shard, every header a hit in all five forms, the reload writing all four ways; every macro in 100% of the window's 512 cycles; lowest share of a way's read data bits toggling a cycle 31.9, 32.4, 31.2 and 27.0% in ways 0 to 3 (at least 25%); shard 29.6 mW, top with its shards 254.2 mW (estimates) | `rse_tb +test=virus` on the routed netlists, `shard_signoff_4`, `top_signoff_6` | met in simulation; hits only, see below |
 | port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC of both modes; timed by sign-off | `closure_clone` | met |
 | skew across the hierarchy | 100 ps | 62.3 ps at SS, 58.9 ps at FF, over 52,773 clock pins | `make flat-skew` on `top_route_18` | met |
 | SLVT share | at most 28% of cells | shard 4.7%, top 22.1% | `make targets-LEVEL` on `shard_route_14`, `top_route_18` | met |
@@ -32,9 +32,9 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | outline goals | shard at most 24,400 um2, top at most 250,000 um2 | 24,395 um2 and 249,911 um2 | `closure_clone` | met |
 | channels between shards | at most 10 um | 7.974 um | `make targets-rse_top` on `top_route_18` | met |
 | signal layers | shard M1 to M6, top M1 to M7 | within them; M8 and M9 carry only power | sign-off routing check of both levels | met |
-| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.60% (3.78 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | `make ir-map-rse_shard` in `closure_clone` | met (estimate) |
-| static IR drop, top | 1.75% per rail at 1.25 times virus power | own analysis: VDD 0.87% (5.50 mV, `clkbuf_leaf_14_u_ingress__0813_`), VSS 0.99% (6.22 mV, `clkbuf_2_1__f_u_ingress__0813_`); sign-off: VSS 2.69% at 1.25 times, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` in `closure_clone` | own analysis met; sign-off fails, a tool item in signoff/pending |
-| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | VDD 1.47% (9.28 mV), VSS 1.58% (9.95 mV) | the two rows above | met (estimate, own analysis at the top) |
+| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.61% (3.82 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | sign-off and `make ir-map-rse_shard`, `shard_signoff_4` | met (estimate) |
+| static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.15% (7.27 mV, `u_dispatch/load_slew15475`), VSS 1.12% (7.07 mV, `u_dispatch/rebuffer4409`); sign-off: VSS 2.99% at 1.25 times, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` on `top_signoff_6` | own analysis met; sign-off fails, a tool item in signoff/pending |
+| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | solved flat, every shard's own grid and cells with the top's: VDD 1.14% (7.15 mV), VSS 1.15% (7.25 mV), both at `u_dispatch` buffers; the two levels' worst drops added: 1.76% and 1.71% | `make ir-flat-rse_top` on `top_signoff_6` and `shard_signoff_4` | met (estimate, own analysis) |
 | DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `closure_clone` on `top_route_18` | met |
 | cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,740 (27,151 and 23,825 with taps); routed 27,158 and 27,051 (30,363 and 30,136 with taps; 244,315 logic cells in all) | `closure_clone`; `make targets-LEVEL` on `shard_route_14`, `top_route_18` | recorded; the specification's sizes are corrected |
 | shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_14` (as `shard_route_11`) | missed, in signoff/pending |
@@ -48,7 +48,10 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 - Routing still takes the top's setup about 50 ps below the placement estimate (+72.5 ps after the tree, +21.6 ps after detailed routing, `top_route_18`); the repair on the extracted wires makes it up (+57.4 ps), but the cause on the buses along the row is unchanged (run record Setup repair on the routed top).
 - The top's hold repairs put about 5,600 cells into the top (2,320 after the tree, 2,758 after global routing, 643 on the routed top, `top_route_18`); in `top_route_14` the hold chains ended mostly on the header inputs of `u_ingress` and on scan inputs.
 - The shard's global route ends 131 tracks over the adjusted capacity of M3 and M5 at the channel's mouth and at the way boundary; four attempts did not remove it (run record Shard global routing overflow). Detailed routing ends with no violation.
-- In the virus window only 3 to 9.5% of the read data bits of a way toggle in a cycle, because the keys of one range differ only in their low bits, and way 2 takes no write in the window.
+- The virus window holds hits only: a miss leaves the rule table unread in its cycle, so a share of misses would break the specification's every-macro-every-cycle load. Its hits are drawn from the entries of way 3 outside the reloaded range, which reads an entry in each of a key's four buckets. The window lasts 512 cycles, because the reload takes 1.84 cycles a key and the range already holds up to 49% of the entries of ways 0 and 1 (run record Power virus).
+- Way 3, about 40% full, toggles the fewest read data bits: 27.0% in its worst shard against the 25% floor, and 26.0% at the lowest over 32 other table seeds. The table comes from a fixed seed so that the RTL and netlist runs measure the same one.
+- The virus table is written into the memory models, not inserted through the register port: the engine's own insert path, deletes and updates play no part in it, and the stash is empty.
+- Every shard in the flat drop analysis draws the shard run's per-instance power; the flat analysis judges only the engine's 3%, and the levels' shares rest on the shard's sign-off and the split-pin analysis.
 - Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
 - The hand-off SPEF is the flow's single extraction; sign-off extracts its own at SS and FF.
@@ -73,10 +76,12 @@ The project needs the `signoff` command (version 1.6d), the OpenROAD flow script
 | `make signoff` | both levels from a clean checkout to GDS and their views, the whole sign-off of each, and the project's own checks of each; it fails at the end if any of them failed (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make final-rse_shard`, `make final-rse_top` | a level through routing, the hold padding of the routed shard or the clock balance and setup and hold repair of the routed top, extraction, GDS and its timing views |
 | `make handoff` | the hand-off views of both routed levels |
-| `make checks-rse_shard`, `make checks-rse_top` | the project's own checks of a routed level: scan flush, four-state reset check, implementation targets, IR maps, shard latency, and at the top flat timing, flat skew and the DRC of the shards' south edge |
+| `make checks-rse_shard`, `make checks-rse_top` | the project's own checks of a routed level: scan flush, four-state reset check, implementation targets, IR maps, shard latency, the virus on the routed netlists, power by group, and at the top flat timing, flat skew, the flat drop of the engine and the DRC of the shards' south edge |
 | `make flat-timing`, `make flat-skew` | the top timed flat with its eight shards at SS and FF in both modes, and core skew across the hierarchy |
 | `make drc-strip-rse_top` | the kit's DRC deck on the whole strip along the shards' south edge, judging the cut spacing rules (`DRC_STRIP_ARGS=--plant` plants a V4 fault) |
-| `make ir-map-LEVEL`, `make ir-spread-rse_top` | per-rail IR maps at 1.25 times virus power naming the worst instance; the top's drop solved with each shard's current spread over its supply pins |
+| `make ir-map-LEVEL`, `make ir-spread-rse_top`, `make ir-flat-rse_top` | per-rail IR maps at 1.25 times virus power naming the worst instance; the top's drop solved with each shard's current spread over its supply pins; the whole engine's drop solved flat, every shard's grid and cells with the top's |
+| `make power-groups-LEVEL` | sign-off's virus power of a level split into macro, clock, sequential and combinational |
+| `make virus-netlist-LEVEL` | the virus run on the level's routed netlist in the simulator (`VIRUS_ARGS=+virus_ranged_preload` gives the old preload, which fails) |
 | `make scan-flush-LEVEL`, `make xcheck-LEVEL` | a pattern through every scan chain of the routed netlist, and the control outputs from reset in four-state simulation |
 | `make targets-LEVEL`, `make latency-rse_shard` | utilization, channels, pin sides and SLVT share; the shard's latency run |
 | `make sram-power` | the SRAM power views that sign-off reads |
