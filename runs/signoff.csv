@@ -134,84 +134,123 @@ rse_shard,wire_length_um,391430
 rse_top,bench_all_access_pct,100
 rse_top,bench_clear_cycles,6524
 rse_top,bench_cmd_cycles_max,223
-rse_top,bench_cycles,24386
+rse_top,bench_cycles,4645
 rse_top,bench_desc_latency_max,17
 rse_top,bench_hdr_per_kcycle,1000
-rse_top,bench_virus_from_ns,19137
+rse_top,bench_virus_from_ns,3257
+rse_top,bench_virus_hit_pct,100
 rse_top,bench_virus_macro_access_pct_min,100
-rse_top,bench_virus_shard0_way0_gid_rdata_change_pct,92.5
-rse_top,bench_virus_shard0_way0_meta_rdata_change_pct,92.5
-rse_top,bench_virus_shard0_way1_gid_rdata_change_pct,92.9
-rse_top,bench_virus_shard0_way1_meta_rdata_change_pct,92.9
-rse_top,bench_virus_shard0_way2_gid_rdata_change_pct,38.4
-rse_top,bench_virus_shard0_way2_meta_rdata_change_pct,38.4
-rse_top,bench_virus_shard0_way3_gid_rdata_change_pct,53.3
-rse_top,bench_virus_shard0_way3_meta_rdata_change_pct,53.3
-rse_top,bench_virus_shard1_way0_gid_rdata_change_pct,92.2
-rse_top,bench_virus_shard1_way0_meta_rdata_change_pct,92.2
-rse_top,bench_virus_shard1_way1_gid_rdata_change_pct,91.9
-rse_top,bench_virus_shard1_way1_meta_rdata_change_pct,91.9
-rse_top,bench_virus_shard1_way2_gid_rdata_change_pct,38.5
-rse_top,bench_virus_shard1_way2_meta_rdata_change_pct,38.5
-rse_top,bench_virus_shard1_way3_gid_rdata_change_pct,51.3
-rse_top,bench_virus_shard1_way3_meta_rdata_change_pct,51.3
-rse_top,bench_virus_shard2_way0_gid_rdata_change_pct,92.8
-rse_top,bench_virus_shard2_way0_meta_rdata_change_pct,92.8
-rse_top,bench_virus_shard2_way1_gid_rdata_change_pct,94
-rse_top,bench_virus_shard2_way1_meta_rdata_change_pct,94
-rse_top,bench_virus_shard2_way2_gid_rdata_change_pct,40.8
-rse_top,bench_virus_shard2_way2_meta_rdata_change_pct,40.8
-rse_top,bench_virus_shard2_way3_gid_rdata_change_pct,56.4
-rse_top,bench_virus_shard2_way3_meta_rdata_change_pct,56.4
-rse_top,bench_virus_shard3_way0_gid_rdata_change_pct,92.5
-rse_top,bench_virus_shard3_way0_meta_rdata_change_pct,92.5
-rse_top,bench_virus_shard3_way1_gid_rdata_change_pct,94
-rse_top,bench_virus_shard3_way1_meta_rdata_change_pct,94
-rse_top,bench_virus_shard3_way2_gid_rdata_change_pct,40.2
-rse_top,bench_virus_shard3_way2_meta_rdata_change_pct,40.2
-rse_top,bench_virus_shard3_way3_gid_rdata_change_pct,56.2
-rse_top,bench_virus_shard3_way3_meta_rdata_change_pct,56.2
-rse_top,bench_virus_shard4_way0_gid_rdata_change_pct,90.6
-rse_top,bench_virus_shard4_way0_meta_rdata_change_pct,90.6
-rse_top,bench_virus_shard4_way1_gid_rdata_change_pct,91.9
-rse_top,bench_virus_shard4_way1_meta_rdata_change_pct,91.9
-rse_top,bench_virus_shard4_way2_gid_rdata_change_pct,38.8
-rse_top,bench_virus_shard4_way2_meta_rdata_change_pct,38.8
-rse_top,bench_virus_shard4_way3_gid_rdata_change_pct,55.5
-rse_top,bench_virus_shard4_way3_meta_rdata_change_pct,55.5
-rse_top,bench_virus_shard5_way0_gid_rdata_change_pct,92.2
-rse_top,bench_virus_shard5_way0_meta_rdata_change_pct,92.2
-rse_top,bench_virus_shard5_way1_gid_rdata_change_pct,92.3
-rse_top,bench_virus_shard5_way1_meta_rdata_change_pct,92.3
-rse_top,bench_virus_shard5_way2_gid_rdata_change_pct,39.3
-rse_top,bench_virus_shard5_way2_meta_rdata_change_pct,39.3
-rse_top,bench_virus_shard5_way3_gid_rdata_change_pct,54.3
-rse_top,bench_virus_shard5_way3_meta_rdata_change_pct,54.3
-rse_top,bench_virus_shard6_way0_gid_rdata_change_pct,92.2
-rse_top,bench_virus_shard6_way0_meta_rdata_change_pct,92.2
-rse_top,bench_virus_shard6_way1_gid_rdata_change_pct,91.2
-rse_top,bench_virus_shard6_way1_meta_rdata_change_pct,91.2
-rse_top,bench_virus_shard6_way2_gid_rdata_change_pct,37.1
-rse_top,bench_virus_shard6_way2_meta_rdata_change_pct,37.1
-rse_top,bench_virus_shard6_way3_gid_rdata_change_pct,52.1
-rse_top,bench_virus_shard6_way3_meta_rdata_change_pct,52.1
-rse_top,bench_virus_shard7_way0_gid_rdata_change_pct,93.2
-rse_top,bench_virus_shard7_way0_meta_rdata_change_pct,93.2
-rse_top,bench_virus_shard7_way1_gid_rdata_change_pct,93.9
-rse_top,bench_virus_shard7_way1_meta_rdata_change_pct,93.9
-rse_top,bench_virus_shard7_way2_gid_rdata_change_pct,41.5
-rse_top,bench_virus_shard7_way2_meta_rdata_change_pct,41.5
-rse_top,bench_virus_shard7_way3_gid_rdata_change_pct,58.4
-rse_top,bench_virus_shard7_way3_meta_rdata_change_pct,58.4
-rse_top,bench_virus_to_ns,19762
+rse_top,bench_virus_rule_access_pct,100
+rse_top,bench_virus_shard0_way0_gid_rdata_change_pct,98.2
+rse_top,bench_virus_shard0_way0_meta_rdata_change_pct,98.2
+rse_top,bench_virus_shard0_way0_toggle_pct,32.5
+rse_top,bench_virus_shard0_way1_gid_rdata_change_pct,96.7
+rse_top,bench_virus_shard0_way1_meta_rdata_change_pct,96.7
+rse_top,bench_virus_shard0_way1_toggle_pct,33.3
+rse_top,bench_virus_shard0_way2_gid_rdata_change_pct,88.9
+rse_top,bench_virus_shard0_way2_meta_rdata_change_pct,88.9
+rse_top,bench_virus_shard0_way2_toggle_pct,33
+rse_top,bench_virus_shard0_way3_gid_rdata_change_pct,69
+rse_top,bench_virus_shard0_way3_meta_rdata_change_pct,69
+rse_top,bench_virus_shard0_way3_toggle_pct,29.6
+rse_top,bench_virus_shard1_way0_gid_rdata_change_pct,97.9
+rse_top,bench_virus_shard1_way0_meta_rdata_change_pct,97.9
+rse_top,bench_virus_shard1_way0_toggle_pct,34.4
+rse_top,bench_virus_shard1_way1_gid_rdata_change_pct,97.5
+rse_top,bench_virus_shard1_way1_meta_rdata_change_pct,97.7
+rse_top,bench_virus_shard1_way1_toggle_pct,33.5
+rse_top,bench_virus_shard1_way2_gid_rdata_change_pct,92
+rse_top,bench_virus_shard1_way2_meta_rdata_change_pct,92
+rse_top,bench_virus_shard1_way2_toggle_pct,33.9
+rse_top,bench_virus_shard1_way3_gid_rdata_change_pct,66.5
+rse_top,bench_virus_shard1_way3_meta_rdata_change_pct,66.5
+rse_top,bench_virus_shard1_way3_toggle_pct,27.4
+rse_top,bench_virus_shard2_way0_gid_rdata_change_pct,98.2
+rse_top,bench_virus_shard2_way0_meta_rdata_change_pct,98.2
+rse_top,bench_virus_shard2_way0_toggle_pct,33.1
+rse_top,bench_virus_shard2_way1_gid_rdata_change_pct,95.7
+rse_top,bench_virus_shard2_way1_meta_rdata_change_pct,95.7
+rse_top,bench_virus_shard2_way1_toggle_pct,34.9
+rse_top,bench_virus_shard2_way2_gid_rdata_change_pct,88.9
+rse_top,bench_virus_shard2_way2_meta_rdata_change_pct,88.9
+rse_top,bench_virus_shard2_way2_toggle_pct,32.5
+rse_top,bench_virus_shard2_way3_gid_rdata_change_pct,72.9
+rse_top,bench_virus_shard2_way3_meta_rdata_change_pct,72.9
+rse_top,bench_virus_shard2_way3_toggle_pct,29.7
+rse_top,bench_virus_shard3_way0_gid_rdata_change_pct,99
+rse_top,bench_virus_shard3_way0_meta_rdata_change_pct,99
+rse_top,bench_virus_shard3_way0_toggle_pct,33.3
+rse_top,bench_virus_shard3_way1_gid_rdata_change_pct,98.2
+rse_top,bench_virus_shard3_way1_meta_rdata_change_pct,98.2
+rse_top,bench_virus_shard3_way1_toggle_pct,33.9
+rse_top,bench_virus_shard3_way2_gid_rdata_change_pct,91.4
+rse_top,bench_virus_shard3_way2_meta_rdata_change_pct,91.4
+rse_top,bench_virus_shard3_way2_toggle_pct,31.2
+rse_top,bench_virus_shard3_way3_gid_rdata_change_pct,72.3
+rse_top,bench_virus_shard3_way3_meta_rdata_change_pct,72.3
+rse_top,bench_virus_shard3_way3_toggle_pct,30
+rse_top,bench_virus_shard4_way0_gid_rdata_change_pct,98.8
+rse_top,bench_virus_shard4_way0_meta_rdata_change_pct,98.8
+rse_top,bench_virus_shard4_way0_toggle_pct,33
+rse_top,bench_virus_shard4_way1_gid_rdata_change_pct,96.7
+rse_top,bench_virus_shard4_way1_meta_rdata_change_pct,96.7
+rse_top,bench_virus_shard4_way1_toggle_pct,32.4
+rse_top,bench_virus_shard4_way2_gid_rdata_change_pct,90.4
+rse_top,bench_virus_shard4_way2_meta_rdata_change_pct,90.4
+rse_top,bench_virus_shard4_way2_toggle_pct,32.6
+rse_top,bench_virus_shard4_way3_gid_rdata_change_pct,65.5
+rse_top,bench_virus_shard4_way3_meta_rdata_change_pct,65.5
+rse_top,bench_virus_shard4_way3_toggle_pct,27
+rse_top,bench_virus_shard5_way0_gid_rdata_change_pct,98.1
+rse_top,bench_virus_shard5_way0_meta_rdata_change_pct,98.1
+rse_top,bench_virus_shard5_way0_toggle_pct,33.9
+rse_top,bench_virus_shard5_way1_gid_rdata_change_pct,95.7
+rse_top,bench_virus_shard5_way1_meta_rdata_change_pct,95.7
+rse_top,bench_virus_shard5_way1_toggle_pct,32.8
+rse_top,bench_virus_shard5_way2_gid_rdata_change_pct,87.7
+rse_top,bench_virus_shard5_way2_meta_rdata_change_pct,87.7
+rse_top,bench_virus_shard5_way2_toggle_pct,33.6
+rse_top,bench_virus_shard5_way3_gid_rdata_change_pct,71.3
+rse_top,bench_virus_shard5_way3_meta_rdata_change_pct,71.3
+rse_top,bench_virus_shard5_way3_toggle_pct,29.8
+rse_top,bench_virus_shard6_way0_gid_rdata_change_pct,98.8
+rse_top,bench_virus_shard6_way0_meta_rdata_change_pct,98.8
+rse_top,bench_virus_shard6_way0_toggle_pct,31.9
+rse_top,bench_virus_shard6_way1_gid_rdata_change_pct,95.7
+rse_top,bench_virus_shard6_way1_meta_rdata_change_pct,95.7
+rse_top,bench_virus_shard6_way1_toggle_pct,34.2
+rse_top,bench_virus_shard6_way2_gid_rdata_change_pct,89.1
+rse_top,bench_virus_shard6_way2_meta_rdata_change_pct,89.1
+rse_top,bench_virus_shard6_way2_toggle_pct,32.3
+rse_top,bench_virus_shard6_way3_gid_rdata_change_pct,73.7
+rse_top,bench_virus_shard6_way3_meta_rdata_change_pct,73.7
+rse_top,bench_virus_shard6_way3_toggle_pct,30.5
+rse_top,bench_virus_shard7_way0_gid_rdata_change_pct,98.8
+rse_top,bench_virus_shard7_way0_meta_rdata_change_pct,98.8
+rse_top,bench_virus_shard7_way0_toggle_pct,33.7
+rse_top,bench_virus_shard7_way1_gid_rdata_change_pct,96.5
+rse_top,bench_virus_shard7_way1_meta_rdata_change_pct,96.5
+rse_top,bench_virus_shard7_way1_toggle_pct,33.7
+rse_top,bench_virus_shard7_way2_gid_rdata_change_pct,90.4
+rse_top,bench_virus_shard7_way2_meta_rdata_change_pct,90.4
+rse_top,bench_virus_shard7_way2_toggle_pct,32.6
+rse_top,bench_virus_shard7_way3_gid_rdata_change_pct,73.7
+rse_top,bench_virus_shard7_way3_meta_rdata_change_pct,73.7
+rse_top,bench_virus_shard7_way3_toggle_pct,31.7
+rse_top,bench_virus_to_ns,3712
 rse_top,bench_virus_way0_fill_pct_min,100
-rse_top,bench_virus_way0_rdata_change_pct_min,90.6
-rse_top,bench_virus_way1_fill_pct_min,100
-rse_top,bench_virus_way1_rdata_change_pct_min,91.2
-rse_top,bench_virus_way2_fill_pct_min,50
-rse_top,bench_virus_way2_rdata_change_pct_min,37.1
-rse_top,bench_virus_way3_fill_pct_min,50
-rse_top,bench_virus_way3_rdata_change_pct_min,51.3
+rse_top,bench_virus_way0_rdata_change_pct_min,97.9
+rse_top,bench_virus_way0_toggle_pct_min,31.9
+rse_top,bench_virus_way1_fill_pct_min,87.5
+rse_top,bench_virus_way1_rdata_change_pct_min,95.7
+rse_top,bench_virus_way1_toggle_pct_min,32.4
+rse_top,bench_virus_way2_fill_pct_min,66.8
+rse_top,bench_virus_way2_rdata_change_pct_min,87.7
+rse_top,bench_virus_way2_toggle_pct_min,31.2
+rse_top,bench_virus_way3_fill_pct_min,35.9
+rse_top,bench_virus_way3_rdata_change_pct_min,65.5
+rse_top,bench_virus_way3_toggle_pct_min,27
+rse_top,bench_virus_window_cycles,512
 rse_top,cell_area_um2,3757.76
 rse_top,core_area_um2,33695.9
 rse_top,die_area_um2,249911
@@ -220,7 +259,7 @@ rse_top,exceptions,20
 rse_top,hold_slack_ns,0.012034
 rse_top,max_delays_ns,23.3889
 rse_top,period_ns,0.8889
-rse_top,power_mw,225.605
+rse_top,power_mw,254.178
 rse_top,setup_slack_ns,0.057354
 rse_top,synth_cells,11604
 rse_top,timed_endpoints,23398
