@@ -9,4 +9,4 @@ Barletta-RSE is the receive GID steering engine of the container RoCE NIC, built
 - Barletta-RSE protocol models: the models of the shard's relocation, retry and reload rules, and what they leave out.
 - Barletta-RSE integration notes: clocks, resets, hand-off views, port budgets, test, power and the obligations of the parser, the consumer and software.
 - Barletta-RSE design review: the faults found in the plan before design work, with their fixes and the tests that cover them.
-- Barletta-RSE release 1.0: the release notes, with the sign-off verdicts of the release and what is open.
+- Barletta-RSE releases: the notes of releases 1.0 and 1.1, with the sign-off verdicts of each release and what is open.

@@ -1,10 +1,102 @@
-Barletta-RSE release 1.0
-========================
+Barletta-RSE releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 of Barletta-RSE is commit 71f569b. Like release 1.0 it is released as **not signed off**: the shard passes its whole sign-off, also under the release bars, and the top passes every sign-off item but its static IR drop, a tool item whose stand-ins are now the whole engine's drop solved flat and the top's split-pin analysis, both within their limits. The RTL is unchanged since release 1.0 (frozen at commit 749ec57), and so are the layouts' scripts since commit 8b5a34b.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The routed top's setup is repaired on its extracted wires before its hold repair, and the hold repair uses the kit's delay cells with room under a raised buffer cap (run record Setup repair on the routed top). Flat setup at SS rose from +23.7 to +47.1 ps, so the pending row on the top's setup margin was closed.
+- The shard's input hold paths are padded on its routed database (run record Shard hold padding and the top's hold repair). Its hold at FF rose from +1.3 to +7.0 ps, so the pending row on the shard's hold margin was closed.
+- The power virus loads every way of every shard with 768 random entries, looks up random keys held in all five header forms while every shard's reload writes all four ways, and fails a way whose read data bits toggle less than 25% of the time (run record Power virus). A shard draws 29.6 mW on it and the engine 254.2 mW, against 26.6 and 225.6 mW on the old window.
+- The engine's static drop is solved flat, the top's grid and every shard's own grid, cells and macros in one network from the bumps (``make ir-flat-rse_top``), and sign-off's power is given by group (``make power-groups-LEVEL``). Both, and the virus on the routed netlists (``make virus-netlist-LEVEL``), are among the own checks of ``make signoff`` (run record Static drop on the random-entry virus, by level and flat).
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``release_1_1_clone``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit e0eea98 beside the project's specification folder, with an empty build folder
+     - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``. Every own check of both levels passed, and ``make signoff`` reported no failed target
+   * - ``shard_release_1_1``
+     - ``signoff run signoff/rse_shard.toml --release`` at commit 71f569b on the shard of ``shard_route_14``
+     - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``top_release_1_1``
+     - ``signoff run signoff/rse_top.toml --release`` at commit 71f569b on the top of ``top_route_18``
+     - ``SIGNOFF FAIL rse_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults``. Under the release bars the open IR item fails; every other check passed, the record of 135 figures among them
+
+The clone was made at commit e0eea98, whose builds and checks are those of the release commit: the commits between them add the top's recorded figures to runs/signoff.csv, reword the ``rse_top:ir`` row of signoff/pending, and change documents, pictures and run records. The clone rebuilt both levels byte for byte (the routed DEFs of ``shard_route_14`` and ``top_route_18``), and its recorded figures equal those of the release commit line for line (run record Release 1.1 sign-off).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - shard
+     - top
+   * - setup at SS, hold at FF
+     - +64.5 ps, +7.0 ps
+     - +57.4 ps, +12.0 ps; flat with the shards +47.1 ps, +10.2 ps
+   * - core skew across the hierarchy
+     -
+     - 62.3 ps at SS, 58.9 ps at FF (limit 100 ps)
+   * - power at the virus load, SS
+     - 29.6 mW: macros 20.4, clock 2.3, registers 4.2, other logic 2.7
+     - 254.2 mW with the eight shards: macros 164.5, clock 20.8, registers 38.0, other logic 30.9
+   * - static drop at 1.25 times the virus power
+     - VDD 0.61%, VSS 0.59% (share 1.25%)
+     - split-pin analysis VDD 1.15%, VSS 1.12% (share 1.75%); sign-off's VSS 2.99%
+   * - the engine's drop solved flat, 1.25 times the virus power
+     -
+     - VDD 1.14% (7.15 mV), VSS 1.15% (7.25 mV), at ``u_dispatch`` buffers (limit 3%)
+   * - cells after synthesis, routed without and with taps
+     - 21,536; 27,158 and 30,363
+     - 11,604; 27,051 and 30,136
+   * - die
+     - 73.818 um by 330.48 um, 24,395 um2
+     - 650 um by 384.48 um, 249,911 um2
+
+The figures are from ``release_1_1_clone`` and equal to those of the project's own runs ``shard_signoff_4`` and ``top_signoff_6``. The power and IR figures rest on SRAM views whose power is the specification's full-access figure, and the SRAM timing on typical-only views derated by 10%, so they are estimates.
+
+Open items
+~~~~~~~~~~
+
+These are in signoff/pending, each with its best figure:
+
+- ``rse_top:ir``, a tool item: the sign-off analysis joins each shard's supply pins to one current node at their middle and gives VSS 2.39% at the virus power against 1.4%. The whole engine solved flat gives VSS 1.15% and VDD 1.14% at 1.25 times against 3%, and the top's split-pin analysis 1.12% and 1.15% against 1.75%; these stand in.
+- ``shard_overflow``: the shard's global route ends 131 tracks over the adjusted capacity (85 after repair); detailed routing ends with no violation.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+See the README, section Known weaknesses. For the virus: it holds hits only, because a miss leaves the rule table unread in its cycle; its table is written into the memory models rather than inserted by the engine; and way 3 toggles 27.0% of its read data bits in its worst shard against the 25% floor.
+
+Not run
+~~~~~~~
+
+- A virus window with a share of misses, which would leave the rule table idle in those cycles.
+- The flat drop analysis with a different power for each shard: all eight draw the shard run's figures.
+- Sign-off's DRC of the top with other seeds, as for release 1.0; the kit's deck on the whole strip along the shards' south edge covers the windows there.
+
+Release 1.0
+-----------
 
 Release 1.0 of Barletta-RSE is commit bf663e9. It is released as **not signed off**. The shard passes its whole sign-off, also under the release bars. The top passes every sign-off item but one, its static IR drop, which stays open, because the sign-off command's analysis draws each shard's current at one point; the project's own analysis, with the current where the shard's grid feeds its pins, meets the limit and stands in.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of the engine, frozen at commit 749ec57, and its specification, interface, integration notes and design review in doc/.
 - The testbenches of the top and of the shard, with the reference model and the power virus, which loads every way of every shard and checks each way's read data.
@@ -13,7 +105,7 @@ Contents
 - The project's own checks: scan flush, four-state reset check, implementation targets, IR maps and the spread IR analysis of the top, shard latency, flat timing and skew of the top with its shards, and the kit's DRC deck along the shards' south edge.
 
 Sign-off runs of the release
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +130,7 @@ Sign-off runs of the release
 The clone was made at commit b512c4d and fast-forwarded to bf663e9 at 01:00 UTC, while the shard's sign-off ran a second time (the top's target repeated it) and before the top's sign-off started. The commits between them change only the recorded figures of the top in runs/signoff.csv, the pending list (the DRC row removed), the documents and the run records, none of which the builds read.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +161,7 @@ Figures
 The power and IR figures rest on SRAM views whose power is the specification's full-access figure, and the SRAM timing on typical-only views derated by 10%, so they are estimates.
 
 Open items
-----------
+~~~~~~~~~~
 
 These are in signoff/pending, each with its best figure:
 
@@ -79,11 +171,11 @@ These are in signoff/pending, each with its best figure:
 - ``shard_overflow``: the shard's global route ends 131 tracks over the adjusted capacity (85 after repair); detailed routing ends with no violation.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 See the README at commit bf663e9, section Known weaknesses; the README of later commits gives the state after the release.
 
 Not run
--------
+~~~~~~~
 
 - Sign-off's DRC of the top with other seeds: six of the 65 windows along the shards' south edge were not in the default draw; the kit's deck on the whole strip covers them.

@@ -1,5 +1,5 @@
 Static drop on the random-entry virus, by level and flat
-=======================================================
+========================================================
 
 The virus window with random entries (run record Power virus) raises a
 shard's power from 26.62 to 29.59 mW and the top's own cells from 12.66 to

@@ -6,44 +6,44 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard is signed off: `make signoff` in a fresh clone of commit 5163ad9 (`closure_clone`) gave SIGNOFF PASS for the shard (`shard_route_14`), with setup +64.5 ps at SS and hold +7.0 ps at FF. On the top (`top_route_18`) every sign-off check but one passes, and so do flat timing at SS and FF in both modes (setup +47.1 ps, hold +10.2 ps), core skew across the hierarchy (62.3 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, and every own check of both levels.
+Release 1.1 is commit 71f569b, released as not signed off; its notes, and those of release 1.0 (commit bf663e9, also not signed off), are in doc/release.rst. `make signoff` in a fresh clone (`release_1_1_clone`, run record Release 1.1 sign-off) rebuilt both levels byte for byte and gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top, and every own check of both levels passed.
 
-Open: the top is not signed off, so the design is not signed off. In the same run the top's sign-off ended SIGNOFF OPEN (28 passed; open: ir): the static IR drop on VSS stays open. On the virus with random entries it is 2.39% at the virus power against 1.4% (`top_signoff_6`). The sign-off command's analysis draws each shard's 29.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending. The project's own analyses stand in: the whole engine solved flat, with every shard's own grid and cells in one network with the top's (`make ir-flat-rse_top`), drops 1.14% on VDD and 1.15% on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.15% and 1.12%, within 1.75%. signoff/pending also lists the shard's global routing overflow (131 tracks after global routing, four attempts; detailed routing ends clean).
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries, reloads a range in every shard that writes all four ways, and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard (`shard_route_14`) is signed off: SIGNOFF PASS in `release_1_1_clone` and under the release bars (`shard_release_1_1`), with setup +64.5 ps at SS and hold +7.0 ps at FF. On the top (`top_route_18`) every sign-off check but one passes, and so do flat timing at SS and FF in both modes (setup +47.1 ps, hold +10.2 ps), core skew across the hierarchy (62.3 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, the engine's static drop solved flat, and every own check of both levels.
 
-Release 1.0 (commit bf663e9) is released as not signed off; its notes are doc/release.rst. `make signoff` in a fresh clone of it (`release_clone`) gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top (29 passed; open: ir), and every own check of both levels passed. Under the release bars (`signoff run ... --release`) the shard passes and the top fails on the same IR item alone (`shard_release`, `top_release`). Since the release, setup and hold are repaired once more on the routed top's extracted wires, the top's hold repair uses delay cells with room under its buffer cap, and the shard's input hold paths are padded on its routed database (run records Setup repair on the routed top, Shard hold padding and the top's hold repair).
+Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN (28 passed; open: ir) on the static IR drop of VSS, 2.39% at the virus power against 1.4% (`release_1_1_clone`). The sign-off command's analysis draws each shard's 29.6 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending. The project's own analyses stand in: the whole engine solved flat, with every shard's own grid, cells and macros in one network with the top's (`make ir-flat-rse_top`), drops 1.14% on VDD and 1.15% on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.15% and 1.12%, within 1.75%. signoff/pending also lists the shard's global routing overflow (131 tracks after global routing, four attempts; detailed routing ends clean).
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_14` and `top_route_18` were built at commit 8b5a34b; `closure_clone`, a fresh clone of commit 5163ad9 (which changes only records, the pending list and the Makefile's `SIGNOFF_ARGS` since 8b5a34b), rebuilt both byte for byte from an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`, whose recorded figures are committed in runs/signoff.csv (run record Closure sign-off). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_14` and `top_route_18` were built at commit 8b5a34b, and no layout script has changed since. `release_1_1_clone`, a fresh clone of commit e0eea98, rebuilt both byte for byte from an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`; its recorded figures equal those of runs/signoff.csv at the release commit, which the project's own runs `shard_signoff_4` and `top_signoff_6` wrote (run record Release 1.1 sign-off). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | setup +64.5 ps (SS), hold +7.0 ps (FF), both modes | `closure_clone` on `shard_route_14` | met; SIGNOFF PASS |
-| core clock, top | 1.125 GHz | sign-off with the shard views: setup +57.4 ps (SS), hold +12.0 ps (FF); flat with the eight shards: setup +47.1 ps (SS), hold +10.2 ps (FF) | `closure_clone` and `make flat-timing` on `top_route_18` | met, with the 30 ps aimed at flat |
-| management clock, scan shift | 200 MHz, asynchronous; 100 MHz | timed in both modes, crossings listed and checked | `closure_clone` | met |
+| core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C | setup +64.5 ps (SS), hold +7.0 ps (FF), both modes | `release_1_1_clone` on `shard_route_14` | met; SIGNOFF PASS |
+| core clock, top | 1.125 GHz | sign-off with the shard views: setup +57.4 ps (SS), hold +12.0 ps (FF); flat with the eight shards: setup +47.1 ps (SS), hold +10.2 ps (FF) | `release_1_1_clone` (sign-off and `make flat-timing`) on `top_route_18` | met, with the 30 ps aimed at flat |
+| management clock, scan shift | 200 MHz, asynchronous; 100 MHz | timed in both modes, crossings listed and checked | `release_1_1_clone` | met |
 | throughput | 1 header per clock | 1000 headers per 1000 cycles | `rse_tb +test=sustained`, in both sign-off runs | met in simulation |
 | header to descriptor | at most 18 cycles | 17 cycles | every traffic run of `rse_tb` | met in simulation |
 | shard latency | at most 9 cycles, without a retry | 9 cycles, with and without a retry | `make latency-rse_shard` | met in simulation |
-| power virus | full-rate lookups on random headers over a loaded table, every shard reloading, every macro accessed in every cycle | 768 random entries a shard, every header a hit in all five forms, the reload writing all four ways; every macro in 100% of the window's 512 cycles; lowest share of a way's read data bits toggling a cycle 31.9, 32.4, 31.2 and 27.0% in ways 0 to 3 (at least 25%); shard 29.6 mW, top with its shards 254.2 mW (estimates) | `rse_tb +test=virus` on the routed netlists, `shard_signoff_4`, `top_signoff_6` | met in simulation; hits only, see below |
-| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC of both modes; timed by sign-off | `closure_clone` | met |
-| skew across the hierarchy | 100 ps | 62.3 ps at SS, 58.9 ps at FF, over 52,773 clock pins | `make flat-skew` on `top_route_18` | met |
-| SLVT share | at most 28% of cells | shard 4.7%, top 22.1% | `make targets-LEVEL` on `shard_route_14`, `top_route_18` | met |
-| shard utilization | 54% | 53.2% | `make targets-rse_shard` on `shard_route_14` | met |
-| outline goals | shard at most 24,400 um2, top at most 250,000 um2 | 24,395 um2 and 249,911 um2 | `closure_clone` | met |
-| channels between shards | at most 10 um | 7.974 um | `make targets-rse_top` on `top_route_18` | met |
+| power virus | full-rate lookups on random headers over a loaded table, every shard reloading, every macro accessed in every cycle | 768 random entries a shard, every header a hit in all five forms, the reload writing all four ways; every macro in 100% of the window's 512 cycles; lowest share of a way's read data bits toggling a cycle 31.9, 32.4, 31.2 and 27.0% in ways 0 to 3 (at least 25%); shard 29.6 mW, top with its shards 254.2 mW (estimates) | `rse_tb +test=virus` on the routed netlists in `release_1_1_clone` | met in simulation; hits only, see below |
+| port budgets | header in 400 ps, descriptor out 360 ps, control 2.2 ns | in the SDC of both modes; timed by sign-off | `release_1_1_clone` | met |
+| skew across the hierarchy | 100 ps | 62.3 ps at SS, 58.9 ps at FF, over 52,773 clock pins | `make flat-skew` on `top_route_18` in `release_1_1_clone` | met |
+| SLVT share | at most 28% of cells | shard 4.7%, top 22.1% | `make targets-LEVEL` in `release_1_1_clone` | met |
+| shard utilization | 54% | 53.2% | `make targets-rse_shard` in `release_1_1_clone` | met |
+| outline goals | shard at most 24,400 um2, top at most 250,000 um2 | 24,395 um2 and 249,911 um2 | `release_1_1_clone` | met |
+| channels between shards | at most 10 um | 7.974 um | `make targets-rse_top` in `release_1_1_clone` | met |
 | signal layers | shard M1 to M6, top M1 to M7 | within them; M8 and M9 carry only power | sign-off routing check of both levels | met |
-| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.61% (3.82 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | sign-off and `make ir-map-rse_shard`, `shard_signoff_4` | met (estimate) |
-| static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.15% (7.27 mV, `u_dispatch/load_slew15475`), VSS 1.12% (7.07 mV, `u_dispatch/rebuffer4409`); sign-off: VSS 2.99% at 1.25 times, at a shard's single load node | `make ir-spread-rse_top` and `make ir-map-rse_top` on `top_signoff_6` | own analysis met; sign-off fails, a tool item in signoff/pending |
-| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | solved flat, every shard's own grid and cells with the top's: VDD 1.14% (7.15 mV), VSS 1.15% (7.25 mV), both at `u_dispatch` buffers; the two levels' worst drops added: 1.76% and 1.71% | `make ir-flat-rse_top` on `top_signoff_6` and `shard_signoff_4` | met (estimate, own analysis) |
-| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `closure_clone` on `top_route_18` | met |
-| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,740 (27,151 and 23,825 with taps); routed 27,158 and 27,051 (30,363 and 30,136 with taps; 244,315 logic cells in all) | `closure_clone`; `make targets-LEVEL` on `shard_route_14`, `top_route_18` | recorded; the specification's sizes are corrected |
+| static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.61% (3.82 mV, `sram_clkbuf_5`), VSS 0.59% (3.73 mV, `sram_clkbuf_4`) | sign-off and `make ir-map-rse_shard` in `release_1_1_clone` | met (estimate) |
+| static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.15% (7.27 mV, `u_dispatch/load_slew15475`), VSS 1.12% (7.07 mV, `u_dispatch/rebuffer4409`); sign-off: VSS 2.99% at 1.25 times, at a shard's single load node | `make ir-spread-rse_top` in `release_1_1_clone`; `make ir-map-rse_top` on `top_signoff_6` | own analysis met; sign-off fails, a tool item in signoff/pending |
+| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | solved flat, every shard's own grid and cells with the top's: VDD 1.14% (7.15 mV), VSS 1.15% (7.25 mV), both at `u_dispatch` buffers; the two levels' worst drops added: 1.76% and 1.71% | `make ir-flat-rse_top` in `release_1_1_clone` | met (estimate, own analysis) |
+| DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and sign-off in `release_1_1_clone` | met |
+| cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,740 (27,151 and 23,825 with taps); routed 27,158 and 27,051 (30,363 and 30,136 with taps; 244,315 logic cells in all) | `release_1_1_clone` (sign-off and `make targets-LEVEL`) | recorded; the specification's sizes are corrected |
 | shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_14` (as `shard_route_11`) | missed, in signoff/pending |
 | coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `closure_clone`; `make ci` in fresh clones of f2d8c75 and a9e8b0b (12 passed, 0 failed each) | met |
-| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `closure_clone` | met; two equivalent survivors listed below |
+| mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 20 of 20 (two more proved equivalent), top 30 of 30 (one more proved equivalent) and 20 of 20 | `release_1_1_clone` | met |
 
 ## Known weaknesses
 
-- The sign-off command's IR analysis of the top joins each supply pin shape of a shard to the shard's one current node at the shape's middle, so each shard's 26.6 mW enters the top at mid-height of its M7 pins, and the VSS pin middles lie between the M8 VSS straps. Its VSS figure (2.15% at the virus power) is therefore the solver's placement of the current (run record Top IR drop: where the shards' current enters the grid). A top sign-off started while the shard's own run is still going takes the shards at 0 mW: run the shard first, as `make signoff` does.
+- The sign-off command's IR analysis of the top joins each supply pin shape of a shard to the shard's one current node at the shape's middle, so each shard's 29.6 mW enters the top at mid-height of its M7 pins, and the VSS pin middles lie between the M8 VSS straps. Its VSS figure (2.39% at the virus power) is therefore the solver's placement of the current (run record Top IR drop: where the shards' current enters the grid). A top sign-off started while the shard's own run is still going, or beside a shard run that checked only some items, takes the shards at 0 mW: run the shard's whole sign-off first, as `make signoff` does.
 - The top's result follows small changes of the shard's views. The same top configuration ended at +48.6 ps of setup in the flow on one shard and +57.4 ps on the shard with padded input hold, and the top's first global routes overflow by 435,000 to 506,000 tracks in the southern strip (run record Shard hold padding and the top's hold repair).
 - Routing still takes the top's setup about 50 ps below the placement estimate (+72.5 ps after the tree, +21.6 ps after detailed routing, `top_route_18`); the repair on the extracted wires makes it up (+57.4 ps), but the cause on the buses along the row is unchanged (run record Setup repair on the routed top).
 - The top's hold repairs put about 5,600 cells into the top (2,320 after the tree, 2,758 after global routing, 643 on the routed top, `top_route_18`); in `top_route_14` the hold chains ended mostly on the header inputs of `u_ingress` and on scan inputs.
@@ -52,7 +52,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 - Way 3, about 40% full, toggles the fewest read data bits: 27.0% in its worst shard against the 25% floor, and 26.0% at the lowest over 32 other table seeds. The table comes from a fixed seed so that the RTL and netlist runs measure the same one.
 - The virus table is written into the memory models, not inserted through the register port: the engine's own insert path, deletes and updates play no part in it, and the stash is empty.
 - Every shard in the flat drop analysis draws the shard run's per-instance power; the flat analysis judges only the engine's 3%, and the levels' shares rest on the shard's sign-off and the split-pin analysis.
-- Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves the first equivalent only when its time allows.
+- Two control mutants of the shard survive and are equivalent: the walk's move flag latched again where nothing it reads has changed (`rse_insert_engine.sv:899`), and a stash update on a miss that addresses slot 15, which a 12-entry stash does not have (`rse_insert_engine.sv:639`). Sign-off proves them equivalent only when its time allows; in `release_1_1_clone` it proved both.
 - One line of the reload engine is never reached (`rse_engine_reload.sv:359`, a new key taken in the cycle that an insert inside a reload ends), because a reload fills its lanes faster than an insert completes.
 - The hand-off SPEF is the flow's single extraction; sign-off extracts its own at SS and FF.
 - Flat timing finds 3,277 drivers without parasitics; each is a full adder's CON output that drives nothing (run record Setup repair on the routed top).
@@ -60,7 +60,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 
 ## Hand-off
 
-The integration notes (doc/integration.rst) tell the integrator how to use each view. `make handoff` builds them for both levels into `build/handoff/LEVEL/`: the GDS, the LEF abstract with its cut obstructions and supply pins, Liberty at SS, TT and FF, the routed netlist with its scan chains stitched, the SPEF, the SDC of the `func` and `shift` modes with every port budget resolved, and the order of each scan chain. The layout pictures are doc/images/rse_top_routed.png and doc/images/rse_shard_routed.png, and the IR maps of each rail at 1.25 times the virus power are beside them.
+The integration notes (doc/integration.rst) tell the integrator how to use each view. `make handoff` builds them for both levels into `build/handoff/LEVEL/`: the GDS, the LEF abstract with its cut obstructions and supply pins, Liberty at SS, TT and FF, the routed netlist with its scan chains stitched, the SPEF, the SDC of the `func` and `shift` modes with every port budget resolved, and the order of each scan chain. The layout pictures are doc/images/rse_top_routed.png and doc/images/rse_shard_routed.png, and the IR maps of each rail at 1.25 times the virus power, of each level and of the whole engine solved flat, are beside them.
 
 ## RTL freeze
 
