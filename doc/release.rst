@@ -27,6 +27,9 @@ Sign-off runs of the release
    * - ``release_1_1_clone``
      - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit e0eea98 beside the project's specification folder, with an empty build folder
      - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``. Every own check of both levels passed, and ``make signoff`` reported no failed target
+   * - ``ci_1_1``
+     - ``bash .ci/run`` (``make ci``, the landing checks) in a fresh clone of commit 71f569b
+     - ``ci: 12 passed, 0 failed``
    * - ``shard_release_1_1``
      - ``signoff run signoff/rse_shard.toml --release`` at commit 71f569b on the shard of ``shard_route_14``
      - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``

@@ -94,3 +94,18 @@ The IR item was tried again in each of these runs, as in ``top_signoff_6``,
 and gave the same 2.3905% on VSS at ``u_shard0``, so the tool item stays
 open with the flat and split-pin analyses standing in.
 
+Landing checks
+--------------
+
+``bash .ci/run`` in a fresh clone of commit 71f569b with an empty build
+folder (``ci_1_1``, 16:14 to 16:23 UTC) ran the landing checks of the README,
+the virus of the new window among the benches:
+
+.. code-block:: text
+
+   === early_shard: PASS (82 s)
+   === coverage_top: PASS (75 s)
+   === bench_mutants_shard: PASS (385 s)
+   === bench_mutants_top: PASS (385 s)
+   ci: 12 passed, 0 failed
+

@@ -38,7 +38,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 50 to 58 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and sign-off in `release_1_1_clone` | met |
 | cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,536 per shard and 11,604 top (183,892 in all); placed 23,946 and 20,740 (27,151 and 23,825 with taps); routed 27,158 and 27,051 (30,363 and 30,136 with taps; 244,315 logic cells in all) | `release_1_1_clone` (sign-off and `make targets-LEVEL`) | recorded; the specification's sizes are corrected |
 | shard global routing | no overflow | 131 tracks over the adjusted capacity, 85 after repair; detailed routing with no violation | `shard_route_14` (as `shard_route_11`) | missed, in signoff/pending |
-| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `closure_clone`; `make ci` in fresh clones of f2d8c75 and a9e8b0b (12 passed, 0 failed each) | met |
+| coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | `release_1_1_clone`; `make ci` through `.ci/run` in a fresh clone of the release commit 71f569b (12 passed, 0 failed) | met |
 | mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 20 of 20 (two more proved equivalent), top 30 of 30 (one more proved equivalent) and 20 of 20 | `release_1_1_clone` | met |
 
 ## Known weaknesses
