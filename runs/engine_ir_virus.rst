@@ -38,31 +38,31 @@ current entering its pins where the shard's M6 straps meet them.
      - worst instance
      - at 1.0 times
      - at 1.25 times
-     - old window, 1.25 times
+     - old window, 1.0 and 1.25 times
    * - shard (share 1.25%)
      - VDD
      - ``sram_clkbuf_5``
      - 3.06 mV, 0.49%
      - 3.82 mV, 0.61%
-     - 3.78 mV, 0.60%
+     - 3.02 and 3.78 mV, 0.48 and 0.60% (``sram_clkbuf_5``)
    * - shard
      - VSS
      - ``sram_clkbuf_4``
      - 2.98 mV, 0.47%
      - 3.73 mV, 0.59%
-     - 3.73 mV, 0.59%
+     - 2.98 and 3.73 mV, 0.47 and 0.59% (``sram_clkbuf_4``)
    * - top (share 1.75%)
      - VDD
      - ``u_dispatch/load_slew15475``
      - 5.81 mV, 0.92%
      - 7.27 mV, 1.15%
-     - 5.50 mV, 0.87%
+     - 4.40 and 5.50 mV, 0.70 and 0.87% (``clkbuf_leaf_14_u_ingress__0813_``)
    * - top
      - VSS
      - ``u_dispatch/rebuffer4409``
      - 5.66 mV, 0.90%
      - 7.07 mV, 1.12%
-     - 6.22 mV, 0.99%
+     - 4.98 and 6.22 mV, 0.79 and 0.99% (``clkbuf_2_1__f_u_ingress__0813_``)
 
 The shard's worst drop does not move: it lies at the SRAM clock buffers, whose
 power the new window does not change. The top's worst instance moves from the
