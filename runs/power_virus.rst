@@ -97,7 +97,10 @@ the lowest share over the shards (``virus_wayW_toggle_pct_min``). The run
 fails when a memory is not accessed in every cycle, when a macro's read data
 changes in fewer than 20% of the cycles, when a way of a shard takes no
 write, or when a way of a shard toggles less than 25% of its read data bits a
-cycle. On the RTL, over the eight shards:
+cycle. The GID and meta macros of a way share their enable and write, so both
+have the way's access rates below, and the rule table is read in every cycle
+of the window (``virus_rule_access_pct`` 100). On the RTL, over the eight
+shards:
 
 .. list-table::
    :header-rows: 1
