@@ -18,6 +18,7 @@ include scripts/power.mk
 include tools/views.mk
 include tools/flat.mk
 include scripts/handoff.mk
+include scripts/census.mk
 include tools/sim.mk
 include protocol/model.mk
 
