@@ -144,6 +144,22 @@ if {$design eq "rse_top"} {
   }
 }
 
+# Hold cells: the repairs' and the paddings' delay cells and buffers, known
+# by their instance names (hold*). Release 1.2 set the limits at 1,000 a
+# shard and 2,000 at the top, from release 1.1's 2,697 and 5,553.
+set hold_limit [dict get {rse_shard 1000 rse_top 2000} $design]
+set hold_cells 0
+set hold_masters [dict create]
+foreach inst $cells {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    dict incr hold_masters [[$inst getMaster] getName]
+  }
+}
+set hold_split [join [lmap {master count} [lsort -stride 2 -index 0 $hold_masters] {expr {"$master $count"}}] ", "]
+expect {$hold_cells <= $hold_limit} \
+  "$hold_cells hold cells, at most $hold_limit[expr {$hold_cells ? " ($hold_split)" : ""}]"
+
 # Clock gating and full scan
 set gates 0
 set plain {}
