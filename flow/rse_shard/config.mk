@@ -75,7 +75,21 @@ export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# The command registers take their inputs from the ports, behind one clock
+# gate, which is clocked one stage early. Two stages put them 25 to 30 ps
+# before the mean, at the edge of sign-off's window, and left the shard's
+# flow 15 ps short of its setup; copies of the lookup-key registers' leaves
+# two stages up loaded the tree above them and took 11 ps of setup, and one
+# stage up moved them only 5 ps (runs record Hold recovery).
+export CLOCK_ADVANCE_GATES = u_engine/u_command_gate.u_cell
+# Setup margin of the repairs: with none, the flow ended 7 ps below release
+# 1.1's slack (51.0 against 58.2 ps), and with 30 ps 4.8 ps above it
+export SETUP_SLACK_MARGIN = 30
+# Hold margin: the flow's fast-corner hold slack read 3.0 ps above sign-off's
+# on the routed shard of release 1.1 (10.0 against 7.0 ps)
+export HOLD_SLACK_MARGIN = 3
+# The same margin for the repair on the routed database
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # global route, with antenna repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -37,6 +37,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_A
 
 # wire values, with clock wires priced as M5
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+# Estimates from the extraction rules. With the layer values alone, the
+# global routes put the header registers' clock 150 ps later than the
+# extracted routes do (512 against 356 ps at FF), and the repair there padded
+# each header bit a second time: 2,348 hold cells on the routed top, 1,970
+# of them on the 809 header bits. From the rules, 1,503 (runs record Hold
+# recovery, tops T4 and main).
+export ESTIMATE_RULES_TCL = $(PROJECT_DIR)/tools/estimate_rules.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -81,7 +88,21 @@ export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# The header registers take their inputs from the ports
+export CLOCK_ADVANCE_GATES = u_ingress/u_gate.u_cell
+# Hold margin: the flow's fast-corner hold slack read 0.3 ps above sign-off's
+# on the routed top of release 1.1 (12.3 against 12.0 ps)
+export HOLD_SLACK_MARGIN = 1
+# The same margin for the repair on the routed database
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Hold on the global routes: even from the rules, the estimate there read
+# the header bits 15 ps or more short of their extracted slack, and put a
+# second delay cell on most of them. Ends up to 15 ps short are left to the
+# repair on the extracted routes after detailed routing: 1,287 hold cells in
+# place of 1,503, and the flow's setup 66.9 in place of 59.5 ps (tops T5 and
+# T4); with 30 ps, 1,291 and 61.2 ps (T6).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export GRT_HOLD_MARGIN = -15
 # Hold repair after the tree put 3,839 buffers into the top, 86% of its
 # default cap of a fifth of the cells (top_route_12). A top placed against
 # slightly changed shard views met the cap (RSZ-0508 at 4,460 buffers) and

@@ -14,7 +14,7 @@
 # repair over the whole shard had added 1,228 buffers and changed the band
 # along the pins (shard_route_13).
 source [file join [file dirname [info script]] clock_balance.tcl]
-set pad_target 10.0
+set pad_target $::env(ROUTE_HOLD_MARGIN)
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup_floor 60.0
 set block [ord::get_db_block]

@@ -17,6 +17,14 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   source [file join [file dirname [info script]] block_clock_delay.tcl]
 }
 
+# Clock the port-capturing registers one stage early, then stitch the scan
+# chains again in the order of the tree, and read the constraints once more,
+# since the port budgets count from the registers' mean arrival
+source [file join [file dirname [info script]] clock_advance.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
+read_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
 # Report the tree and the slack before repair
 foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner -digits 1
@@ -29,6 +37,16 @@ source [file join [file dirname [info script]] corner_slack.tcl]
 set repair_args {}
 if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
   lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+# CTS_HOLD_MARGIN replaces the hold margin here, where the placement's
+# estimates are furthest from the routes. With CTS_HOLD_REPAIR = 0 hold
+# waits for the global routes.
+if {[info exists ::env(CTS_HOLD_MARGIN)]} {
+  lappend repair_args -hold_margin $::env(CTS_HOLD_MARGIN)
+}
+
+if {[info exists ::env(CTS_HOLD_REPAIR)] && !$::env(CTS_HOLD_REPAIR)} {
+  lappend repair_args -setup
 }
 repair_timing_helper {*}$repair_args
 detailed_placement

@@ -15,7 +15,7 @@
 # routed again.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set route_setup_margin 60
-set route_hold_margin 10
+set route_hold_margin $::env(ROUTE_HOLD_MARGIN)
 set block [ord::get_db_block]
 set standing [dict create]
 set standing_nets [dict create]
