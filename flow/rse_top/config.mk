@@ -24,6 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shar
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(SHARD_VIEWS)/rse_shard_typical.lib
 export ADDITIONAL_GDS = $(abspath $(SHARD_VIEWS)/../6_final.gds)
+# the median clock arrival of the shard's registers, by which the top balances
+# the shards' clock pins (read beside the slow view)
+export BLOCK_INSERTION = $(SHARD_VIEWS)/rse_shard_slow_insertion.txt
 
 # The platform sets its own list after this file is read, so the whole list
 # is forced here. The flops without a scan twin stay barred. Scan flops and

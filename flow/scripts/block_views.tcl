@@ -36,6 +36,29 @@ set corner [lindex $::env(CORNERS) 0]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 
+# The median clock arrival of the block's registers from its clock pin
+# The timing view gives the shortest and longest clock paths only, whose
+# mean strays from the registers' median once a few registers are clocked
+# early on purpose; the top balances the block's pin by this median.
+if {$stage ne "3_place"} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > 0} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "views: no register clock arrival in $::env(DESIGN_NAME)"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set handle [open $views/$::env(DESIGN_NAME)_${corner}_insertion.txt w]
+  puts $handle [format "%.2f" $median]
+  close $handle
+  puts [format "views: %d registers, median clock arrival %.1f ps at the %s corner" [llength $arrivals] $median $corner]
+}
+
 # Keep the routed block's shapes near its edge as they are
 # A layer blocked whole, or shapes grown to merge, cover the pins at the
 # south edge, and the top's router then finds no access to any of them.

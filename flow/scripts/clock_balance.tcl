@@ -20,24 +20,26 @@ proc clock_balance_target {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-# Insertion delay of a hardened block, as the mean of its slow view's
-# shortest and longest clock paths, which matched flat timing within 2 ps
+# Insertion delay of a hardened block: the median clock arrival of its
+# registers, which its routed views give beside the slow timing view. The
+# mean of the view's shortest and longest clock paths had matched flat timing
+# within 2 ps, but once the shard's command registers were clocked a stage
+# early it fell 33 ps below the median at SS (282.8 against 315.9 ps), the
+# shards' registers came late against the top's, and flat setup at SS fell
+# to +38.1 ps (runs record Hold recovery).
 proc clock_balance_insertion {master} {
   foreach path $::env(SLOW_LIB_FILES) {
     if {[file tail $path] ne "${master}_slow.lib"} {
       continue
     }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set delays {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {![regexp "timing_type : $kind;\[^v\]*values\\(\"(\[0-9.\]+)" $text -> delay]} {
-        error "clock balance: no $kind in $path"
-      }
-      lappend delays $delay
+    set median [file join [file dirname $path] ${master}_slow_insertion.txt]
+    if {![file exists $median]} {
+      error "clock balance: no $median beside the slow view of $master"
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    set handle [open $median]
+    set delay [string trim [read $handle]]
+    close $handle
+    return $delay
   }
   error "clock balance: no slow view of $master"
 }
