@@ -257,13 +257,34 @@ reset have no twin, and the stages of the ``rse_sync`` synchronizers
 After global placement the chains are stitched by location. Each chain holds
 the flops of one clock, ordered north up one half of its group and back south
 down the other, so both ends lie near the south edge. Falling-edge flops come
-last, so no chain needs a lockup latch. The shard has four chains of equal
+last. The shard has four chains of equal
 length, cut by x order. At the top, chain k runs from ``scan_in[k]`` through
 the four chains of ``u_shard<k>``, as the RTL joins them, and on through an
 eighth of the top's ``clk`` flops, cut by x order, to ``scan_out[k]``. The
 shards' scan inputs are therefore wired as in the RTL, and only the top's
 scan outputs differ from it. Chain 8 holds the ``mgmt_clk`` flops. The scan flops invert, so each chain's output is the complement of
 what was shifted in, once for each flop on the way.
+
+Once the clock tree is built, and before timing repair, the chains are taken
+apart and stitched again in the order of the tree
+(``flow/scripts/scan_restitch.tcl``). A walk from the clock root visits the
+children of each tree cell latest first, by the mean fast-corner arrival of
+the flops below them, and takes the flops of each leaf together, nearest
+first. The walk is cut into the same chains, of equal length, with the same
+port ends: four in a shard, and at the top eight parts that follow the
+shards' chains, and the management chain. So most hops join two flops of one
+leaf, whose common clock path cancels the on-chip variation, and the rest
+pass to the next leaf of the walk, which shares all but the last stages of
+the tree. The location stitch had joined two flops of different
+leaves in two hops of three, and 40% of those needed hold cells, whichever
+was clocked first (runs record Hold census of release 1.1). After the
+restitch, 230 of the shard's 6,022 flop hops and 156 of the top's 4,192 join
+two leaves; 88 and 70 of those capture on a leaf clocked 0 to 15 ps later,
+and 4 of the shard's take hold cells, 5 in all (runs record Hold recovery).
+No hop needs a lockup latch: the chains hold one clock each, the
+falling-edge flops come last in their chain, and the few hops from an early
+to a late leaf are covered by their paths or by one or two delay cells. The order of each chain is in
+``scan_chains.json`` of the hand-off views.
 
 Shard clock tree
 ----------------
@@ -288,9 +309,25 @@ register stands near their clock pins.
 The port delays count from the mean clock arrival at the registers, which the
 constraints find only once the tree stands. The constraints are therefore
 read again after the tree is built, with ``::clock_tree_built`` set, and
-only then are setup and hold repaired, at SS and FF together, with a hold
-margin of 10 ps. Global routing repairs both once more on its own wire
-estimates.
+only then are setup and hold repaired, at SS and FF together. The hold
+margin is the measured difference between the flow's and sign-off's hold at
+FF on the routed levels of release 1.1, and no more: 3 ps in the shard
+(10.0 against 7.0 ps) and 1 ps at the top (12.3 against 12.0 ps), on top
+of the 8 ps of hold uncertainty, at every repair stage. The shard repairs
+setup with a margin of 30 ps and the top with 40 ps. Global routing repairs
+both once more on its own wire estimates. The top takes its estimates from
+the extraction rules, and its repair on the global routes leaves ends that
+read up to 15 ps short of hold to the repair on the extracted routes, since
+even from the rules that estimate read the header bits 15 ps and more short
+of their extracted slack (runs record Hold recovery).
+
+The registers that capture input ports are clocked one tree stage early.
+The clock gate of the shard's command registers (``u_engine/u_command_gate``)
+and that of the top's header registers (``u_ingress/u_gate``) take their
+clock from the net that drives their old driver's input
+(``flow/scripts/clock_advance.tcl``), which puts those registers 5 to 20 ps
+before the mean arrival, inside sign-off's window for registers on port
+paths. The plan's section Clocks derives the hold need of these ports.
 
 At the top, the rule table's SRAM buffer is fed one level up the tree, and
 each shard's clock pin gets delay buffers up to the median arrival of the top

@@ -192,6 +192,8 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Each scan flop inverts, because its only output is QN, so a chain inverts from end to end when it holds an odd number of flops: chain 8 does, chains 0 to 7 do not (``make handoff`` prints each chain's length and sense). The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
 
+Since release 1.2 the chains are ordered by the clock tree rather than by location: within each chain the flops of one clock leaf come together, and the chain walks from leaf to leaf down the tree. The test program must therefore take each chain's order from ``scan_chains.json`` of the release it tests; the orders of release 1.1 no longer hold, though the chains' ports, clocks, lengths and sense do. The chains hold no lockup latch, and none is needed: every chain holds flops of one clock only, and the falling-edge flops come last in their chain.
+
 Power
 -----
 

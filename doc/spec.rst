@@ -367,6 +367,33 @@ Clock gating uses ``rse_clock_gate`` (an ``ICGx1_ASAP7_75t_R``) at both levels, 
 
 The core clock enters the top at the middle of the south edge. Its tree is balanced against the insertion delay inside the shards, so that skew stays within 100 ps across the hierarchy. Inside a shard the tree leaves sit in the channel and are spread along its length, not bunched at the macro pins.
 
+The registers that capture input ports are clocked one tree stage before the rest. An input's hold check counts from the mean clock arrival at the registers, early derated, with a minimum input delay of zero, and its capturing register is late derated, with no common clock path to credit. The need of one header bit at FF on the routed top (``top_route_19``, data bit 918) is:
+
+.. list-table:: Hold need of a header bit at FF
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - ps
+     - sum
+   * - mean arrival, early derated (the input's reference)
+     - 314.7
+     - 314.7
+   * - port, input buffer and wire to the delay cell
+     - 13.8
+     - 328.5
+   * - capturing register's clock, late derated, one stage early
+     - 348.3
+     -
+   * - hold uncertainty and the scan flop's hold time
+     - 8.0 + 5.3
+     - 361.6
+   * - need before padding (361.6 less 328.5)
+     - 33.1
+     -
+
+Clocked at the mean, as in release 1.1, the header registers needed about 15 ps more, which two or three delay cells met. One stage early puts them 14.9 ps before the mean (-18.3 to +4.2 ps across the 797 padded bits), inside sign-off's window of 30 ps for registers on port paths; a second stage would reach the window's edge and, in the shard, cost 25 ps of setup. The remaining 33 ps is one ``HB4xp67`` a bit (40.7 ps at FF at this load). The header registers stand beside the header pins, within the south strip, so the port path is the input buffer and a short wire, and its delay varies little from bit to bit. The shard's command registers are treated alike, behind ``u_engine/u_command_gate``.
+
 Resets
 ------
 
@@ -419,7 +446,7 @@ Modes and test
      - 1
      - both at 100 MHz from their own ports
 
-Both levels have full scan. Chains never mix clocks. The RTL ties the shard's ``scan_out`` to 0 and leaves the top's own flops unstitched, and the chains are stitched in layout.
+Both levels have full scan. Chains never mix clocks. The RTL ties the shard's ``scan_out`` to 0 and leaves the top's own flops unstitched, and the chains are stitched in layout. Once the clock tree stands, each chain is ordered by the tree: the flops of one leaf sit together, and the chain passes from leaf to leaf along a walk of the tree, so that a hop's launch and capture share most of their clock path. No chain needs a lockup latch.
 
 .. list-table:: Scan chains
    :header-rows: 1

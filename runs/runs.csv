@@ -42,3 +42,18 @@ top_route_15,rse_top,6_final,4.4,0.0,11.8,29 tracks over capacity (503928 in the
 top_route_16,rse_top,6_final,26.4,0.0,11.9,28 tracks over capacity (503861 in the first routes),0,not kept
 top_route_17,rse_top,6_final,48.6,0.0,12.1,72 tracks over capacity (435238 in the first routes),0,not kept
 top_route_18,rse_top,6_final,57.4,0.0,12.3,20 tracks over capacity (506175 in the first routes),0,199362
+shard_hold_b,rse_shard,6_final,51.0,0.0,not kept,not kept,not read,not kept
+shard_hold_e,rse_shard,6_final,63.0,0.0,4.6,767 tracks over capacity (49537 in the first routes),0,12879
+shard_hold_p1,rse_shard,6_final,59.3,0.0,2.7,832 tracks over capacity (52237 in the first routes),not read,12860
+shard_hold_s2,rse_shard,6_final,47.8,0.0,7.1,475 tracks over capacity (48899 in the first routes),not read,12789
+shard_hold_v2,rse_shard,6_final,66.2,0.0,not kept,not kept,not read,not kept
+shard_hold_r2,rse_shard,6_final,61.2,0.0,not kept,not kept,not read,not kept
+shard_hold_r3,rse_shard,6_final,49.9,0.0,not kept,not kept,not read,not kept
+top_hold_main1,rse_top,6_final,58.3,0.0,3.9,not kept,not read,not kept
+top_hold_t2,rse_top,6_final,57.6,0.0,3.9,55 tracks over capacity (513283 in the first routes),not read,199271
+top_hold_t3,rse_top,6_final,61.5,0.0,3.9,33 tracks over capacity (512646 in the first routes),not read,199053
+top_hold_t4,rse_top,6_final,59.5,0.0,7.4,103 tracks over capacity (507172 in the first routes),not read,198739
+top_hold_t5,rse_top,6_final,66.9,0.0,7.4,103 tracks over capacity (507172 in the first routes),not read,198862
+top_hold_t6,rse_top,6_final,61.2,0.0,7.4,103 tracks over capacity (507172 in the first routes),not read,198863
+shard_route_15,rse_shard,6_final,63.0,0.0,4.6,767 tracks over capacity (49537 in the first routes),0,12879
+top_route_19,rse_top,6_final,74.8,0.0,2.2,137 tracks over capacity (516920 in the first routes),0,198916
