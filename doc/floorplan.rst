@@ -331,13 +331,18 @@ paths. The plan's section Clocks derives the hold need of these ports.
 
 At the top, the rule table's SRAM buffer is fed one level up the tree, and
 each shard's clock pin gets delay buffers up to the median arrival of the top
-registers, less the shard's insertion delay. The placement estimate cannot
+registers, less the shard's insertion delay. That insertion delay is the
+median clock arrival of the shard's registers at SS, which the routed
+shard's views give beside its timing views; the mean of the timing view's
+shortest and longest clock paths, used before, fell 33 ps below it once the
+shard's command registers were clocked a stage early (run record Hold
+recovery). The placement estimate cannot
 see the detours of the routed clock across the row, so after detailed routing
 the top is extracted, each shard pin and the SRAM are measured against that
 median once more and given or relieved of a delay buffer where they are more
 than 11 ps off, and hold is then repaired once more on the extracted routes
 (run record Top clock balance and hold on the routed top). Core skew across
-the hierarchy is 62.3 ps at SS on ``top_route_18``.
+the hierarchy is 87.4 ps at SS on ``top_route_19``.
 
 The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that

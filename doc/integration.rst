@@ -106,7 +106,7 @@ Clocks
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (62.3 ps at SS and 58.9 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_18``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 500 to 594 ps at SS and 282 to 356 ps at FF, at the smallest input slew of the tables.
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (87.4 ps at SS and 58.9 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_19``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 433 to 539 ps at SS and 281 to 348 ps at FF, at the smallest input slew of the tables. The shortest paths are those of the header registers, which are clocked a tree stage early so that the header inputs need less hold padding (Barletta-RSE specification, section Clocks).
 
 Resets and sequencing
 ---------------------

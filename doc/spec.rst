@@ -377,22 +377,22 @@ The registers that capture input ports are clocked one tree stage before the res
      - ps
      - sum
    * - mean arrival, early derated (the input's reference)
-     - 314.7
-     - 314.7
+     - 301.5
+     - 301.5
    * - port, input buffer and wire to the delay cell
-     - 13.8
-     - 328.5
+     - 13.7
+     - 315.2
    * - capturing register's clock, late derated, one stage early
-     - 348.3
+     - 332.7
      -
    * - hold uncertainty and the scan flop's hold time
-     - 8.0 + 5.3
-     - 361.6
-   * - need before padding (361.6 less 328.5)
-     - 33.1
+     - 8.0 + 3.2
+     - 343.9
+   * - need before padding (343.9 less 315.2)
+     - 28.7
      -
 
-Clocked at the mean, as in release 1.1, the header registers needed about 15 ps more, which two or three delay cells met. One stage early puts them 14.9 ps before the mean (-18.3 to +4.2 ps across the 797 padded bits), inside sign-off's window of 30 ps for registers on port paths; a second stage would reach the window's edge and, in the shard, cost 25 ps of setup. The remaining 33 ps is one ``HB4xp67`` a bit (40.7 ps at FF at this load). The header registers stand beside the header pins, within the south strip, so the port path is the input buffer and a short wire, and its delay varies little from bit to bit. The shard's command registers are treated alike, behind ``u_engine/u_command_gate``.
+Clocked at the mean, as in release 1.1, the header registers needed about 15 ps more, which two or three delay cells met. One stage early puts them 15.0 ps before the mean (-18.0 to +4.1 ps across the 792 padded bits), inside sign-off's window of 30 ps for registers on port paths; a second stage would reach the window's edge and, in the shard, cost 25 ps of setup. The remaining 29 ps is one delay cell a bit: the repair gave this bit one ``HB4xp67`` (41.9 ps at FF at this load), which meets hold by 13.2 ps; an ``HB3xp67`` gives about 28 ps. The header registers stand beside the header pins, within the south strip, so the port path is the input buffer and a short wire, and its delay varies little from bit to bit. The shard's command registers are treated alike, behind ``u_engine/u_command_gate``.
 
 Resets
 ------
