@@ -1,6 +1,113 @@
 Barletta-RSE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 of Barletta-RSE is commit e5d3d6e. It recovers the hold padding of release 1.1 at its causes, on the same RTL (frozen at commit 749ec57), outlines, constraints and testbench. Like release 1.1 it is released as **not signed off**: the shard passes its whole sign-off, also under the release bars, and the top passes every sign-off item but its static IR drop, the tool item of release 1.1, whose stand-ins (the engine solved flat and the top's split-pin analysis) meet their limits. The recovery met its hold-cell targets and gave no timing back at either level or flat; it missed three: the shard's virus power rose by 1% (29.88 against 29.59 mW), its routed utilization fell to 52.8%, below the band around 54%, and its global route overflows more than before. All three are in signoff/pending.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan chains are stitched again once the clock tree stands, in the order of a walk of the tree, flops of one leaf together (``flow/scripts/scan_restitch.tcl``). Hops between leaves fell from 4,030 to 230 in the shard and from 2,830 to 156 at the top, and the hold cells on scan inputs from 1,964 to 7 and from 2,363 to none. The chains keep their ports, clocks, lengths and sense; their order within each chain has changed, and no lockup latch was needed (integration notes, section Test).
+- The clock gates of the shard's command registers and the top's header registers take their clock one tree stage early (``flow/scripts/clock_advance.tcl``), 15 ps before the mean at the top, within sign-off's window for registers on port paths. A header bit then needs about 29 ps of hold, which one delay cell meets (specification, section Clocks).
+- The hold margins are the measured difference between the flow's and sign-off's hold at FF: 3 ps in the shard and 1 ps at the top, in place of 10 ps. The shard repairs setup with a margin of 30 ps.
+- The top's wire estimates follow the extraction rules, and its repair on the global routes leaves ends up to 15 ps short of hold to the repair on the extracted routes; the estimate there had put the header registers' clock 150 ps late and padded each header bit two and three times.
+- The top balances each shard's clock pin by the median clock arrival of the shard's registers, which the routed shard's views now give, in place of the mean of the timing view's shortest and longest clock paths.
+- ``make hold-census-LEVEL`` counts the hold cells by stage, end and scan hop, and ``make targets-LEVEL`` holds them to at most 1,000 a shard and 2,000 at the top.
+
+Release 1.1 stays buildable from its own commit: its shard was rebuilt at commit 71f569b during this work, for the power comparison, to the same routed DEF as ``shard_route_14`` (MD5 27f3333b); its top was not rebuilt.
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``release_1_2_clone``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 2e92a2c beside the project's specification folder, with an empty build folder
+     - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``. Every own check of both levels passed but ``make targets-rse_shard``, which fails on the shard's routed utilization, so ``make signoff`` exited 2 with ``checks-rse_shard`` failed
+   * - ``shard_release_1_2``
+     - ``signoff run signoff/rse_shard.toml --release`` at commit e5d3d6e on the shard of ``shard_route_15``
+     - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``top_release_1_2``
+     - ``signoff run signoff/rse_top.toml --release`` at commit e5d3d6e on the top of ``top_route_19``
+     - ``SIGNOFF FAIL rse_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults``. Under the release bars the open IR item fails; every other check passed, the record of 135 figures among them
+   * - ``ci_1_2``
+     - ``bash .ci/run`` (``make ci``, the landing checks) in a fresh clone of commit e5d3d6e
+     - ``ci: 12 passed, 0 failed``
+
+The clone was made at commit 2e92a2c, whose builds and checks are those of the release commit: the commits between them record the sign-off figures in runs/signoff.csv and change documents and run records, none of which a build reads (run record Release 1.2 sign-off).
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - shard, release 1.2 (1.1)
+     - top, release 1.2 (1.1)
+   * - hold cells
+     - 831 (2,697): 7 on scan inputs (1,964), 593 on data pins (571), 231 before the SRAM pins (150)
+     - 1,259 (5,553): none on scan inputs (2,363), 1,257 on data pins (3,115), 1,044 of them on the header bits (2,560)
+   * - setup at SS, hold at FF
+     - +65.7 ps (+64.5), +3.1 ps (+7.0)
+     - +72.6 ps (+57.4), +6.1 ps (+12.0); flat with the shards +63.0 ps (+47.1), +3.5 ps (+10.2)
+   * - core skew across the hierarchy
+     -
+     - 87.4 ps at SS (62.3), 58.9 ps at FF (58.9), limit 100 ps
+   * - power at the virus load, SS
+     - 29.88 mW (29.59): macros 20.42 (20.43), clock 2.31 (2.31), registers 4.25 (4.15), other logic 2.90 (2.70)
+     - own cells 16.80 mW (17.46): macro 1.11 (1.07), clock 2.23 (2.27), registers 4.91 (4.83), other logic 8.54 (9.28); 255.86 mW with the eight shards (254.17)
+   * - static drop at 1.25 times the virus power
+     - VDD 0.57% (0.61%), VSS 0.59% (0.59%), share 1.25%
+     - split-pin analysis VDD 1.38% (8.67 mV, ``u_dispatch/rebuffer5711``) (1.15%), VSS 1.27% (8.01 mV, ``u_dispatch/rebuffer4735``) (1.12%), share 1.75%; sign-off's VSS 2.41% at the virus power (2.39%)
+   * - the engine's drop solved flat, 1.25 times the virus power
+     -
+     - VDD 1.39% (8.76 mV, ``u_dispatch/rebuffer5711``) (1.14%), VSS 1.32% (8.30 mV, ``u_dispatch/rebuffer4735``) (1.15%), limit 3%
+   * - routed cells without and with taps
+     - 25,555 and 28,760 (27,158 and 30,363)
+     - 22,224 and 25,309 (27,051 and 30,136)
+   * - design area, cells and macros
+     - 12,879 um2 (12,968)
+     - 198,916 um2 with the shards (199,362)
+   * - global routing
+     - 767 tracks over after global routing, 193 after repair (131, 85), 49,537 in the first routes (41,153)
+     - 516,920 tracks over in the first routes (506,175), 137 after global routing (20)
+   * - setup from the tree to routing (flow, SS)
+     - +62.4, +46.2 on the global routes, +63.0 routed (+58.2 routed)
+     - +58.9, +67.4 on the global routes, +74.8 routed (+72.5, +21.6 after detailed routing, +57.4 after the repair on the extracted routes)
+
+The figures are from ``release_1_2_clone`` and equal to those of the project's own runs ``shard_signoff_6`` and ``top_signoff_8``, and the flow figures from ``shard_route_15`` and ``top_route_19``. Power and IR rest on SRAM views whose power is the specification's full-access figure, and the SRAM timing on typical-only views derated by 10%, so they are estimates.
+
+Open items
+~~~~~~~~~~
+
+These are in signoff/pending, each with its best figure:
+
+- ``rse_top:ir``, a tool item, tried again: the sign-off analysis joins each shard's supply pins to one current node at their middle and gives VSS 2.41% at the virus power against 1.4%. The engine solved flat and the top's split-pin analysis stand in (figures above).
+- ``shard_power``: 29.88 mW against release 1.1's 29.59 mW; three attempts (a lower setup margin, power recovery after the tree, both) drew more or lost setup.
+- ``shard_utilization``: 52.8% of the core, 0.2 points below the band of 54% within one point, with the outline kept and the hold cells gone. ``make targets-rse_shard`` fails on it, and so ``make signoff`` ends with ``checks-rse_shard`` failed.
+- ``shard_overflow``: 767 tracks over after global routing (193 after repair); detailed routing ends with no violation.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+See the README, section Known weaknesses. New in this release: the scan order has changed (integration notes, section Test); skew across the hierarchy rose to 87.4 ps at SS, as the header registers are clocked a stage early; the header bits still carry 1.3 delay cells each where one would do; flat hold at FF is +3.5 ps.
+
+Not run
+~~~~~~~
+
+- A sign-off of the shard variants that were dropped in the flow; only their flow figures and, for two, sign-off's power were read (run record Hold recovery).
+- Sign-off's DRC of the top with other seeds, as for releases 1.0 and 1.1; the kit's deck on the whole strip along the shards' south edge covers the windows there.
+- A virus window with a share of misses, and the flat drop analysis with a different power for each shard, as for release 1.1.
+
 Release 1.1
 -----------
 
