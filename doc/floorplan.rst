@@ -327,7 +327,8 @@ and that of the top's header registers (``u_ingress/u_gate``) take their
 clock from the net that drives their old driver's input
 (``flow/scripts/clock_advance.tcl``), which puts those registers 5 to 20 ps
 before the mean arrival, inside sign-off's window for registers on port
-paths. The plan's section Clocks derives the hold need of these ports.
+paths. The Barletta-RSE specification, section Clocks, derives the hold need
+of these ports.
 
 At the top, the rule table's SRAM buffer is fed one level up the tree, and
 each shard's clock pin gets delay buffers up to the median arrival of the top

@@ -56,7 +56,7 @@ Header and command capture
    tree stage up (``flow/scripts/clock_advance.tcl``), which puts the
    header registers 15.0 ps before the mean (-18.0 to +4.1 ps), inside
    sign-off's window for registers on port paths (30 ps). Two stages, tried
-   in the shard, cost 25 ps of setup (variant C). The plan's section Clocks
+   in the shard, cost 25 ps of setup (variant C). The Barletta-RSE specification, section Clocks,
    derives the need: about 29 ps a header bit, which one delay cell covers.
 
 Estimates of the repairs
