@@ -10,8 +10,8 @@ Runs
 ----
 
 - ``shard_route_15`` and ``top_route_19``: the build of commits e8745a1
-  (shard) and 79eae8c (top) at 8 threads. The shard was built from an empty
-  folder, and once more from its tree stage at 79eae8c, whose step keys had
+  (shard) and 84a920c (top) at 8 threads. The shard was built from an empty
+  folder, and once more from its tree stage at 84a920c, whose step keys had
   changed, to the same routed DEF. Counted by ``make hold-census-LEVEL`` and
   ``make targets-LEVEL``.
 - ``shard_signoff_6`` and ``top_signoff_8``: ``signoff run`` with

@@ -14,7 +14,7 @@ Open: the top is not signed off, so the design is not signed off. Its sign-off e
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_15` and `top_route_19` were built at commit 79eae8c, and no layout script has changed since. `release_1_2_clone`, a fresh clone of commit 2e92a2c, rebuilt both from an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`; its recorded figures equal those of runs/signoff.csv at the release commit line for line, which the project's own runs `shard_signoff_6` and `top_signoff_8` wrote (run record Release 1.2 sign-off). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.1's figures are in brackets where the recovery set a target against them.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_15` and `top_route_19` were built at commit 84a920c, and no layout script has changed since. `release_1_2_clone`, a fresh clone of commit 2e92a2c, rebuilt both from an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`; its recorded figures equal those of runs/signoff.csv at the release commit line for line, which the project's own runs `shard_signoff_6` and `top_signoff_8` wrote (run record Release 1.2 sign-off). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.1's figures are in brackets where the recovery set a target against them.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
