@@ -1,6 +1,7 @@
 # Synthesis and equivalence of each level
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_LEVELS := rse_shard rse_top
 SYNTH_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
