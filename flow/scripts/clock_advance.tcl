@@ -1,27 +1,5 @@
 # Early clock for the registers that capture input ports
 
-# An input port's hold check counts from the mean clock arrival with a
-# minimum input delay of zero. The reference register's clock path takes the
-# early derate and the capturing register's the late one, with no common
-# path to credit between them, so a register clocked at the mean still needs
-# about 0.1 times the insertion delay, the 8 ps of hold uncertainty and its
-# hold time, less what its input buffer and wire give: 40 to 55 ps at the
-# top's header registers behind their clock gate, which release 1.1 padded
-# with three delay cells a bit.
-#
-# Here the named registers are clocked CLOCK_ADVANCE_STAGES tree stages
-# (one by default) earlier, within
-# sign-off's window for registers on port paths (5% of the period or 30 ps
-# from the mean at ASAP7):
-#   CLOCK_ADVANCE_GATES      clock gates whose clock input moves up the tree
-#                            past the cells that drive it, with every
-#                            register below them
-#   CLOCK_ADVANCE_REGISTERS  patterns of registers that move, leaf by leaf,
-#                            to a copy of their leaf driven from further up
-#                            the tree
-# The arrivals of the moved registers at the fast corner are reported before
-# and after, against the mean of all registers.
-
 set block [ord::get_db_block]
 
 proc advance_driver {iterm} {
@@ -90,13 +68,19 @@ proc advance_plain {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# Settings
+# CLOCK_ADVANCE_GATES names clock gates whose clock input moves up the tree
+# with every register below them. CLOCK_ADVANCE_REGISTERS gives patterns of
+# registers that move, leaf by leaf, to a copy of their leaf driven from
+# further up. CLOCK_ADVANCE_STAGES is the number of tree stages, one by
+# default.
 source /opt/signoff/sdc.tcl
 set moved [dict create]
 set gates [expr {[info exists ::env(CLOCK_ADVANCE_GATES)] ? $::env(CLOCK_ADVANCE_GATES) : ""}]
 set patterns [expr {[info exists ::env(CLOCK_ADVANCE_REGISTERS)] ? $::env(CLOCK_ADVANCE_REGISTERS) : ""}]
 set stages [expr {[info exists ::env(CLOCK_ADVANCE_STAGES)] ? $::env(CLOCK_ADVANCE_STAGES) : 1}]
 
-# The registers that move
+# Find the registers that move
 set gate_insts {}
 foreach name $gates {
   set gate [$block findInst $name]
@@ -127,7 +111,14 @@ if {[dict size $moved] == 0} {
 }
 advance_report "before" $moved
 
-# Each gate's clock input one stage up
+# Move each gate's clock input up the tree
+# An input port's hold check counts from the mean clock arrival with a
+# minimum input delay of zero, and the reference clock path takes the early
+# derate while the capturing register takes the late one. A register clocked
+# at the mean therefore needs about a tenth of the insertion delay, the hold
+# uncertainty and its hold time in delay cells. One stage earlier stays
+# within sign-off's window for registers on port paths (5% of the period or
+# 30 ps from the mean).
 foreach gate $gate_insts {
   set clock [$gate findITerm CLK]
   set upstream [advance_upstream $clock $stages]
@@ -136,7 +127,7 @@ foreach gate $gate_insts {
   puts "clock advance: [$gate getName] now clocked from [$upstream getName]"
 }
 
-# Each leaf's matching registers onto a copy of the leaf, one stage up
+# Move each leaf's matching registers onto a copy of the leaf further up
 set copies 0
 dict for {leaf_name registers} $by_leaf {
   set leaf [$block findInst $leaf_name]

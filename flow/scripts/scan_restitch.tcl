@@ -1,23 +1,5 @@
 # Scan chains stitched again on the clock tree
 
-# The first stitch, after global placement, orders each chain by location,
-# before any tree exists. A hop between two flops on different leaves then
-# sees the on-chip variation of the two leaves' whole separate clock paths:
-# in release 1.1, 40% of such hops needed hold cells, whichever leaf was
-# clocked first, against one hop in 1,991 between flops of one leaf.
-#
-# Here, once the tree is built and before timing repair, every chain is
-# taken apart and stitched again in the order of the tree: a walk from the
-# root visits the children of each tree cell (buffer, inverter or clock
-# gate) latest first by the mean fast-corner arrival of the flops below
-# them, and takes the flops of each leaf together, nearest first. Flops of
-# one leaf sit together in a chain, consecutive leaves share all but their
-# last stages, and a hop goes from a later to an earlier group wherever the
-# tree allows. The walk is then cut into the chains as the first stitch
-# cut them: four in a shard, eight top parts after the shards at the top
-# and one management chain, each of equal length. The port ends, the
-# clocks and the chain count stay as they were.
-
 source [file join [file dirname [info script]] scan_procs.tcl]
 
 # The tree cell that drives a cell's clock input, or "" at the port
@@ -40,6 +22,12 @@ proc restitch_parent {inst} {
 }
 
 # Scan flops of one clock, in the order of a walk of its tree
+# The walk visits the children of each tree cell latest first, by the mean
+# fast-corner arrival of the flops below them, and takes the flops of each
+# leaf together. A hop between flops of two leaves sees the variation of both
+# leaves' whole clock paths and often needs hold cells, while one within a
+# leaf almost never does, and consecutive leaves share all but their last
+# stages.
 proc restitch_tree_order {flops arrivals} {
   set children [dict create]
   set direct [dict create]
@@ -196,6 +184,7 @@ foreach inst [$block getInsts] {
 }
 
 # Undo the old chains: every SI and every scan output buffer's input
+# The first stitch ordered each chain by location, before the tree existed.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
@@ -243,6 +232,9 @@ proc restitch_chain {name flops head buffer} {
   puts "scan restitch: chain $name holds [llength $flops] flops on $leaves leaves"
 }
 
+# Cut the walk into chains as the first stitch cut them
+# A shard has four chains, and the top eight parts after the shards and one
+# management chain. The port ends and the chain count stay as they were.
 set shards [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rse_shard"} { continue }
   $inst getName
