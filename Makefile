@@ -52,7 +52,7 @@ $(SIGNOFF_OUT)/rse_shard/report.json:
 checks-rse_shard: scan-flush-rse_shard xcheck-rse_shard targets-rse_shard ir-map-rse_shard latency-rse_shard \
 	virus-netlist-rse_shard power-groups-rse_shard
 checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-spread-rse_top flat-timing flat-skew drc-strip-rse_top \
-	virus-netlist-rse_top power-groups-rse_top ir-flat-rse_top
+	virus-netlist-rse_top power-groups-rse_top ir-flat-rse_top bump-check-rse_top
 
 # Every check runs, and make fails at the end if any of them failed
 signoff:

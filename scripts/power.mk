@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 TARGETS_OUT := $(BUILD)/targets
 POWER_LEVELS := rse_shard rse_top
 
-.PHONY: sram-power bump-sources latency-rse_shard ir-spread-rse_top ir-flat-rse_top drc-strip-rse_top \
+.PHONY: sram-power bump-sources bump-check-rse_top latency-rse_shard ir-spread-rse_top ir-flat-rse_top drc-strip-rse_top \
 	$(foreach level,$(POWER_LEVELS),ir-map-$(level) targets-$(level))
 
 # SRAM views at the specification's full-access power, which sign-off reads
@@ -21,6 +21,12 @@ sram-power:
 # Print the top's bump feed points for [power.sources] in signoff/rse_top.toml
 bump-sources:
 	$(PYTHON) scripts/bump_sources.py $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def)
+
+# Check that the committed feed points are those of the routed top, with
+# every bump of both rails on the die
+bump-check-rse_top:
+	$(PYTHON) scripts/bump_sources.py $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def) \
+		--check $(or $(BUMP_CONFIG),signoff/rse_top.toml)
 
 # IR maps of each rail at 1.25 times the virus power, from a sign-off run
 # with the ir check (IR_DIR names another run's ir folder)
