@@ -123,6 +123,48 @@ proc clock_pin_at_middle {name middle} {
     [format "%s pin on the south edge at x %.3f, the middle being %.3f" $name $x $middle]
 }
 
+# Signal pins on a strap layer, each clear of the straps' tracks by the
+# layer's spacing
+# A strap that stops short of the edge still takes the pin's only track.
+proc pins_clear_of_straps {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq $layer} {
+          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} { continue }
+        incr count
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          if {$vertical ? [$box xMin] - $spacing < $x1 && [$box xMax] + $spacing > $x0 \
+                        : [$box yMin] - $spacing < $y1 && [$box yMax] + $spacing > $y0} {
+            lappend wrong [$bterm getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  expect {[llength $straps] > 0 && [llength $wrong] == 0} \
+    "$count $layer_name pins clear of [llength $straps] $layer_name straps[expr {[llength $wrong] ? ", not [lrange $wrong 0 4]" : ""}]"
+}
+
 if {$design eq "rse_shard"} {
   pins_on * south {M3 M5}
   clock_pin_at_middle clk $middle
@@ -132,6 +174,7 @@ if {$design eq "rse_shard"} {
   pins_on csr_* west
   clock_pin_at_middle clk $middle
 }
+pins_clear_of_straps M5
 
 # Macro keep-outs
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]

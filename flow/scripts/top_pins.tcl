@@ -101,7 +101,13 @@ foreach name [lmap port [get_ports *] {get_name $port}] {
 }
 
 # Place the clock, the reset, the test controls and the groups
-place_pin -pin_name clk -layer M5 -location [list $middle $die_lly] -force_to_die_boundary
+# The clock takes the first M5 track east of the middle that is clear of the
+# straps, since some die widths put the middle on a strap.
+set clock_x $middle
+while {[on_strap M5 $clock_x]} {
+  set clock_x [expr {$clock_x + 0.048}]
+}
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_lly] -force_to_die_boundary
 place_row $test south [expr {$middle - 0.9}] [expr {$middle - 0.2}] {M3 M3}
 place_row rst_n south [expr {$middle + 0.2}] [expr {$middle + 0.9}] {M3 M3}
 place_row $header_west south [expr {$middle - 120.0}] [expr {$middle - 1.0}] {M3 M5}
