@@ -22,29 +22,27 @@ proc restitch_parent {inst} {
 }
 
 # Scan flops of one clock, in the order of a walk of its tree
-# The walk visits the children of each tree cell latest first, by the mean
-# fast-corner arrival of the flops below them, and takes the flops of each
-# leaf together. A hop between flops of two leaves sees the variation of both
-# leaves' whole clock paths and often needs hold cells, while one within a
-# leaf almost never does, and consecutive leaves share all but their last
-# stages.
-proc restitch_tree_order {flops arrivals} {
-  set children [dict create]
-  set direct [dict create]
-  set sum [dict create]
-  set count [dict create]
+# The walk takes the flops of each leaf together and then goes on to the
+# subtree whose nearest flop is nearest to the chain's end. A hop between
+# flops of two leaves sees the variation of both leaves' clock paths below
+# their common stage and often needs hold cells, while one within a leaf
+# almost never does. Visiting subtrees by arrival in place of distance left
+# hops of up to 206 um, whose wires loaded the flops' functional outputs.
+proc restitch_tree_order {flops start} {
+  set ::restitch_children [dict create]
+  set ::restitch_direct [dict create]
+  set ::restitch_points [dict create]
   set roots {}
   foreach flop $flops {
-    set arrival [dict get $arrivals [$flop getName]]
+    set point [scan_location $flop]
     set node [restitch_parent $flop]
     if {$node eq ""} {
       error "scan restitch: [$flop getName] has no clock driver"
     }
-    dict lappend direct [$node getName] $flop
+    dict lappend ::restitch_direct [$node getName] $flop
     while {$node ne ""} {
       set name [$node getName]
-      dict incr count $name
-      dict set sum $name [expr {[dict exists $sum $name] ? [dict get $sum $name] + $arrival : $arrival}]
+      dict lappend ::restitch_points $name $point
       set parent [restitch_parent $node]
       if {$parent eq ""} {
         if {$name ni $roots} {
@@ -53,40 +51,52 @@ proc restitch_tree_order {flops arrivals} {
         break
       }
       set parent_name [$parent getName]
-      if {![dict exists $children $parent_name] || $name ni [dict get $children $parent_name]} {
-        dict lappend children $parent_name $name
+      if {![dict exists $::restitch_children $parent_name] || $name ni [dict get $::restitch_children $parent_name]} {
+        dict lappend ::restitch_children $parent_name $name
       }
       set node $parent
     }
   }
-  set ordered {}
-  set stack [restitch_latest_first $roots $sum $count]
-  while {[llength $stack]} {
-    set name [lindex $stack 0]
-    set stack [lrange $stack 1 end]
-    if {[dict exists $direct $name]} {
-      lappend ordered {*}[restitch_nearest [dict get $direct $name] [lindex $ordered end]]
-    }
-    if {[dict exists $children $name]} {
-      set stack [concat [restitch_latest_first [dict get $children $name] $sum $count] $stack]
-    }
-  }
-  return $ordered
+  set ::restitch_order {}
+  set ::restitch_end $start
+  restitch_visit $roots
+  return $::restitch_order
 }
 
-proc restitch_latest_first {names sum count} {
-  set ranked [lmap name $names {list $name [expr {[dict get $sum $name] / [dict get $count $name]}]}]
-  return [lmap entry [lsort -real -decreasing -index 1 [lsort -index 0 $ranked]] {lindex $entry 0}]
+# Visit subtrees, each next the one nearest to the chain's end
+proc restitch_visit {names} {
+  while {[llength $names]} {
+    lassign $::restitch_end x y
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach name $names {
+      foreach point [dict get $::restitch_points $name] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    set name [lindex $names $best]
+    set names [lreplace $names $best $best]
+    if {[dict exists $::restitch_direct $name]} {
+      set leaf [restitch_nearest [dict get $::restitch_direct $name] $::restitch_end]
+      lappend ::restitch_order {*}$leaf
+      set ::restitch_end [scan_location [lindex $leaf end]]
+    }
+    if {[dict exists $::restitch_children $name]} {
+      restitch_visit [dict get $::restitch_children $name]
+    }
+  }
 }
 
 # Flops of one leaf, each next the nearest to the one before
-proc restitch_nearest {flops previous} {
+proc restitch_nearest {flops start} {
   set left [lmap inst $flops {list $inst {*}[scan_location $inst]}]
-  if {$previous eq ""} {
-    lassign [lindex [lsort -integer -index 2 $left] 0] - x y
-  } else {
-    lassign [scan_location $previous] x y
-  }
+  lassign $start x y
   set ordered {}
   while {[llength $left]} {
     set best 0
@@ -101,10 +111,43 @@ proc restitch_nearest {flops previous} {
       incr index
     }
     lassign [lindex $left $best] inst x y
-    lappend ordered $inst
+    lappend ordered [list $inst $x $y]
     set left [lreplace $left $best $best]
   }
-  return $ordered
+  return [lmap entry [restitch_untangle $start $ordered] {lindex $entry 0}]
+}
+
+# Shorten a path from a fixed start by reversing stretches of it (2-opt)
+# The nearest-first order leaves stragglers to the end of a leaf, whose
+# hops run back across it.
+proc restitch_untangle {start path} {
+  set points [concat [list [list "" {*}$start]] $path]
+  set count [llength $points]
+  set better 1
+  while {$better} {
+    set better 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] - ax ay
+      lassign [lindex $points $i] - bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] - cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$j < $count - 1} {
+          lassign [lindex $points [expr {$j + 1}]] - dx dy
+          set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+          set after [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before} {
+          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
+            [lrange $points [expr {$j + 1}] end]]
+          lassign [lindex $points $i] - bx by
+          set better 1
+        }
+      }
+    }
+  }
+  return [lrange $points 1 end]
 }
 
 # Cut an ordered list into equal parts
@@ -142,29 +185,6 @@ proc restitch_sweep {net} {
 
 set block [ord::get_db_block]
 
-# Fast-corner arrival of each rising-edge register, as sign-off takes it
-source /opt/signoff/sdc.tcl
-set ::restitch_arrivals [dict create]
-foreach clock {clk mgmt_clk} {
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    continue
-  }
-  set sinks [::clock_arrival::sinks $clock]
-  if {![dict exists $sinks fast]} {
-    error "scan restitch: no fast-corner arrivals of $clock"
-  }
-  dict for {pin time} [dict get $sinks fast] {
-    set name [get_full_name [$pin instance]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
-    }
-    if {$inst ne "NULL"} {
-      dict set ::restitch_arrivals [$inst getName] $time
-    }
-  }
-}
-
 # Sort the scan flops by clock, as the first stitch did
 set by_clock [dict create]
 set all_flops {}
@@ -175,9 +195,6 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFL* $master]} {
     error "scan restitch: [$inst getName] is a falling-edge flop, which the tree order does not place"
-  }
-  if {![dict exists $::restitch_arrivals [$inst getName]]} {
-    error "scan restitch: no clock arrival at [$inst getName]"
   }
   dict lappend by_clock [scan_source_port [$inst findITerm CLK]] $inst
   lappend all_flops $inst
@@ -221,6 +238,8 @@ foreach name [lsort -unique $old_nets] {
 puts "scan restitch: old chains undone, $swept buffers left driving nothing taken out"
 
 # Join a head net, the flops in order, and a scan output buffer
+# The buffer moves beside the chain's last flop, so that the flop's output,
+# which also drives functional logic, does not carry the wire to the pin.
 proc restitch_chain {name flops head buffer} {
   set net $head
   foreach inst $flops {
@@ -228,6 +247,8 @@ proc restitch_chain {name flops head buffer} {
     set net [scan_output_net $inst]
   }
   [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[scan_location [lindex $flops end]]
+  $buffer setPlacementStatus PLACED
   set leaves [llength [lsort -unique [lmap inst $flops {[restitch_parent $inst] getName}]]]
   puts "scan restitch: chain $name holds [llength $flops] flops on $leaves leaves"
 }
@@ -239,15 +260,23 @@ set shards [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rse_shard"} { continue }
   $inst getName
 }]]
+proc restitch_pin_location {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMax]]
+}
+
 if {[llength $shards] == 0} {
-  set order [restitch_tree_order [dict get $by_clock clk] $::restitch_arrivals]
+  set start [restitch_pin_location [$block findBTerm "scan_in\[0\]"]]
+  set order [restitch_tree_order [dict get $by_clock clk] $start]
   set k 0
   foreach part [restitch_cut $order 4] {
     restitch_chain $k $part [scan_port_net "scan_in\[$k\]"] [dict get $port_buffers "scan_out\[$k\]"]
     incr k
   }
 } else {
-  set order [restitch_tree_order [dict get $by_clock clk] $::restitch_arrivals]
+  set shard_pin [[[$block findInst u_shard0] findITerm "scan_out\[3\]"] getBBox]
+  set start [list [$shard_pin xMin] [$shard_pin yMin]]
+  set order [restitch_tree_order [dict get $by_clock clk] $start]
   set k 0
   foreach part [restitch_cut $order 8] {
     set head [[[$block findInst u_shard$k] findITerm "scan_out\[3\]"] getNet]
@@ -259,10 +288,46 @@ if {[llength $shards] == 0} {
   }
   set management {}
   if {[dict exists $by_clock mgmt_clk]} {
-    set management [restitch_tree_order [dict get $by_clock mgmt_clk] $::restitch_arrivals]
+    set start [restitch_pin_location [$block findBTerm "scan_in\[8\]"]]
+    set management [restitch_tree_order [dict get $by_clock mgmt_clk] $start]
   }
   restitch_chain 8 $management [scan_port_net "scan_in\[8\]"] [dict get $port_buffers "scan_out\[8\]"]
 }
+
+# Buffer each long hop beside its launching flop
+# The flop's output also drives functional logic, which would otherwise
+# carry the hop's wire: 30 fF on a 150 um hop cost one path 270 ps.
+set hop_limit [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set hop_buffers 0
+foreach inst $all_flops {
+  set si [$inst findITerm SI]
+  set net [$si getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $hop_limit} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_buffer_$hop_buffers"]
+  set hop [odb::dbNet_create $block "scan_hop_$hop_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop
+  $si disconnect
+  $si connect $hop
+  $buffer setLocation $x0 $y0
+  $buffer setPlacementStatus PLACED
+  incr hop_buffers
+}
+global_connect
+puts "scan restitch: $hop_buffers hops over 20 um given a buffer beside the launching flop"
 
 # Count the hops by kind
 set same 0
@@ -272,6 +337,13 @@ foreach inst $all_flops {
   foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match scan_hop_buffer_* [$driver getName]]} {
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
   }
   if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
