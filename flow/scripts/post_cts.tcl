@@ -49,6 +49,7 @@ if {[info exists ::env(CTS_HOLD_REPAIR)] && !$::env(CTS_HOLD_REPAIR)} {
   lappend repair_args -setup
 }
 repair_timing_helper {*}$repair_args
+source [file join [file dirname [info script]] port_region_members.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -32,6 +32,7 @@ foreach bterm [$block getBTerms] {
   puts "port buffers: [$bterm getName] met [lindex $gates 0], now a $port_cell"
   incr added
 }
+source [file join [file dirname [info script]] port_region_members.tcl]
 detailed_placement
 global_route -end_incremental
 puts "port buffers: $added ports given a buffer"
