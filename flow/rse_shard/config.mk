@@ -45,8 +45,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # floorplan
-export DIE_AREA = 0 0 73.818 330.48
-export CORE_AREA = 0 0 73.818 330.48
+export DIE_AREA = 0 0 72.792 328.32
+export CORE_AREA = 0 0 72.792 328.32
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/shard_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
@@ -67,11 +67,16 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/shard_via_band.tcl
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/shard_port_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/port_region_members.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
-export CTS_ARGS = -max_skew 25
+# The builder sizes the root by the outline. On this one it chose BUFx8,
+# which put the registers 38 ps later than a BUFx12f root, and the top then
+# clocked its own registers 66 ps later to meet the shards (runs record
+# Shard outline of release 1.3).
+export CTS_ARGS = -max_skew 25 -root_buf BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
@@ -82,9 +87,11 @@ export POST_CTS_SDC = $(SDC_FILE)
 # two stages up loaded the tree above them and took 11 ps of setup, and one
 # stage up moved them only 5 ps (runs record Hold recovery).
 export CLOCK_ADVANCE_GATES = u_engine/u_command_gate.u_cell
-# Setup margin of the repairs: with none, the flow ended 7 ps below release
-# 1.1's slack (51.0 against 58.2 ps), and with 30 ps 4.8 ps above it
-export SETUP_SLACK_MARGIN = 30
+# Setup margin of the repairs. With the scan hops short and buffered, the
+# trial runs of this outline ended at 69.1 ps in the flow with 15 ps and
+# 81.7 ps with 30 ps, which drew 0.40 mW more at the virus window (runs
+# record Shard outline of release 1.3)
+export SETUP_SLACK_MARGIN = 15
 # Hold margin: the flow's fast-corner hold slack read 3.0 ps above sign-off's
 # on the routed shard of release 1.1 (10.0 against 7.0 ps)
 export HOLD_SLACK_MARGIN = 3

@@ -54,12 +54,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
-export DIE_AREA = 0 0 649.998 384.48
+export DIE_AREA = 0 0 642.276 383.13
 # The rows start four rows above the south edge. The M5 straps stop short of
 # the pins there, and the bottom rail of a core that began at the edge had
 # no via to them for 200 um under the header pins: the worst VSS drop of the
 # first routed tops (4.3% at virus power) lay along that rail.
-export CORE_AREA = 0 1.08 649.998 384.48
+export CORE_AREA = 0 1.08 642.276 383.13
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
