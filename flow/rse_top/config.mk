@@ -87,7 +87,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
 # are balanced against the registers on a trial global route.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
 export CLOCK_BALANCE = 1
-export CTS_ARGS = -max_skew 25
+# The builder sizes the root by the outline. On this die it chose an LVT
+# BUFx8, whose tree reached the sinks 62 to 66 ps later than one under the
+# SLVT BUFx16f root of release 1.2's tree, and the header bits then took 2.2
+# delay cells each: 2,095 hold cells in all, against 1,731 with this root
+# (runs record Shard outline of release 1.3).
+export CTS_ARGS = -max_skew 25 -root_buf BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
