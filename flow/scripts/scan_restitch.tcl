@@ -185,6 +185,52 @@ proc restitch_sweep {net} {
 
 set block [ord::get_db_block]
 
+# Fast-corner clock arrival of each register, and its clock's mean
+source /opt/signoff/sdc.tcl
+set ::restitch_arrivals [dict create]
+set ::restitch_means [dict create]
+foreach clock {clk mgmt_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    continue
+  }
+  set sinks [::clock_arrival::sinks $clock]
+  if {![dict exists $sinks fast]} {
+    error "scan restitch: no fast-corner arrivals of $clock"
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin time} [dict get $sinks fast] {
+    set name [get_full_name [$pin instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst ne "NULL"} {
+      dict set ::restitch_arrivals [$inst getName] $time
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  dict set ::restitch_means $clock [expr {$sum / $count}]
+}
+
+# Turn a chain round where its first flop is clocked nearer the mean
+# The last flop drives a scan output, so sign-off holds it, as every register
+# on a port path, within 5% of the period of its clock's mean arrival. A
+# chain cut from the walk ends wherever the cut falls, and one top chain
+# ended 49 ps after the mean.
+proc restitch_oriented {flops clock} {
+  set mean [dict get $::restitch_means $clock]
+  set first [dict get $::restitch_arrivals [[lindex $flops 0] getName]]
+  set last [dict get $::restitch_arrivals [[lindex $flops end] getName]]
+  if {abs($first - $mean) < abs($last - $mean)} {
+    puts [format "scan restitch: chain turned round, its end now %+.1f ps from the mean in place of %+.1f ps" \
+      [expr {$first - $mean}] [expr {$last - $mean}]]
+    return [lreverse $flops]
+  }
+  return $flops
+}
+
 # Sort the scan flops by clock, as the first stitch did
 set by_clock [dict create]
 set all_flops {}
@@ -270,7 +316,7 @@ if {[llength $shards] == 0} {
   set order [restitch_tree_order [dict get $by_clock clk] $start]
   set k 0
   foreach part [restitch_cut $order 4] {
-    restitch_chain $k $part [scan_port_net "scan_in\[$k\]"] [dict get $port_buffers "scan_out\[$k\]"]
+    restitch_chain $k [restitch_oriented $part clk] [scan_port_net "scan_in\[$k\]"] [dict get $port_buffers "scan_out\[$k\]"]
     incr k
   }
 } else {
@@ -283,13 +329,16 @@ if {[llength $shards] == 0} {
     if {$head eq "NULL"} {
       error "scan restitch: u_shard$k/scan_out\[3\] drives no net"
     }
-    restitch_chain "$k (u_shard$k, then top part)" $part $head [dict get $port_buffers "scan_out\[$k\]"]
+    restitch_chain "$k (u_shard$k, then top part)" [restitch_oriented $part clk] $head [dict get $port_buffers "scan_out\[$k\]"]
     incr k
   }
   set management {}
   if {[dict exists $by_clock mgmt_clk]} {
     set start [restitch_pin_location [$block findBTerm "scan_in\[8\]"]]
     set management [restitch_tree_order [dict get $by_clock mgmt_clk] $start]
+  }
+  if {[llength $management] > 0} {
+    set management [restitch_oriented $management mgmt_clk]
   }
   restitch_chain 8 $management [scan_port_net "scan_in\[8\]"] [dict get $port_buffers "scan_out\[8\]"]
 }
