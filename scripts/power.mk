@@ -113,7 +113,7 @@ ir-flat-rse_top:
 # rules that mark the strip are the ones that the kit's own cells and grids
 # break as well, which sign-off leaves out too; their counts are printed.
 # DRC_STRIP_ARGS=--plant adds a V4 spacing fault, to see the check fail.
-DRC_STRIP_BOX ?= 0 50 650 58
+DRC_STRIP_BOX ?= 0 51 643 59
 drc-strip-rse_top:
 	$(PYTHON) scripts/drc_strip.py --gds $(or $(TOP_GDS),$(BUILD)/rse_top/flow/final.gds) --top rse_top \
 		--box $(DRC_STRIP_BOX) --deck $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/drc/asap7.lydrc \
