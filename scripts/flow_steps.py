@@ -95,6 +95,7 @@ STEPS = [
     ("5_2_route", "detail_route",
      ["DETAILED_ROUTE_ARGS", "DETAILED_ROUTE_END_ITERATION", "OR_SEED",
       "PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL", "HOLD_BUFFER_PERCENT", "ROUTE_HOLD_MARGIN",
+      "ENGINE_HOLD_GAP",
       "SKIP_ANTENNA_REPAIR_POST_DRT", "MAX_REPAIR_ANTENNAS_ITER_DRT"],
      ["5_2_route.odb"]),
     ("5_3_fillcell", "fillcell",

@@ -103,6 +103,12 @@ export CLOCK_ADVANCE_GATES = u_ingress/u_gate.u_cell
 export HOLD_SLACK_MARGIN = 1
 # The same margin for the repair on the routed database
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# How much earlier flat timing's port reference stands than the top's, by
+# corner: at SS a shard register at 451.8 ps against a top register at
+# 466.8 ps, which left desc_ready into u_outq 5.8 ps short of hold flat and
+# 9.2 ps over it at the top (top_route_20 before this pad). At FF flat hold
+# met by 4.7 ps.
+export ENGINE_HOLD_GAP = slow 15
 # Hold on the global routes: even from the rules, the estimate there read
 # the header bits 15 ps or more short of their extracted slack, and put a
 # second delay cell on most of them. Ends up to 15 ps short are left to the
