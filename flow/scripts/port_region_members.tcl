@@ -1,11 +1,5 @@
 # Port-path cells into the south end
 
-# A region keeps out every cell that is not in its group. Port buffers,
-# the hold cells on port paths and the inverters and buffers between a port
-# register and its pin are made after the group, so without this they were
-# legalized in the rows just above the region, and 780 wires crossed its
-# edge in the channel and came back.
-
 proc port_region_cell {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
@@ -62,6 +56,10 @@ if {$region ne "NULL"} {
   }
 
   # Add them, each moved into the region where it lies outside
+  # The region keeps out every cell that is not in its group, and these
+  # cells are made after the group: left outside, they stood in the rows
+  # just above the region, and 780 wires crossed its edge in the channel and
+  # came back.
   set box [lindex [$region getBoundaries] 0]
   set moved 0
   dict for {name inst} $candidates {

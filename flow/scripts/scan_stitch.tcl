@@ -1,17 +1,5 @@
 # Scan chain stitching
 
-# Chains are stitched by location after global placement, and each holds
-# the flops of one clock. In a shard the scan flops are cut into four
-# chains by their x order. At the top, chain k runs from scan_in[k] through
-# the four chains of u_shard<k>, as the RTL joins them, and on through an
-# eighth of the top's own clk flops, cut by x order, to scan_out[k]. Chain
-# 8 holds the mgmt_clk flops. Within a chain the flops go north up one half
-# of their group and back south down the other, so that both ends lie near
-# the pins on the south edge.
-# Falling-edge flops come last, so no chain needs a lockup latch.
-# Once the clock tree stands, scan_restitch.tcl orders the chains again by
-# the tree.
-
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_procs.tcl]

@@ -1,11 +1,5 @@
 # Scan flop swap
 
-# Replace every plain flop by its scan twin, under the same name, and join
-# its scan enable. The flow's own scan replacement crashes on this kit, and
-# a master with other pins can't be swapped in place, so each flop is made
-# anew in the database. Flops with an asynchronous reset have no twin and stay
-# as they are, as do the stages of the clock-crossing synchronizers.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -21,6 +15,10 @@ if {$enable_net eq "NULL"} {
 }
 
 # Swap each flop
+# The flow's own scan replacement crashes on this kit, and a master with
+# other pins cannot be swapped in place, so each scan flop is made anew under
+# the old name. Flops with an asynchronous reset have no twin, and the
+# synchronizers' stages stay plain.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

@@ -1,10 +1,5 @@
 # Shard macro placement
 
-# Ways 0 and 1 stand in a column on the west edge, mirrored so that their
-# pins face the channel; ways 2 and 3 stand on the east edge, unmirrored.
-# In each way the 256x64 sits under its 256x128, and way 0 and way 2 are
-# the northern ones. The columns are flush with the north and side edges.
-
 # Stacked macros stand two M4 pitches (0.096 um) apart. Every macro has an
 # M4 pin 0.048 um above its lower edge, and M4 keeps 0.072 um from wide
 # metal, which the obstructions of the macros are. Abutted, the wire on that
@@ -35,6 +30,9 @@ if {[dict size $ways] != 4} {
 }
 
 # Stack each column from the north edge down
+# Ways 0 and 1 go on the west edge, mirrored so that their pins face the
+# channel, and ways 2 and 3 on the east edge. The 256x64 of each way sits
+# under its 256x128.
 foreach {column way_list orientation} {west {0 1} MY east {2 3} R0} {
   set top $core_ury
   foreach way $way_list {

@@ -1,9 +1,5 @@
 # Shard pin placement
 
-# Every pin sits on the south edge, on M3 and M5 in turn. Outputs lie west
-# of the clock and inputs east of it, so that the top's broadcast and its
-# result merge each run in one band under the shard. Buses keep bit order.
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,6 +97,8 @@ foreach name $all_ports {
 }
 
 # Place the clock at the middle, then the groups
+# Outputs lie west of the clock and inputs east of it, so that the top's
+# broadcast and its result merge each run in one band under the shard.
 place_pin -pin_name clk -layer M5 -location [list $middle $die_lly] \
   -pin_size [list [dict get $::shard_pins_width M5] $::shard_pins_depth] -force_to_die_boundary
 place_row [concat $outputs $controls] [expr {$die_llx + 1.0}] [expr {$middle - 0.3}] $die_lly

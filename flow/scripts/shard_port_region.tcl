@@ -1,10 +1,5 @@
 # Port registers at the south end
 
-# The registers that take the shard's inputs and drive its outputs are kept
-# in the south end, under the macro columns, so that the wires from the pins
-# stay short. The top drives each key pin across the whole row and reads
-# each result pin from as far, so every picofarad here counts there.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -67,6 +62,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Fence them into the south end
+# The top drives each key pin across the whole row and reads each result
+# pin from as far, so the wires from the pins to these registers stay short.
 set region [odb::dbRegion_create $block south_end]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $south_top

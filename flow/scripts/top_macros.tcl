@@ -1,9 +1,5 @@
 # Top macro placement
 
-# The eight shards stand side by side along the north edge, u_shard0 at the
-# west end, with equal channels. The rule table stands in the southern strip
-# east of the descriptor pins, its pins facing west to rse_rules.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,12 +1,5 @@
 # Top pin placement
 
-# The header pins are grouped in the middle of the south edge, under the
-# parser, with the core clock, its reset and the test controls between
-# their two halves. The descriptor pins follow east of them, under rse_rules
-# and rse_outq. The control port, with its clock and reset, is on the west
-# edge beside rse_csr and rse_cdc. The scan pins are placed with the shards,
-# in top_macros.tcl.
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
