@@ -119,18 +119,18 @@ rse_shard,bench_virus_way3_fill_pct_min,35.9
 rse_shard,bench_virus_way3_rdata_change_pct_min,65.5
 rse_shard,bench_virus_way3_toggle_pct_min,27
 rse_shard,bench_virus_window_cycles,512
-rse_shard,cell_area_um2,4358.57
-rse_shard,core_area_um2,24395.4
-rse_shard,die_area_um2,24395.4
+rse_shard,cell_area_um2,4367
+rse_shard,core_area_um2,23899.1
+rse_shard,die_area_um2,23899.1
 rse_shard,excepted_endpoints,0
 rse_shard,exceptions,2
-rse_shard,hold_slack_ns,0.003068
+rse_shard,hold_slack_ns,0.001547
 rse_shard,period_ns,0.8889
-rse_shard,power_mw,29.8813
-rse_shard,setup_slack_ns,0.065705
+rse_shard,power_mw,29.7893
+rse_shard,setup_slack_ns,0.081838
 rse_shard,synth_cells,21536
 rse_shard,timed_endpoints,26420
-rse_shard,wire_length_um,406555
+rse_shard,wire_length_um,401022
 rse_top,bench_all_access_pct,100
 rse_top,bench_clear_cycles,6524
 rse_top,bench_cmd_cycles_max,223
@@ -251,16 +251,16 @@ rse_top,bench_virus_way3_fill_pct_min,35.9
 rse_top,bench_virus_way3_rdata_change_pct_min,65.5
 rse_top,bench_virus_way3_toggle_pct_min,27
 rse_top,bench_virus_window_cycles,512
-rse_top,cell_area_um2,3311.53
-rse_top,core_area_um2,33695.9
-rse_top,die_area_um2,249911
+rse_top,cell_area_um2,3306.7
+rse_top,core_area_um2,33815.8
+rse_top,die_area_um2,246075
 rse_top,excepted_endpoints,372
 rse_top,exceptions,20
-rse_top,hold_slack_ns,0.006147
+rse_top,hold_slack_ns,0.004345
 rse_top,max_delays_ns,23.3889
 rse_top,period_ns,0.8889
-rse_top,power_mw,255.854
-rse_top,setup_slack_ns,0.07256
-rse_top,synth_cells,11604
+rse_top,power_mw,254.709
+rse_top,setup_slack_ns,0.112049
+rse_top,synth_cells,11609
 rse_top,timed_endpoints,23398
-rse_top,wire_length_um,790614
+rse_top,wire_length_um,780304
