@@ -1,9 +1,9 @@
 Barletta-RSE design review
 ==========================
 
-The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification.
+The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification. Rows D1 to D3 come from a reading of the plan of the shard's second outline (release 1.3) against the requirements, with a failing case worked for each.
 
-A finding is high where a requirement or target would be missed, and medium where it would force a redesign later.
+A finding is high where a requirement or target would be missed, medium where it would force a redesign later, and low where a check would let a fault through to a later stage.
 
 .. list-table::
    :header-rows: 1
@@ -144,5 +144,20 @@ A finding is high where a requirement or target would be missed, and medium wher
      - high
      - Merge split over two cycles. The stash slot is freed one cycle after the write, so only R = w - 1 can need a retry.
      - ``make model``, ``rse_shard_tb +test=retry``
+   * - D1
+     - A shard of 328.32 um over the strip of 54 um gives a die of 382.32 um. A bump counts only where its 16 um pad lies wholly on the die, so the row at y = 375 um is lost: 13 of 104 bumps, every one over the shards' north ends by the way 0 and way 2 macros, and the nearest bump row moves from about 9.5 to about 57 um from the shards' north edge. The feed points in the sign-off configuration are fixed text, so every IR figure would still count the lost bumps and nothing would fail.
+     - high
+     - The strip is 54.81 um and the die 383.13 um tall, which holds all 104 bumps (52 on each rail). ``make checks-rse_top`` compares the committed feed points with those that the routed top's DEF gives and fails on a difference or on fewer than 104 bumps; it fails on a copy of the top's DEF cut to 382.32 um (91 bumps).
+     - ``make bump-check-rse_top`` in ``release_1_3_clone``, sign-off ir of ``top_signoff_9``
+   * - D2
+     - The table Vertical tracks counts the long wires across the channel against the raw tracks (770 of 1,987, 39%), while the router sees 1,490 after its 25% adjustment (52%). The table passed while release 1.2's global route overflowed by 767 tracks in the channel, and a narrower channel would add to that.
+     - medium
+     - The budget is taken where the routes are fullest, at the south end's edge and in the channel beside the GID macros (``u_gid``) of ways 1 and 3, against the router's adjusted capacity, with every class of net from the congestion map. The two causes found there are removed: the scan hops that the stitch on the tree had made long, and the port buffers and port-path cells that were legalized outside the south end.
+     - shard global route, ``shard_route_16``
+   * - D3
+     - The top's ``clk`` pin is placed at the die's middle on M5 without the strap check that the other pins get. A die from 642.4 to 643.4 um wide puts it on an M5 strap.
+     - low
+     - The clock pin takes the first M5 track east of the middle that is clear of the straps, and the floorplan check fails on any M5 pin in a strap's track.
+     - ``make check-floorplan-rse_top``
 
 The first review also checked these points, which held: the select hash's block property for the bulk reload, fixed latency giving in-order results and a one-hot merge, the 20-entry queue against the credit, the 64-bit word layout, the stage timing of the SRAM read with its compare and of the rule-table read, and the IR split adding up to 3% at 1.25 times virus power.

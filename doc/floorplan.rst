@@ -15,7 +15,7 @@ and from the routed shard by ``make picture-final-rse_shard``.
 Shard outline
 -------------
 
-The shard is a strip of 73.818 um by 330.48 um (4.48:1). Its long edges face
+The shard is a strip of 72.792 um by 328.32 um (4.51:1). Its long edges face
 the neighbouring shards and every pin is on the south edge. The outline is
 sized so that the routed shard comes to 54% utilization, counted as OpenROAD
 counts it: standard cells (taps, tree and repair buffers included) and macros
@@ -30,30 +30,35 @@ over the core.
    * - eight macros
      - 8,427
      - 4 x (256x128 + 256x64), 16.72 um wide, 126 um a way
-   * - cells after synthesis
-     - 3,306
-     - 21,536 cells besides the macros, 6,063 registers, a stash of 12 entries
-   * - cells after placement
-     - 4,231
-     - scan flops, 3,205 taps, port buffers and repair (23,946 cells and the taps, ``shard_route_14``)
    * - cells after routing
-     - 4,541
-     - clock and hold buffers (27,158 cells and the taps, ``shard_route_14``)
+     - 4,452
+     - the routed shard of release 1.2 (``shard_route_15``), taps, tree and hold cells included
    * - core at 54%
-     - 24,015
-     - (8,427 + 4,541) / 0.54
+     - 23,850
+     - (8,427 + 4,452) / 0.54
 
-The outline was drawn from an earlier estimate of 4,668 um2 of routed cells,
-which gave a core of 24,250 um2. A 4.5:1 strip of that area is 73.4 um wide and 330 um tall. The height is
-rounded to 330.48 um, which is 1,224 rows and a multiple of 2.16 um, and the
-width to 1,367 sites of 0.054 um (73.818 um). The first figure matters because
-the macro columns are flush with the north edge, and their M4 pins land on the
-M4 tracks only when their origins lie on the 0.048 um track pitch. The core of
-24,395 um2 leaves half a point for the spread of hold repair from run to run.
-The placed shard measures 52% and the routed one 53%.
+A 4.5:1 strip of 23,850 um2 is 72.80 um wide and 327.6 um tall. The height
+is rounded up to 328.32 um, a multiple of 2.16 um (1,216 rows), because the
+macro columns are flush with the north edge and their M4 pins land on the M4
+tracks only when their origins lie on the 0.048 um track pitch. The width is
+rounded to 1,348 sites of 0.054 um (72.792 um). The core of 23,899 um2 puts
+release 1.2's routed area at 53.9%. One point either way of 54% holds a
+routed area of 12,667 to 13,145 um2, so the outline leaves 212 um2 below and
+266 um2 above that figure for the spread of the repairs from run to run,
+which was 53 um2 over the trial runs of this outline (12,879 to 12,932 um2).
+
+The columns of 252.288 um leave a south end of 76.032 um, and the channel
+between them is 39.352 um wide. Across the width run 13 pairs of M5 straps
+(14 before), 7 of them in the channel, and 14 M7 straps of each rail, which
+are the shard's supply pins. The 593 signal pins take the south edge from
+1.0 um to the clock and on to 1.0 um short of the east edge, 0.118 um apart,
+on M3 and M5 in turn, clear of the M5 straps.
 
 The first outline, 71.982 um by 324 um, was sized for a stash of 8 entries.
-With 12 entries the routed shard came to 56% on it.
+The second, 73.818 um by 330.48 um (24,395 um2), was drawn for an estimate
+of 4,668 um2 of routed cells and served releases 1.0 to 1.2. Once release
+1.2 had taken 1,866 hold cells out of each shard, that shard came to 52.8%
+on it.
 
 Macros
 ------
@@ -69,7 +74,7 @@ has an M4 pin (``rd_out[0]``) 0.048 um above its lower edge, and the router
 keeps M4 wire 0.072 um from wide metal, which the obstruction of the macro
 below is. Abutted, the wire on that pin broke the rule at each of the six
 joints, and at one pitch apart the two obstructions broke it. Each column is
-therefore 252.288 um tall, which leaves a south end of 78.192 um for the
+therefore 252.288 um tall, which leaves a south end of 76.032 um for the
 stash, the hit select, the engine and the port registers.
 
 Rows keep 1 um clear of every macro, and a soft blockage of 2 um in front of
@@ -78,7 +83,13 @@ escapes and for the hold buffers that every macro input needs. The
 registers that take the shard's inputs and drive its outputs are fenced into
 the south end, below the macros, so that the wires from the pins stay short.
 Without that fence the key pins carried 23 fF each into the top, and with it
-15 fF.
+15 fF. The fence keeps out every cell that is not in its group, so the cells
+made later on the port paths (port buffers, hold cells, and the inverters and
+buffers between a port register and its pin) join the group before each
+legalization, wherever all their nets stay within it and the ports
+(``flow/scripts/port_region_members.tcl``). Left outside, about 800 of them
+stood in the rows just above the fence, and about 780 wires crossed its edge
+in the channel and came back: that row was full in every release up to 1.2.
 
 Pins
 ----
@@ -95,8 +106,7 @@ Vertical tracks
 ---------------
 
 The long vertical wires of the shard run between the south end and the ways.
-They are budgeted against the vertical tracks before the power grid takes its
-share.
+They are listed here, and budgeted below against what the router can use.
 
 .. list-table:: Long vertical wires
    :header-rows: 1
@@ -118,34 +128,43 @@ share.
    * - total
      - about 770
 
-.. list-table:: Vertical tracks
+The long wires share the channel with the ways' own wiring, the SRAM pin
+escapes and the scan nets, and the global router judges every one of them
+against its adjusted capacity, 25% below the raw tracks. The budget is
+therefore taken at the rows where the routes are fullest, with every net
+that crosses them, from the router's own grid (run ``outline_s11``, after
+the maze passes).
+
+.. list-table:: Vertical tracks at the fullest rows, channel columns
    :header-rows: 1
 
-   * - where
-     - width (um)
-     - pitch (um)
-     - tracks
-     - for long wires
-   * - M3 in the channel
-     - 40.4
-     - 0.036
-     - 1,121
-     - 560 (half is left to the cells' own wiring)
-   * - M5 in the channel
-     - 40.4
-     - 0.048
-     - 841
-     - 782 (the straps take 7%)
-   * - M5 over the macros
-     - 33.4
-     - 0.048
-     - 695
-     - 645 (the straps take 7%)
+   * - row
+     - M3 wires / capacity
+     - M5 wires / capacity
+   * - the fence's edge, y = 74.1 um
+     - 373 / 789 (47%)
+     - 225 / 555 (41%)
+   * - the mouth, just below the macros, y = 75.8 um
+     - 366 / 779 (47%)
+     - 225 / 553 (41%)
+   * - the mean row beside the GID macros of ways 1 and 3, y = 122 to 200 um
+     - 721.5 / 781.3 (92%)
+     - 518.2 / 552.0 (94%)
+   * - the fullest row, y = 180.7 um
+     - 794 / 779
+     - 566 / 555
 
-The 770 wires take 39% of the 1,987 tracks that remain. The macros obstruct
-only M1 to M4, so M5 over them is as good as M5 in the channel. Each further
-pair of M5 straps at a 5.4 um pitch, as an IR repair might add, costs 7% of
-the M5 tracks, and the budget allows two such doublings.
+On the fullest row the engine and stash long wires take 255 M3 and 197 M5
+tracks, the ways' own wiring 223 and 132, the SRAM pin escapes 194 and 186,
+and the scan nets shared with logic 89 and 20. The macros obstruct only M1
+to M4, but M5 over them stays almost empty (about 130 of 476 tracks a row):
+a wire there must jog on M6 twice to reach a pin in the channel, and the
+router does not take that path even when given more capacity there. The
+channel beside the ways 1 and 3 GID macros is therefore the shard's limit,
+and it overflows by a few tens of tracks after repair (signoff/pending,
+``shard_overflow``). The table of raw tracks that this section held before
+release 1.3 counted the long wires alone against 1,987 raw tracks (39%) and
+passed while the routes overflowed.
 
 Shard power grid
 ----------------
@@ -186,13 +205,22 @@ carries only power.
 Top floorplan
 -------------
 
-The top die is 649.998 um by 384.48 um. The eight shards stand in a row along
-the north edge at a pitch of 81.792 um, leaving channels of 7.974 um. The pitch
+The top die is 642.276 um by 383.13 um. The eight shards stand in a row along
+the north edge at a pitch of 80.784 um, leaving channels of 7.992 um. The pitch
 is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so the
-shards' pins land on the top's tracks. The row is 646 um long and centred,
-with margins of about 2 um.
+shards' pins land on the top's tracks. The row is 638.28 um long and starts
+at x = 2.016 um, which leaves margins of 2.016 and 1.980 um. The die's width
+is 11,894 sites, and its height 1,419 rows, so the shards stand on the row
+grid flush with the north edge.
 
-The top's own logic fills the strip of 54 um under the row. The strip is the
+The die must stay at least 383.0 um tall. A bump counts only where its 16 um
+pad lies wholly on the die, and the top bump row stands at y = 375 um, over
+the shards' north ends by the way 0 and way 2 macros. A die of 382.32 um (the
+shard over a strip of 54 um) would lose that row, 13 of the 104 bumps, and
+the nearest bumps would stand about 57 um from the shards' north edge in
+place of about 9.5 um. The strip is therefore 54.81 um.
+
+The top's own logic fills the strip of 54.81 um under the row. The strip is the
 only place that holds rows. Every row that reaches the shards, the channels or
 the side margins is removed before the taps are placed, since rows there would
 be too short for taps of their own. The rule table (``fakeram7_256x32``, 8.36
@@ -210,7 +238,7 @@ height.
      - place
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
-     - middle
+     - middle, ``clk`` on the first M5 track from the middle eastward that is clear of the M5 straps
    * - ``hdr_*`` (1,042)
      - south
      - 120 um either side of the clock, under the parser
@@ -231,7 +259,10 @@ Top power grid
 --------------
 
 Bumps stand on a 50 um checkerboard from (25, 25) um, VDD and VSS in turn,
-with pads 16 um across. M8 and M9 carry only power, so both are filled with
+with pads 16 um across: 13 columns by 8 rows on the die, 52 bumps of each
+rail. ``make bump-check-rse_top`` compares the feed points in the sign-off
+configuration with those that ``scripts/bump_sources.py`` gives for the
+routed top, and fails on any difference or on fewer than 104 bumps. M8 and M9 carry only power, so both are filled with
 straps of the widest width allowed, 2 um, at 1 um spacing, VDD and VSS in
 turn (a pitch of 6 um for each net). Each bump lands on every M9 strap of its
 own net under its pad. M8 runs across the whole row and crosses the shards'
@@ -267,20 +298,27 @@ what was shifted in, once for each flop on the way.
 
 Once the clock tree is built, and before timing repair, the chains are taken
 apart and stitched again in the order of the tree
-(``flow/scripts/scan_restitch.tcl``). A walk from the clock root visits the
-children of each tree cell latest first, by the mean fast-corner arrival of
-the flops below them, and takes the flops of each leaf together, nearest
-first. The walk is cut into the same chains, of equal length, with the same
-port ends: four in a shard, and at the top eight parts that follow the
-shards' chains, and the management chain. So most hops join two flops of one
-leaf, whose common clock path cancels the on-chip variation, and the rest
-pass to the next leaf of the walk, which shares all but the last stages of
-the tree. The location stitch had joined two flops of different
-leaves in two hops of three, and 40% of those needed hold cells, whichever
-was clocked first (runs record Hold census of release 1.1). After the
-restitch, 230 of the shard's 6,022 flop hops and 156 of the top's 4,192 join
-two leaves; 88 and 70 of those capture on a leaf clocked 0 to 15 ps later,
-and 4 of the shard's take hold cells, 5 in all (runs record Hold recovery).
+(``flow/scripts/scan_restitch.tcl``). A walk from the clock root takes the
+flops of each leaf together, in the shortest order that it finds from the
+chain's end (nearest first, then untangled by reversing stretches), and then
+goes on to the subtree whose nearest flop is nearest to the chain's end. The
+walk starts at the first chain's scan input and is cut into the same chains,
+of equal length, with the same port ends: four in a shard, and at the top
+eight parts that follow the shards' chains, and the management chain. So
+most hops join two flops of one leaf, whose common clock path cancels the
+on-chip variation, and the rest pass to a nearby leaf of the same subtree.
+The location stitch had joined two flops of different leaves in two hops of
+three, and 40% of those needed hold cells, whichever was clocked first (runs
+record Hold census of release 1.1).
+
+Every scan flop drives its functional logic and the next SI pin from its one
+output, so a long hop loads a functional path. Each hop over 20 um gets a
+``BUFx2`` beside its launching flop, and each chain's scan output buffer
+stands beside the chain's last flop. Release 1.2 ordered the subtrees by
+arrival instead of distance and had neither: 143 hops over 20 um, up to
+206 um, and chain ends 150 to 200 um from their buffers, which took up to
+270 ps from functional paths before repair, doubled the shard's scan wire
+and filled the channel (runs record Shard outline of release 1.3).
 No hop needs a lockup latch: the chains hold one clock each, the
 falling-edge flops come last in their chain, and the few hops from an early
 to a late leaf are covered by their paths or by one or two delay cells. The order of each chain is in
@@ -290,11 +328,15 @@ Shard clock tree
 ----------------
 
 The tree of ``clk`` is built on the placed shard with its skew bounded at
-25 ps. Clock wires are priced as M5 (19 ohm/um) while it is built, since the
-tree runs on M4 to M6, and not at the platform's clock value of 51 ohm/um,
-which is about that of M2. The routed tree has a mean latency of about 370 ps
-at SS, a skew of about 30 ps between registers joined by a path, and the
-registers on port paths lie within 11 ps of the mean arrival.
+25 ps and a ``BUFx12f`` root. Clock wires are priced as M5 (19 ohm/um) while
+it is built, since the tree runs on M4 to M6, and not at the platform's
+clock value of 51 ohm/um, which is about that of M2. The builder sizes the
+root by the outline: on this one it chose a ``BUFx8``, which put the
+registers 38 ps later, and the top must then clock its own registers later
+still to meet the shards. The tree reaches the registers at 341 to 357 ps
+at SS after it is built, and the median register of the routed shard at
+337.5 ps (``shard_route_16``). The top's tree has an SLVT ``BUFx16f`` root
+for the same reason.
 
 The SRAM clock pins are taken off the clock net before the tree is built.
 Afterwards each macro gets a buffer of its own beside its clock pin, of the
@@ -314,7 +356,7 @@ margin is the measured difference between the flow's and sign-off's hold at
 FF on the routed levels of release 1.1, and no more: 3 ps in the shard
 (10.0 against 7.0 ps) and 1 ps at the top (12.3 against 12.0 ps), on top
 of the 8 ps of hold uncertainty, at every repair stage. The shard repairs
-setup with a margin of 30 ps and the top with 40 ps. Global routing repairs
+setup with a margin of 15 ps and the top with 40 ps. Global routing repairs
 both once more on its own wire estimates. The top takes its estimates from
 the extraction rules, and its repair on the global routes leaves ends that
 read up to 15 ps short of hold to the repair on the extracted routes, since
@@ -342,8 +384,13 @@ see the detours of the routed clock across the row, so after detailed routing
 the top is extracted, each shard pin and the SRAM are measured against that
 median once more and given or relieved of a delay buffer where they are more
 than 11 ps off, and hold is then repaired once more on the extracted routes
-(run record Top clock balance and hold on the routed top). Core skew across
-the hierarchy is 87.4 ps at SS on ``top_route_19``.
+(run record Top clock balance and hold on the routed top). That repair also
+holds each input-port path to its margin plus the gap by which flat timing's
+port reference, a shard register, stands earlier than the top's own
+(``ENGINE_HOLD_GAP``, 15 ps at SS), since the port budgets count from the
+register nearest the mean arrival, and nine in ten of the engine's registers
+are the shards'. Core skew across the hierarchy is 82.4 ps at SS on
+``top_route_20``.
 
 The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that
@@ -364,11 +411,12 @@ Shard routing
 -------------
 
 The shard is routed on M2 to M6, the clock on M4 to M6, with the platform's
-global adjustment of 25% on every layer. Global routing ends with under 200
-tracks over the adjusted capacity, on as many gcell edges, all of them with
-free tracks, and the tightest gcells (111% of what detailed routing can fill) lie
-in the middle of the channel, where the long buses pass the comparators. M3
-is 49% used and M5 37%. After the last repair, every port that setup repair
+global adjustment of 25% on every layer. Global routing ends 49 tracks over
+the adjusted capacity after its repair (``shard_route_16``), all of them in
+the channel beside the GID macros of ways 1 and 3 and above, where the long
+buses pass the comparators and the SRAM pins escape; the tightest gcells
+(112% of what detailed routing can fill) lie there. M3 is 51% used and M5
+38%. The item is open in signoff/pending. After the last repair, every port that setup repair
 left joined straight to a gate gets a buffer again, since sign-off wants a
 buffer, an inverter or a register at each port. Detailed routing is clean
 after 6 rounds. The kit has no
@@ -376,7 +424,7 @@ antenna rules, so antenna repair after global and detailed routing finds
 nothing to do. Filler and decap cells of the three Vt fill every row, and no
 metal fill is drawn.
 
-The routed shard comes to 12,973 um2, 53.2% of the core. The picture is drawn
+The routed shard comes to 12,887 um2, 53.9% of the core (``shard_route_16``). The picture is drawn
 from the final DEF by ``make picture-final-rse_shard``.
 
 .. image:: images/rse_shard_routed.png

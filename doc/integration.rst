@@ -1,7 +1,7 @@
 Barletta-RSE integration notes
 ==============================
 
-You integrate Barletta-RSE as one hard block, ``rse_top``, of 650 um by 384.48 um on ASAP7. It contains the eight hardened lookup shards and the SRAM macros, and you connect only the top's ports, which are listed in the Barletta-RSE interface, section Top ports. The block takes one header per cycle of its 1.125 GHz core clock from the receive parser and returns one steering descriptor per header, in order. Software reaches it through a register port on a 200 MHz management clock.
+You integrate Barletta-RSE as one hard block, ``rse_top``, of 642.276 um by 383.13 um on ASAP7. It contains the eight hardened lookup shards and the SRAM macros, and you connect only the top's ports, which are listed in the Barletta-RSE interface, section Top ports. The block takes one header per cycle of its 1.125 GHz core clock from the receive parser and returns one steering descriptor per header, in order. Software reaches it through a register port on a 200 MHz management clock.
 
 Hand-off views
 --------------
@@ -55,23 +55,23 @@ Every signal pin of the top is on the south or the west edge, on M3 and M5 (sout
    * - ``hdr_valid``, ``hdr_ready``, ``hdr_tag``
      - south
      - M3, M5
-     - x = 205.1 to 208.9
+     - x = 201.2 to 205.1
    * - ``hdr_data`` (1,024)
      - south
      - M3, M5
-     - x = 209.2 to 444.9
+     - x = 205.3 to 441.0
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M3, M5
-     - x = 324.3 to 325.5
+     - x = 320.4 to 321.7
    * - ``desc_valid``, ``desc_ready``, ``desc_data``, ``desc_tag``
      - south
      - M3, M5
-     - x = 447.2 to 466.8
+     - x = 443.3 to 463.0
    * - ``scan_in[k]``, ``scan_out[k]``
      - south
      - M3
-     - x = 19.7 to 611.6, chain k under ``u_shard<k>``
+     - x = 19.7 to 604.2, chain k under ``u_shard<k>``
    * - ``mgmt_clk``, ``mgmt_rst_n``, ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_err``
      - west
      - M4, M6
@@ -84,7 +84,7 @@ Every signal pin of the top is on the south or the west edge, on M3 and M5 (sout
 The shard's abstract
 ~~~~~~~~~~~~~~~~~~~~
 
-You only need the shard's views to re-implement the top. The shard's LEF is written from its routed database. Its signal pins are on the south edge, on M3 and M5, 0.2 um deep, and the shard's own wire on each pin is part of that pin. The shard keeps its own V2 to V5 cuts out of a band 0.1 um deep along the south edge, so that a via of the top on a pin's outer end stays more than the cut spacing from them. The abstract keeps the shard's exact shapes, cuts included, within 2 um of its edges as obstructions and closes the rest of each layer that it uses. Its supply pins are the M7 straps, 14 of VDD and 14 of VSS, 0.544 um wide and the shard's full height, which the top's M8 crosses.
+You only need the shard's views to re-implement the top. The shard is 72.792 um by 328.32 um, and the top places its eight copies in a row flush with the north edge, at y = 54.81 um, from x = 2.016 um at a pitch of 80.784 um (channels of 7.992 um), ``u_shard0`` at the west end. The pitch is a multiple of 0.144 um, so the shard's M3 and M5 pins land on the top's tracks. The shard's LEF is written from its routed database. Its signal pins are on the south edge, on M3 and M5, 0.2 um deep, and the shard's own wire on each pin is part of that pin. The shard keeps its own V2 to V5 cuts out of a band 0.1 um deep along the south edge, so that a via of the top on a pin's outer end stays more than the cut spacing from them. The abstract keeps the shard's exact shapes, cuts included, within 2 um of its edges as obstructions and closes the rest of each layer that it uses. Its supply pins are the M7 straps, 14 of VDD and 14 of VSS, 0.544 um wide and the shard's full height, which the top's M8 crosses.
 
 Clocks
 ------
@@ -106,7 +106,7 @@ Clocks
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (87.4 ps at SS and 58.9 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_19``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 433 to 539 ps at SS and 281 to 348 ps at FF, at the smallest input slew of the tables. The shortest paths are those of the header registers, which are clocked a tree stage early so that the header inputs need less hold padding (Barletta-RSE specification, section Clocks).
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (82.4 ps at SS and 63.8 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_20``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 423 to 519 ps at SS and 267 to 339 ps at FF, at the smallest input slew of the tables. The shortest paths are those of the header registers, which are clocked a tree stage early so that the header inputs need less hold padding (Barletta-RSE specification, section Clocks).
 
 Resets and sequencing
 ---------------------
@@ -192,12 +192,12 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Each scan flop inverts, because its only output is QN, so a chain inverts from end to end when it holds an odd number of flops: chain 8 does, chains 0 to 7 do not (``make handoff`` prints each chain's length and sense). The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
 
-Since release 1.2 the chains are ordered by the clock tree rather than by location: within each chain the flops of one clock leaf come together, and the chain walks from leaf to leaf down the tree. The test program must therefore take each chain's order from ``scan_chains.json`` of the release it tests; the orders of release 1.1 no longer hold, though the chains' ports, clocks, lengths and sense do. The chains hold no lockup latch, and none is needed: every chain holds flops of one clock only, and the falling-edge flops come last in their chain.
+Since release 1.2 the chains are ordered by the clock tree rather than by location: within each chain the flops of one clock leaf come together, and the chain walks from leaf to leaf down the tree. Release 1.3 walks the tree by distance and so changes the order again. The test program must therefore take each chain's order from ``scan_chains.json`` of the release it tests; the orders of earlier releases no longer hold, though the chains' ports, clocks, lengths and sense do. The chains hold no lockup latch, and none is needed: every chain holds flops of one clock only, and the falling-edge flops come last in their chain.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 is filled with 2 um straps of each net in turn at a 6 um pitch, so a bump of either net lands on straps of its own net wherever it stands; the sign-off analysis takes the bumps on a 50 um grid from (25, 25) um. M8 and M9 carry only power and may not be used for signals over the block.
+The block has one supply pair, VDD and VSS, and no power domains. It expects bumps on a 50 um checkerboard of alternating VDD and VSS landing on its M9. Its M9 is filled with 2 um straps of each net in turn at a 6 um pitch, so a bump of either net lands on straps of its own net wherever it stands; the sign-off analysis takes the bumps on a 50 um grid from (25, 25) um, 13 columns by 8 rows on the die, 52 of each rail. The top row stands at y = 375 um, so its 16 um pads need the die's full height. M8 and M9 carry only power and may not be used for signals over the block.
 
 The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps to the cells at 1.25 times its power-virus power, shared between the top (1.75%) and the shards (1.25%). Drop in the package and bumps is outside that budget. The virus takes a header in every cycle, every one a hit, over a table loaded to 75% with random entries, while every shard runs a bulk reload that writes all four ways, with every SRAM accessed in every cycle and 27 to 35% of the read data bits of each way toggling a cycle (run record Power virus).
 
@@ -210,19 +210,19 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - worst VDD drop at 1.25 times
      - worst VSS drop at 1.25 times
    * - shard, each
-     - 29.6 mW
-     - 0.61%, 3.82 mV (``sram_clkbuf_5``)
-     - 0.59%, 3.73 mV (``sram_clkbuf_4``)
+     - 29.8 mW
+     - 0.44%, 2.78 mV (``sram_clkbuf_5``)
+     - 0.47%, 2.98 mV (``sram_clkbuf_7``)
    * - top, its own cells and the rule table
-     - 17.5 mW
-     - 1.15%, 7.27 mV (``u_dispatch/load_slew15475``)
-     - 1.12%, 7.07 mV (``u_dispatch/rebuffer4409``)
+     - 16.4 mW
+     - 1.06%, 6.70 mV (``rebuffer2818``)
+     - 1.09%, 6.84 mV (``u_dispatch/rebuffer4692``)
    * - block, solved flat
-     - 254.2 mW
-     - 1.14%, 7.15 mV (``u_dispatch/load_slew15475``)
-     - 1.15%, 7.25 mV (``u_dispatch/rebuffer4409``)
+     - 254.7 mW
+     - 1.08%, 6.80 mV (``rebuffer2818``)
+     - 1.08%, 6.83 mV (``u_dispatch/rebuffer4692``)
 
-The shard's figures are from its sign-off (``shard_signoff_4``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_6``), both on ``shard_route_14`` and ``top_route_18`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.5 mW in the macros, 20.8 mW in the clock network, 38.0 mW in registers and 30.9 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.99% on VSS at 1.25 times; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
+The shard's figures are from its sign-off (``shard_signoff_7``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_9``), on ``shard_route_16`` and ``top_route_20`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.7 mW in the macros, 19.5 mW in the clock network, 38.2 mW in registers and 32.3 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.54% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
 
 .. image:: images/rse_engine_VSS_ir.png
    :width: 600

@@ -477,7 +477,7 @@ Floorplan
 Shard
 ~~~~~
 
-Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard was first estimated at 24,000 cells of about 4,200 um2. Synthesis gives 21,536 cells besides the macros, and the routed shard holds 27,158 cells and 3,205 taps, of 4,541 um2 together (run ``shard_route_14``, see `Sizes`_). With 8,427 um2 of macros, 54% needs a core of 24,015 um2. As a strip of about 4.5:1 that is 73.818 um by 330.48 um (24,395 um2, 53.2% used), within the outline goal of 24,400 um2.
+Utilization is the area of the standard cells (taps, tree and repair buffers included, fill and decap excluded) and the macros over the core area, as OpenROAD reports it. The shard was first estimated at 24,000 cells of about 4,200 um2. Synthesis gives 21,536 cells besides the macros. The routed shard of release 1.2 holds 4,452 um2 of cells and taps (run ``shard_route_15``, see `Sizes`_), and with 8,427 um2 of macros 54% needs a core of 23,850 um2. As a strip of about 4.5:1, rounded to the macro columns' grid of 2.16 um and to sites, that is 72.792 um by 328.32 um (23,899 um2), within the outline goal of 24,400 um2. The routed shard of release 1.3 fills 53.9% of it (run ``shard_route_16``). Releases 1.0 to 1.2 used an outline of 73.818 um by 330.48 um.
 
 The long edges face the neighbouring shards. Ways 0 and 1 stand in a column along the west edge, mirrored so that their pins face east, and ways 2 and 3 along the east edge with their pins facing west. Each way's two macros abut, the ``fakeram_256x64`` on the south side of its ``fakeram_256x128``. The columns are flush with the north edge and the side edges and are 252 um tall (two ways of 84 um and 42 um). The coordinates below are from the south-west corner of the core.
 
@@ -578,7 +578,7 @@ The buses take 810 of 1,595 usable tracks (51%) just north of the south end, and
 Top
 ~~~
 
-The top places the eight shards side by side along the north, at a pitch of 81.792 um, which leaves channels of 7.974 um (at most 10 um are allowed). The row is 646 um long. The top's own logic and the rule table fill a strip of 54 um along the south: the rule table is 42 um tall, and a strip of 46 um left too few M2 and M4 tracks over it. With the shard 330.48 um tall, the die is 650 um by 384.48 um.
+The top places the eight shards side by side along the north, at a pitch of 80.784 um, which leaves channels of 7.992 um (at most 10 um are allowed). The row is 638.28 um long. The top's own logic and the rule table fill a strip of 54.81 um along the south: the rule table is 42 um tall, a strip of 46 um left too few M2 and M4 tracks over it, and the die must be at least 383.0 um tall for the top row of bumps to stay on it. With the shard 328.32 um tall, the die is 642.276 um by 383.13 um.
 
 .. list-table:: Top placement
    :header-rows: 1

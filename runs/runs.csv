@@ -57,3 +57,19 @@ top_hold_t5,rse_top,6_final,66.9,0.0,7.4,103 tracks over capacity (507172 in the
 top_hold_t6,rse_top,6_final,61.2,0.0,7.4,103 tracks over capacity (507172 in the first routes),not read,198863
 shard_route_15,rse_shard,6_final,63.0,0.0,4.6,767 tracks over capacity (49537 in the first routes),0,12879
 top_route_19,rse_top,6_final,74.8,0.0,2.2,137 tracks over capacity (516920 in the first routes),0,198916
+outline_s1,rse_shard,6_final,86.4,0.0,8.8,548 tracks over capacity (57982 in the first routes); 83 after repair,not read,12907
+outline_s2,rse_shard,6_final,60.5,0.0,7.5,486 tracks over capacity (52934 in the first routes),not read,12902
+outline_s4,rse_shard,6_final,91.1,0.0,4.0,145 tracks over capacity (54474 in the first routes); 103 after repair,not read,12914
+outline_s5,rse_shard,6_final,52.6,0.0,3.9,727 tracks over capacity (52248 in the first routes); 106 after repair,0,12932
+outline_s7,rse_shard,6_final,74.0,0.0,7.1,778 tracks over capacity (54302 in the first routes); 133 after repair,0,12911
+outline_s8,rse_shard,6_final,55.3,0.0,6.6,146 tracks over capacity (55175 in the first routes); 80 after repair,0,12906
+outline_s9,rse_shard,6_final,72.8,0.0,3.3,624 tracks over capacity (51165 in the first routes); 47 after repair,0,12910
+outline_s11,rse_shard,6_final,69.1,0.0,3.4,652 tracks over capacity (51381 in the first routes); 68 after repair,0,12879
+outline_s12,rse_shard,6_final,81.7,0.0,3.3,610 tracks over capacity (52399 in the first routes); 42 after repair,0,12910
+outline_s16,rse_shard,6_final,57.8,0.0,3.5,86 tracks over capacity (48493 in the first routes); 51 after repair,0,12885
+shard_route_16,rse_shard,6_final,71.8,0.0,3.1,505 tracks over capacity (51078 in the first routes); 49 after repair,0,12887
+outline_t2,rse_top,6_final,73.7,0.0,6.0,70 tracks over capacity (486578 in the first routes); 61 after repair,not read,194950
+outline_t3,rse_top,6_final,53.4,0.0,5.3,68 tracks over capacity (494701 in the first routes); 64 after repair,0,195051
+outline_t4,rse_top,6_final,88.6,0.0,6.2,76 tracks over capacity (488027 in the first routes); 29 after repair,not read,195179
+outline_t5,rse_top,6_final,80.0,0.0,5.7,104 tracks over capacity (489536 in the first routes); 77 after repair,0,194965
+top_route_20,rse_top,6_final,119.4,0.0,3.8,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
