@@ -1,6 +1,117 @@
 Barletta-RSE releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 of Barletta-RSE is commit 193c1d1. It sizes the shard's outline again for the specification's 54% utilization on the routed area of release 1.2, places the top around it and clears the causes of release 1.2's routing and setup losses, on the same RTL (frozen at commit 749ec57), constraints and testbenches. Like releases 1.1 and 1.2 it is released as **not signed off**: the shard passes its whole sign-off, also under the release bars, and the top passes every sign-off item but its static IR drop, the tool item of release 1.1, whose stand-ins meet their limits. Utilization, the die, timing at both levels and flat, the top's hold cells and every target of release 1.2 but three are met; the shard's hold cells (1,150 against 1,000), its power against release 1.1 (29.79 against 29.59 mW, below release 1.2's 29.88 mW) and its global routing overflow (49 tracks after repair) are in signoff/pending.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The shard is 72.792 um by 328.32 um (23,899 um2, was 73.818 by 330.48 um), its south end 76.032 um tall and its channel 39.352 um wide. The top die is 642.276 um by 383.13 um (246,075 um2, was 649.998 by 384.48 um), with a shard pitch of 80.784 um and channels of 7.992 um; it stays tall enough for all 104 bumps (floorplan document, sections Shard outline and Top floorplan).
+- The scan restitch walks the tree by distance, untangles each leaf's flops, buffers each hop over 20 um beside its launching flop, puts each chain's output buffer beside its last flop, and ends each chain on whichever end flop is clocked nearer the mean. Release 1.2's long hops loaded functional outputs and had cost the shard 197 ps of setup before repair and doubled its scan wire. The chain order changes again (integration notes, section Test).
+- The port buffers, the hold cells on port paths and the cells between a port register and its pin join the south end's fence, which had kept them out and made its edge the fullest row of the shard.
+- Both levels' clock trees have their roots set (``BUFx12f`` in the shard, SLVT ``BUFx16f`` at the top), which the tree builder had chosen smaller on the new outlines, adding 38 and 62 to 66 ps of insertion.
+- The shard repairs setup with a margin of 15 ps in place of 30 ps.
+- The top's repair on the extracted routes holds each input-port path to its margin plus the gap by which flat timing's port reference stands earlier than the top's (15 ps at SS).
+- ``make checks-rse_top`` compares the committed bump feed points with those of the routed top (``make bump-check-rse_top``), and the floorplan check holds every M5 pin clear of the straps; the top's clock pin now keeps off them.
+- Synthesis takes the flow's folder from the build's default, so the landing checks run in an emptied environment.
+
+Release 1.2 is kept at its own commit e5d3d6e. It was not rebuilt during this work: its layouts and reports were read from the build folder of its own fresh-clone run (``release_1_2_clone``).
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``release_1_3_clone``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 193c1d1 beside the project's specification folder, with an empty build folder
+     - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``. Every own check of both levels passed but ``make targets-rse_shard``, which fails on the shard's hold cells, so ``make signoff`` exited 2 with ``checks-rse_shard`` failed. Both routed DEFs came out byte for byte as the project's, and the recorded figures equal runs/signoff.csv of the release commit line for line
+   * - ``shard_release_1_3``
+     - ``signoff run signoff/rse_shard.toml --release`` at commit 193c1d1 on the shard of ``shard_route_16``
+     - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``top_release_1_3``
+     - ``signoff run signoff/rse_top.toml --release`` at commit 193c1d1 on the top of ``top_route_20``
+     - ``SIGNOFF FAIL rse_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults``. Under the release bars the open IR item fails; every other check passed, the record of 135 figures among them
+   * - ``ci_1_3``
+     - ``bash .ci/run`` (``make ci``, the landing checks) in a fresh clone of commit 193c1d1, with the environment emptied but for an empty HOME and the PATH
+     - ``ci: 12 passed, 0 failed``
+
+The release commit records the sign-off figures in runs/signoff.csv; the commits after it change documents and run records only, none of which a build reads (run record Release 1.3 sign-off).
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - shard, release 1.3 (1.2)
+     - top, release 1.3 (1.2)
+   * - outline
+     - 72.792 x 328.32 um, 23,899 um2 (73.818 x 330.48 um, 24,395 um2); 53.9% used (52.8%)
+     - 642.276 x 383.13 um, 246,075 um2 (649.998 x 384.48 um, 249,911 um2); channels 7.992 um (7.974); 104 bumps (104)
+   * - hold cells
+     - 1,150 (831): 25 on scan inputs (7), 918 on data pins (593), 198 before the SRAM pins (231)
+     - 1,817 (1,259) and one engine-reference pad: 3 on scan inputs (0), 1,808 on data pins (1,257), 1,583 of them on the header bits (1,044)
+   * - setup at SS, hold at FF
+     - +81.8 ps (+65.7), +1.5 ps (+3.1)
+     - +112.0 ps (+72.6), +4.3 ps (+6.1); flat with the shards +71.7 ps (+63.0), +4.7 ps (+3.5), and hold at SS +15.1 ps (+8.8)
+   * - core skew across the hierarchy
+     -
+     - 82.4 ps at SS (87.4), 63.8 ps at FF (58.9), limit 100 ps
+   * - power at the virus load, SS
+     - 29.79 mW (29.88): macros 20.45 (20.42), clock 2.12 (2.31), registers 4.19 (4.25), other logic 3.03 (2.90)
+     - own cells 16.39 mW (16.80): macro 1.11 (1.11), clock 2.52 (2.23), registers 4.72 (4.91), other logic 8.04 (8.54); 254.71 mW with the eight shards (255.86)
+   * - static drop at 1.25 times the virus power
+     - VDD 0.44% (0.57%), VSS 0.47% (0.59%), share 1.25%
+     - split-pin analysis VDD 1.06% (6.70 mV, ``rebuffer2818``) (1.38%), VSS 1.09% (6.84 mV, ``u_dispatch/rebuffer4692``) (1.27%), share 1.75%; sign-off's VSS 2.54% at the virus power (2.41%)
+   * - the engine's drop solved flat, 1.25 times the virus power
+     -
+     - VDD 1.08% (6.80 mV, ``rebuffer2818``) (1.39%), VSS 1.08% (6.83 mV, ``u_dispatch/rebuffer4692``) (1.32%), limit 3%
+   * - routed cells without and with taps
+     - 25,892 and 29,073 (25,555 and 28,760)
+     - 22,546 and 25,661 (22,224 and 25,309)
+   * - design area, cells and macros
+     - 12,887 um2 (12,879)
+     - 194,941 um2 with the shards (198,916)
+   * - global routing
+     - 49 tracks over after repair, 505 after the maze passes (193, 767), 51,078 in the first routes (49,537)
+     - 21 after repair (51), 127 after the maze passes (137), 482,355 in the first routes (516,920)
+   * - scan hops, flop to flop
+     - 16,595 um, 60 over 20 um (21,357 um, 147)
+     -
+
+The figures are from the project's own runs ``shard_signoff_7`` and ``top_signoff_9`` and their checks, on ``shard_route_16`` and ``top_route_20``, and the flow figures from those layouts. The fresh clone ``release_1_3_clone`` gave the same figures. Power and IR rest on SRAM views whose power is the specification's full-access figure, and the SRAM timing on typical-only views derated by 10%, so they are estimates.
+
+Open items
+~~~~~~~~~~
+
+These are in signoff/pending, each with its best figure:
+
+- ``rse_top:ir``, a tool item, tried again: the sign-off analysis joins each shard's supply pins to one current node at their middle and gives VSS 2.54% at the virus power against 1.4%. The engine solved flat and the top's split-pin analysis stand in (figures above).
+- ``shard_hold_cells``: 1,150 hold cells against 1,000, 777 of them from the repair on the global routes; four attempts (hold margins of 0 and -5 ps on the global routes, pads at the SRAM pins on the global and on the extracted routes) gained nothing or left SRAM pins short of hold. ``make targets-rse_shard`` fails on it, so ``make signoff`` ends with ``checks-rse_shard`` failed.
+- ``shard_power``: 29.79 mW against release 1.1's 29.59 mW, below release 1.2's 29.88 mW.
+- ``shard_overflow``: 49 tracks over after global routing's repair, all in the channel beside the GID macros of ways 1 and 3; detailed routing ends with no violation.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+See the README, section Known weaknesses. New in this release: the scan order has changed again; the top's engine-reference pad rests on a gap measured once (15 ps at SS) and must be measured again when either level changes; the shard's hold at FF is +1.5 ps.
+
+Not run
+~~~~~~~
+
+- A sign-off of the trial layouts; only their flow figures and, for some, sign-off's power were read (run record Shard outline of release 1.3).
+- Sign-off's DRC of the top with other seeds, as for releases 1.0 to 1.2.
+
 Release 1.2
 -----------
 

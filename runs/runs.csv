@@ -72,4 +72,5 @@ outline_t2,rse_top,6_final,73.7,0.0,6.0,70 tracks over capacity (486578 in the f
 outline_t3,rse_top,6_final,53.4,0.0,5.3,68 tracks over capacity (494701 in the first routes); 64 after repair,0,195051
 outline_t4,rse_top,6_final,88.6,0.0,6.2,76 tracks over capacity (488027 in the first routes); 29 after repair,not read,195179
 outline_t5,rse_top,6_final,80.0,0.0,5.7,104 tracks over capacity (489536 in the first routes); 77 after repair,0,194965
-top_route_20,rse_top,6_final,119.4,0.0,3.8,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
+outline_t6,rse_top,6_final,119.4,0.0,3.8,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
+top_route_20,rse_top,6_final,114.1,0.0,4.7,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941

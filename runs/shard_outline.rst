@@ -11,9 +11,9 @@ and why, and the figures before and after.
 Runs
 ----
 
-- ``shard_route_16`` and ``top_route_20``: the build of commit 97e2463 at
-  8 threads. The shard's routed DEF has the MD5 sum ``da7d757e...`` and the
-  top's ``c44ac156...``.
+- ``shard_route_16`` and ``top_route_20``: the build of commit 636b49d at
+  8 threads. The shard's routed DEF has the MD5 sum ``da7d757e...``, as at
+  commit 97e2463, and the top's ``db01c74f...``.
 - ``shard_signoff_7`` and ``top_signoff_9``: ``signoff run`` with
   ``--record`` on those layouts, and the project's own checks
   (``make checks-LEVEL``, ``make hold-census-LEVEL``).
@@ -151,6 +151,20 @@ registers' median arrival, so both delays add up at the top's registers,
 and the top's header bits, whose hold need grows with the insertion, took
 2.2 delay cells each: 2,095 hold cells. Both roots are now set
 (``CTS_ARGS``), and the top holds 1,817 (``top_route_20``).
+
+Flat hold at SS
+---------------
+
+On the top of ``outline_t6`` flat timing missed hold at SS by 5.8 ps on one
+path, ``desc_ready`` into ``u_outq/outstanding[2]``, which met hold by 9.2 ps
+at the top. The port budgets count from the register nearest the mean
+clock arrival: at the top that is ``u_maint/result_key[115]`` (466.8 ps at
+SS, early), and in the engine as a whole ``u_shard6/key_s4[30]`` (451.8 ps),
+since nine in ten of the engine's registers are the shards'. The top's
+repair on the extracted routes now holds each input-port path to its
+margin plus that gap (``ENGINE_HOLD_GAP``, 15 ps at SS; at FF flat hold had
+met by 4.7 ps): one delay cell on that path, and flat hold at SS is +15.1 ps
+on ``top_route_20``.
 
 Hold cells of the shard
 -----------------------
@@ -301,15 +315,46 @@ Top (on the shard of its time):
      - 80.0 / 5.7
      - 1,731
      - 26.6%
-   * - ``top_route_20``
+   * - ``outline_t6``
      - t5 on ``shard_route_16``, chains ending nearer the mean
      - 119.4 / 3.8
      - 1,817
+     - 24.6%
+   * - ``top_route_20``
+     - t6, input-port paths padded against the engine's reference
+     - 114.1 / 4.7
+     - 1,817 and one pad
      - 24.6%
 
 ``outline_t3`` met the hold-cell target but lost 35 ps of setup on the
 paths from the shards' outputs to ``u_merge`` and ``u_maint``, whose top
 logic came out 74 ps slower after its repair; it was dropped.
+
+New checks seen to fail
+-----------------------
+
+``make bump-check-rse_top`` compares ``[power.sources]`` of the sign-off
+configuration with what ``scripts/bump_sources.py`` gives for the routed
+top. On the new die the list is the same as before, since the bumps and the
+M9 straps both stand from the die's origin, and the check passes (104
+bumps, 420 VDD and 447 VSS feed points). It failed on two bad inputs: a copy
+of a routed top's DEF with the die cut to 382.32 um, and a copy of the
+configuration with one feed point taken out.
+
+.. code-block:: text
+
+   bump-sources: 91 bumps, 777 feed points on a 642.276 x 382.32 um die
+   bump-sources: FAIL the die holds 91 bumps, not 104
+   bump-sources: FAIL 46 VDD bumps, not 52
+   bump-sources: FAIL 45 VSS bumps, not 52
+   bump-sources: FAIL [power.sources] of signoff/rse_top.toml differs from the DEF's: 23 committed lines not generated, 1 generated lines not committed
+
+   bump-sources: FAIL [power.sources] of stale.toml differs from the DEF's: 1 committed lines not generated, 1 generated lines not committed
+
+The floorplan check now holds every M5 signal pin clear of the M5 straps'
+tracks. It passed on release 1.2's top (501 M5 pins clear of 244 straps) and
+failed on a copy of that top's DEF with the clock pin moved onto a strap
+(``FAIL 501 M5 pins clear of 244 M5 straps, not clk``).
 
 Before and after
 ----------------
