@@ -19,7 +19,10 @@ SCAN_MODELS_rse_top := tb/models/fakeram7_256x32.sv $(SCAN_MODELS_rse_shard)
 SCAN_CELLS = $(BUILD)/scan/cells/asap7_cells.v
 
 # Sources of the RTL checks: the design's list for the top, the synthesis list for the shard
-XCHECK_RTL_rse_top ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# (a changed copy of the sources names its own design file and folder)
+DESIGN_JSON ?= design.json
+SOURCE_ROOT ?= .
+XCHECK_RTL_rse_top ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_RTL_rse_shard ?= $(addprefix rtl/,$(shell sed -e 's/\#.*//' tools/rse_shard.f))
 XCHECK_MODELS_rse_shard := $(SCAN_MODELS_rse_shard) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_MODELS_rse_top := tb/models/fakeram7_256x32.sv $(XCHECK_MODELS_rse_shard)
@@ -54,7 +57,7 @@ $(addprefix scan-flush-,$(SIM_LEVELS)): scan-flush-%: scan-cells
 $(addprefix xcheck-,$(SIM_LEVELS)): xcheck-%:
 	@mkdir -p $(BUILD)/xcheck/$*
 	@$(call sim_run,$(BUILD)/xcheck/$*/xcheck.log,XCHECK PASS,$(poppy_sim) --top $*_xcheck_tb \
-		$(XCHECK_RTL_$*) $(XCHECK_MODELS_$*) tb/xcheck/$*_xcheck_tb.sv)
+		$(XCHECK_RTL_$*) $(XCHECK_MODELS_$*) $(SOURCE_ROOT)/tb/xcheck/$*_xcheck_tb.sv)
 
 # The top bench's virus run on a level's routed netlist: the shard's in the
 # top's RTL, or the top's with the shard's (VIRUS_ARGS adds plusargs, such as
@@ -63,8 +66,8 @@ VIRUS_ARGS ?=
 VIRUS_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rse_shard.json"))["bench"]["files"]))')
 VIRUS_FILES_rse_shard = rtl/rse_pkg.sv rtl/rse_hash_pkg.sv rtl/rse_clock_gate.sv $(SCAN_NETLIST_rse_shard) \
 	$(SCAN_MODELS_rse_top) $(SCAN_CELLS) $(VIRUS_BENCH)
-VIRUS_FILES_rse_top = rtl/rse_pkg.sv rtl/rse_hash_pkg.sv $(SCAN_NETLISTS_rse_top) \
-	$(SCAN_MODELS_rse_top) $(SCAN_CELLS) $(filter tb/%,$(VIRUS_BENCH))
+VIRUS_FILES_rse_top = $(SOURCE_ROOT)/rtl/rse_pkg.sv $(SOURCE_ROOT)/rtl/rse_hash_pkg.sv $(SCAN_NETLISTS_rse_top) \
+	$(SCAN_MODELS_rse_top) $(SCAN_CELLS) $(addprefix $(SOURCE_ROOT)/,$(filter tb/%,$(VIRUS_BENCH)))
 
 .PHONY: $(addprefix virus-netlist-,$(SIM_LEVELS))
 $(addprefix virus-netlist-,$(SIM_LEVELS)): virus-netlist-%: scan-cells
