@@ -1,7 +1,7 @@
 Barletta-RSE design review
 ==========================
 
-The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification. Rows D1 to D3 come from a reading of the plan of the shard's second outline (release 1.3) against the requirements, with a failing case worked for each.
+The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification. Rows D1 to D3 come from a reading of the plan of the shard's second outline (release 1.3) against the requirements, and rows E1 to E4 from a reading of the plan of the not-steered drop (release 1.4) against the requirements and the project's files, with a failing case worked for each.
 
 A finding is high where a requirement or target would be missed, medium where it would force a redesign later, and low where a check would let a fault through to a later stage.
 
@@ -159,5 +159,25 @@ A finding is high where a requirement or target would be missed, medium where it
      - low
      - The clock pin takes the first M5 track east of the middle that is clear of the straps, and the floorplan check fails on any M5 pin in a strap's track.
      - ``make check-floorplan-rse_top``
+   * - E1
+     - The change adds one scan flop to the chain of the ``miss_drop`` register. Chains 0 to 7 hold 6,588 flops each and do not invert, and the integration notes promise that lengths and sense hold from release to release. The new flop has only QN, so its chain would hold 6,589 flops and invert. A test program of release 1.3 compares ``scan_out[k]`` with the uninverted pattern one shift early and fails good silicon, while the scan flush, which traces length and sense from the netlist, still passes.
+     - high
+     - An inverter on the hop after the new flop keeps the chain's sense. The chain's new length stands in the integration notes, the release notes and the chain list of the hand-off views.
+     - ``make scan-flush-rse_top`` on the changed netlist, the chain list that ``make handoff`` prints, compared with the integration notes
+   * - E2
+     - A pending row covers only its own configuration's name, so the IR tool row of ``rse_top`` does not cover ``rse_top_not_steered_drop``. Sign-off of the changed top gives VSS 2.54% at ``u_shard6`` again and ends SIGNOFF FAIL with the cause unlisted.
+     - medium
+     - The tool row is listed again under the new name, with the changed top's figures and its own stand-in analyses (the split-pin and flat drops on the changed top).
+     - sign-off ir of the changed top, ``make checks-rse_top_not_steered_drop``
+   * - E3
+     - Without ``clock_tree`` in the frozen table's ``keep``, the new flop could hang on another leaf, or a leaf buffer be upsized, with every kept item and cell goal passing; only the top's 4.3 ps of hold margin would notice.
+     - medium
+     - ``clock_tree`` is kept, with the new flop alone under ``except`` and its reason, and the resized cells are bounded by a goal.
+     - sign-off frozen and goals of the changed top
+   * - E4
+     - Synthesis and the equivalence check read ``rtl/`` and ``constraints/`` relative to their own folder, and the sign-off configuration takes ``design.json`` from the project's root. A patched copy of ``rtl/`` alone leaves synthesis, bench, coverage and mutants on release 1.3's RTL, and equivalence then fails on the drop register, ``csr_rdata[1:0]`` and the new flop.
+     - high
+     - make copies every source that these read (``rtl/``, ``tb/``, ``tests/``, ``tools/``, ``constraints/``, ``design.json``) to ``build/eco/not_steered_drop/``, applies both patches there and runs the copy's own scripts. The copy's ``design.json`` names the copy's files.
+     - ``make eco-not_steered_drop`` from a clean checkout, sign-off equiv and rtl of the changed top, ``make eco-equivalence-not_steered_drop``
 
 The first review also checked these points, which held: the select hash's block property for the bulk reload, fixed latency giving in-order results and a one-hot merge, the 20-entry queue against the credit, the 64-bit word layout, the stage timing of the SRAM read with its compare and of the rule-table read, and the IR split adding up to 3% at 1.25 times virus power.

@@ -213,7 +213,7 @@ Latency is counted from the cycle in which a header is transferred to the first 
      - 0
    * - not steered
      - the header has no supported form
-     - 0
+     - MISS_ACTION drop_not_steered (revision 2); 0 (revision 1)
      - 0
      - MISS_ACTION vport
      - 0
@@ -570,8 +570,8 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
    * - 0x0000
      - ID
      - RO
-     - 0x52534501
-     - engine identity
+     - 0x5253450n
+     - engine identity: [31:8] 0x525345; [7:0] revision, 1 for release 1.3's top, 2 for the top with the not-steered drop (release 1.4)
    * - 0x0004
      - PORT_STATUS
      - RO
@@ -586,7 +586,7 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
      - MISS_ACTION
      - RW
      - 0
-     - [11:0] vport for headers that miss or are not steered; [12] drop on a miss or parity error
+     - [11:0] vport for headers that miss or are not steered; [12] drop on a miss or parity error; [13] drop_not_steered: drop every header that is not steered (revision 2; in revision 1 the bit is ignored and reads 0)
    * - 0x0110 to 0x0120
      - KEY0 to KEY4
      - RW
@@ -747,7 +747,7 @@ Ordering
    * - a rule write and lookups
      - the write takes an empty slot of the header pipeline: headers transferred before that slot use the old rule and headers after it the new one; every header transferred after the write's ``csr_ack`` uses the new rule
    * - a MISS_ACTION write and lookups
-     - the new value applies from a header near the write; every header transferred after the write's ``csr_ack`` uses it
+     - the new value of every field, drop_not_steered included, applies from a header near the write; every header transferred after the write's ``csr_ack`` uses it
    * - a register access and a core reset
      - refused with ``csr_err`` while the core is in reset, and until the core's side of the crossing is re-armed after it
    * - a register access and a management reset
