@@ -113,6 +113,15 @@ STEPS = [
     ("6_views", None, ["CORNERS"], []),
 ]
 
+# A functional ECO starts from a routed database, changes it in one step
+# (netlists of the start and of the changed RTL, the patch between them, and
+# its placement and routing) and ends as the flow does
+ECO_STEP = ("6_0_eco", None,
+            ["ECO_START", "ECO_START_SDC", "ECO_NETLIST", "ECO_PREFIX", "ECO_ANCHORS",
+             "ROUTE_HOLD_MARGIN", "FILL_CELLS", "RCX_RULES"],
+            ["6_1_fill.odb", "6_1_fill.sdc", "5_route.sdc"])
+ECO_ENDS = ["6_report", "6_gds", "6_views"]
+
 # Make targets of the steps that are not named after their outputs
 TARGETS = {
     "6_1_fill": ["do-6_1_fill", "do-6_1_fill.sdc"],
@@ -195,6 +204,31 @@ def run(command):
     return subprocess.run(command).returncode == 0
 
 
+def eco(orfs, values, scripts):
+    """Netlists of the start and of the change, the patch, and its layout."""
+    netlist_tcl, patch_py, apply_tcl = scripts
+    objects = values["OBJECTS_DIR"]
+    reports = values["REPORTS_DIR"]
+    os.makedirs(objects, exist_ok=True)
+    os.makedirs(reports, exist_ok=True)
+    start = os.path.join(objects, "eco_start.tsv")
+    change = os.path.join(objects, "eco_change.tsv")
+    patch = os.path.join(objects, "eco_patch.tcl")
+    if not (run(orfs + ["run", "RUN_SCRIPT=" + netlist_tcl, "RUN_LOG_NAME_STEM=6_0_eco_start",
+                        "ECO_DUMP_ODB=" + values["ECO_START"], "ECO_DUMP_FILE=" + start])
+            and run(orfs + ["run", "RUN_SCRIPT=" + netlist_tcl, "RUN_LOG_NAME_STEM=6_0_eco_change",
+                            "ECO_DUMP_VERILOG=" + values["ECO_NETLIST"], "ECO_DUMP_FILE=" + change])):
+        return False
+    command = [sys.executable, patch_py, "--old", start, "--new", change,
+               "--liberty", os.path.join(values["PLATFORM_DIR"], "lib", "NLDM"),
+               "--prefix", values["ECO_PREFIX"], "--patch", patch,
+               "--report", os.path.join(reports, "eco_patch.rpt"), "--threads", values["NUM_CORES"]]
+    for anchor in values["ECO_ANCHORS"].split():
+        command += ["--anchor", anchor]
+    return run(command) and run(orfs + ["run", "RUN_SCRIPT=" + apply_tcl, "RUN_LOG_NAME_STEM=6_0_eco",
+                                        "ECO_PATCH=" + patch])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--until", required=True, help="last step to reach")
@@ -202,20 +236,26 @@ def main():
                         help="constraint check, run after the netlist is read")
     parser.add_argument("--views-script",
                         help="block views of the placed design, one corner a session")
+    parser.add_argument("--eco", nargs=3, metavar=("NETLIST_TCL", "PATCH_PY", "APPLY_TCL"),
+                        help="run a functional ECO on a routed database with these scripts")
     parser.add_argument("orfs", nargs=argparse.REMAINDER,
                         help="the flow's make command and its arguments")
     args = parser.parse_args()
     orfs = [word for word in args.orfs if word != "--"]
 
-    names = sorted(set(COMMON + [n for step in STEPS for n in step[2]]
-                       + ["RESULTS_DIR", "SCRIPTS_DIR", "WORK_HOME"]))
+    steps = STEPS
+    if args.eco:
+        steps = [ECO_STEP] + [step for step in STEPS if step[0] in ECO_ENDS]
+    names = sorted(set(COMMON + [n for step in steps for n in step[2]]
+                       + ["RESULTS_DIR", "SCRIPTS_DIR", "WORK_HOME", "OBJECTS_DIR", "REPORTS_DIR",
+                          "PLATFORM_DIR", "NUM_CORES"]))
     values = settings(orfs, names)
     results = values["RESULTS_DIR"]
     stamps = os.path.join(values["WORK_HOME"], "stamps")
     os.makedirs(results, exist_ok=True)
     os.makedirs(stamps, exist_ok=True)
 
-    step_names = [step[0] for step in STEPS]
+    step_names = [step[0] for step in steps]
     if args.until not in step_names:
         sys.exit(f"flow: no step {args.until}")
     last = step_names.index(args.until)
@@ -223,7 +263,7 @@ def main():
     key = step_key("", COMMON, values,
                    [os.path.join(values["SCRIPTS_DIR"], s) for s in SHARED_SCRIPTS])
     redo = False
-    for step, script, step_settings, outputs in STEPS[:last + 1]:
+    for step, script, step_settings, outputs in steps[:last + 1]:
         scripts = []
         if script:
             scripts.append(os.path.join(values["SCRIPTS_DIR"], script + ".tcl"))
@@ -231,6 +271,8 @@ def main():
             scripts.append(os.path.join(values["SCRIPTS_DIR"], "macro_place_util.tcl"))
         if step == "1_check":
             scripts.append(args.check_script)
+        if step == "6_0_eco":
+            scripts += args.eco
         if step in ("3_views", "6_views"):
             if not args.views_script:
                 sys.exit("flow: no script for the block views")
@@ -263,6 +305,8 @@ def main():
                         shutil.copyfileobj(netlist, merged)
             shutil.copyfile(values["SDC_FILE"], os.path.join(results, "1_2_yosys.sdc"))
             ok = run(orfs + ["do-1_synth"])
+        elif step == "6_0_eco":
+            ok = eco(orfs, values, args.eco)
         elif step == "1_check":
             ok = run(orfs + ["run", "RUN_SCRIPT=" + args.check_script,
                              "RUN_LOG_NAME_STEM=1_check"])

@@ -3,9 +3,14 @@
 HANDOFF := $(abspath $(BUILD))/handoff
 HANDOFF_LEVELS := rse_shard rse_top
 
+# Length and sense of every chain, as the integration notes give them
+HANDOFF_CHAINS_rse_shard ?= 0:1515:inverting 1-3:1516:plain
+HANDOFF_CHAINS_rse_top ?= 0-7:6588:plain 8:91:inverting
+HANDOFF_CHAINS_rse_top_not_steered_drop ?= 0-2,4-7:6588:plain 3:6589:plain 8:91:inverting
+
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) $(foreach name,$(ECO_NAMES),handoff-rse_top_$(name))
 
 # Collect the views of the routed level, write the constraints of each mode
 # and list the order of every scan chain
@@ -18,5 +23,6 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: scan-cells
 	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl \
 		RUN_LOG_NAME_STEM=handoff_sdc HANDOFF_DIR=$(HANDOFF)/$* PROJECT_CONSTRAINTS=$(CURDIR)/constraints
 	$(PYTHON) scripts/scan_chains.py --top $* --cells $(SCAN_CELLS) --json $(HANDOFF)/$*/scan_chains.json \
+		$(addprefix --expect ,$(HANDOFF_CHAINS_$*)) \
 		$(call flow_results,$*)/final/$*.v $(if $(filter rse_top,$*),$(call flow_results,rse_shard)/final/rse_shard.v)
 	@echo "hand-off: views of $* in $(HANDOFF)/$*"

@@ -18,7 +18,7 @@ POWER_LEVELS := rse_shard rse_top
 sram-power:
 	$(PYTHON) scripts/scale_sram_power.py --out $(BUILD)/sram_power
 
-# Print the top's bump feed points for [power.sources] in signoff/rse_top.toml
+# Print the top's bump feed points for [power.sources] in signoff/rse_top.common.toml
 bump-sources:
 	$(PYTHON) scripts/bump_sources.py $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def)
 
@@ -26,7 +26,7 @@ bump-sources:
 # every bump of both rails on the die
 bump-check-rse_top:
 	$(PYTHON) scripts/bump_sources.py $(or $(TOP_DEF),$(BUILD)/rse_top/flow/final.def) \
-		--check $(or $(BUMP_CONFIG),signoff/rse_top.toml)
+		--check $(or $(BUMP_CONFIG),signoff/rse_top.common.toml)
 
 # IR maps of each rail at 1.25 times the virus power, from a sign-off run
 # with the ir check (IR_DIR names another run's ir folder)
@@ -82,7 +82,7 @@ ir-spread-rse_top:
 		--block rse_shard=$(or $(SHARD_LEF),$(BUILD)/rse_shard/flow/results/asap7/rse_shard/base/final/rse_shard.lef) \
 		--block-power rse_shard=$(SIGNOFF_OUT)/rse_shard/report.json \
 		--power $(SIGNOFF_OUT)/rse_top/power/instances.tsv \
-		--config signoff/rse_top.toml --limits signoff/rse_top.limits.toml \
+		--config signoff/rse_top.common.toml --limits signoff/rse_top.limits.toml \
 		--out $(SPREAD_OUT) --openroad $(OPENROAD) $(SPREAD_ARGS)
 	$(PYTHON) scripts/ir_map.py $(SPREAD_OUT) --level rse_top --solved-at 1.25 --supply 0.63 --out $(SPREAD_OUT)/ir_map
 
@@ -101,7 +101,7 @@ ir-flat-rse_top:
 		--lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 		$(foreach lef,$(wildcard $(ASAP7_LEF)/asap7sc7p5t_*.lef),--lef $(lef)) \
 		$(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram_256x64,--lef $(ASAP7_LEF)/$(macro).lef) \
-		--config signoff/rse_top.toml $(FLAT_LIMITS) \
+		--config signoff/rse_top.common.toml $(FLAT_LIMITS) \
 		--out $(FLAT_OUT) --openroad $(OPENROAD) $(FLAT_ARGS)
 	$(PYTHON) scripts/ir_map.py $(FLAT_OUT) --level rse_engine --solved-at 1.25 --supply 0.63 $(FLAT_LIMITS) \
 		--cells $(FLAT_OUT)/cells.tsv --out $(FLAT_OUT)/ir_map --caption

@@ -332,6 +332,8 @@ def main():
     parser.add_argument("--cells", required=True, type=Path, help="cell models, for the pin directions")
     parser.add_argument("--json", type=Path)
     parser.add_argument("--svh", type=Path)
+    parser.add_argument("--expect", action="append", default=[], metavar="CHAINS:LENGTH:SENSE",
+                        help="chains (such as 0-2,4) that must hold LENGTH flops and be 'plain' or 'inverting'")
     parser.add_argument("netlists", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -404,6 +406,30 @@ def main():
     for clock, lengths in by_clock.items():
         if max(lengths) - min(lengths) > 1:
             problems.append(f"the chains on {clock} hold {min(lengths)} to {max(lengths)} flops, not within one")
+
+    # lengths and sense as the integration notes give them
+    for expectation in args.expect:
+        try:
+            indexes, length, sense = expectation.split(":")
+            wanted = set()
+            for part in indexes.split(","):
+                first, _, last = part.partition("-")
+                wanted.update(range(int(first), int(last or first) + 1))
+            length = int(length)
+        except ValueError:
+            sys.exit(f"scan chains: cannot read --expect {expectation}")
+        if sense not in ("plain", "inverting"):
+            sys.exit(f"scan chains: sense {sense} is neither plain nor inverting")
+        found = {chain["index"]: chain for chain in chains}
+        for index in sorted(wanted):
+            chain = found.get(index)
+            if chain is None:
+                problems.append(f"chain {index} is expected and missing")
+            elif chain["length"] != length or chain["inverted"] != (sense == "inverting"):
+                problems.append(f"chain {index} holds {chain['length']} flops, "
+                                f"{'inverting' if chain['inverted'] else 'plain'}, "
+                                f"where {length} flops, {sense}, are expected")
+        print(f"scan chains: expected {len(wanted)} chains of {length} flops, {sense}")
 
     if args.json:
         args.json.parent.mkdir(parents=True, exist_ok=True)
