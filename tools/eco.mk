@@ -24,7 +24,7 @@ eco_checks = $(MAKE) --no-print-directory BUILD=$(call eco_engine,$(1)) \
 define eco_change
 
 .PHONY: eco-copy-$(1) eco-synth-$(1) eco-$(1) eco-equivalence-$(1) signoff-rse_top_$(1) \
-	checks-rse_top_$(1) handoff-rse_top_$(1) picture-eco-$(1)
+	checks-rse_top_$(1) handoff-rse_top_$(1) picture-eco-$(1) timing-eco-$(1)
 
 # Copy the sources and apply the change's patches
 eco-copy-$(1):
@@ -74,6 +74,20 @@ checks-rse_top_$(1): eco-$(1)
 	$(MAKE) --no-print-directory eco-equivalence-$(1) || status=1; \
 	$(call eco_checks,$(1)) -k checks-rse_top || status=1; \
 	exit $$$$status
+
+# Timing of the changed endpoints in the start and in the changed top
+timing-eco-$(1):
+	$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_start \
+		ECO_TIMING_ODB=$(abspath $(BUILD))/rse_top/flow/results/asap7/rse_top/base/6_final.odb \
+		ECO_TIMING_SDC=$(abspath $(BUILD))/rse_top/flow/results/asap7/rse_top/base/6_final.sdc \
+		ECO_TIMING_SPEF=$(abspath $(BUILD))/rse_top/flow/results/asap7/rse_top/base/6_final.spef \
+		ECO_TIMING_REPORT=$(call eco_flow,$(1))/reports/asap7/rse_top/base/eco_timing_start.rpt
+	$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_final \
+		ECO_TIMING_ODB=$(call eco_results,$(1))/6_final.odb ECO_TIMING_SDC=$(call eco_results,$(1))/6_final.sdc \
+		ECO_TIMING_SPEF=$(call eco_results,$(1))/6_final.spef \
+		ECO_TIMING_REPORT=$(call eco_flow,$(1))/reports/asap7/rse_top/base/eco_timing_final.rpt
+	paste -d ' ' $(call eco_flow,$(1))/reports/asap7/rse_top/base/eco_timing_start.rpt \
+		$(call eco_flow,$(1))/reports/asap7/rse_top/base/eco_timing_final.rpt
 
 # Picture of the new cells and their nets in the routed top
 picture-eco-$(1):
