@@ -58,11 +58,12 @@ eco-$(1): eco-synth-$(1) final-rse_top
 	ln -sfn $(abspath $(SIGNOFF_OUT))/rse_shard $(call eco_engine,$(1))/signoff/rse_shard
 	ln -sfn $(abspath $(SIGNOFF_OUT))/rse_top_$(1) $(call eco_engine,$(1))/signoff/rse_top
 
-# Prove the changed netlist, scan stitched, equal to the patched RTL
+# Prove the changed netlist, scan stitched, equal to the patched RTL, with
+# the synthesis of the copy that the change was made from as its hints
 eco-equivalence-$(1): eco-$(1)
 	$(MAKE) --no-print-directory -C $(call eco_dir,$(1)) -f tools/synth.mk equivalence-rse_top \
-		BUILD=$(abspath $(call eco_dir,$(1)))/build EQCHECK_NETLIST_rse_top=$(call eco_flow,$(1))/final.v \
-		EQCHECK_SCAN=1 THREADS=$(THREADS)
+		BUILD=$(abspath $(call eco_dir,$(1)))/build SHARD_LIB=$(abspath $(SHARD_LIB)) \
+		EQCHECK_NETLIST_rse_top=$(call eco_flow,$(1))/final.v EQCHECK_SCAN=1 THREADS=$(THREADS)
 
 # The whole sign-off of the changed top, after the shard's own
 signoff-rse_top_$(1): sram-power eco-$(1) $(SIGNOFF_OUT)/rse_shard/report.json
