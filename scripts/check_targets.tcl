@@ -145,13 +145,15 @@ if {$design eq "rse_top"} {
 }
 
 # Hold cells: the repairs' and the paddings' delay cells and buffers, known
-# by their instance names (hold*). Release 1.2 set the limits at 1,000 a
-# shard and 2,000 at the top, from release 1.1's 2,697 and 5,553.
+# by their instance names (hold*, the top's engine-reference pads
+# engine_hold_pad_N and an ECO's pads PREFIX_hold_N). Release 1.2 set the
+# limits at 1,000 a shard and 2,000 at the top, from release 1.1's 2,697
+# and 5,553.
 set hold_limit [dict get {rse_shard 1000 rse_top 2000} $design]
 set hold_cells 0
 set hold_masters [dict create]
 foreach inst $cells {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^hold|_hold_(pad_)?[0-9]+$} [$inst getName]]} {
     incr hold_cells
     dict incr hold_masters [[$inst getMaster] getName]
   }
