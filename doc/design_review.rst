@@ -1,7 +1,7 @@
 Barletta-RSE design review
 ==========================
 
-The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, reviewers who had no part in the plan were given only the requirements and the plan, worked concrete cases through it by hand and reported only faults that they could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification. Rows D1 to D3 come from a reading of the plan of the shard's second outline (release 1.3) against the requirements, and rows E1 to E4 from a reading of the plan of the not-steered drop (release 1.4) against the requirements and the project's files, with a failing case worked for each.
+The plan was reviewed before any design work, once as first written (R1 to R17) and again after its fixes (S1 to S6). Each time, the review that had no part in writing the plan read it against the requirements alone, worked concrete cases through it by hand and reported only faults that it could show. Nothing was simulated. Rows A1 to A3 come from the derivations and the timing of the Barletta-RSE specification. Rows D1 to D3 come from a reading of the plan of the shard's second outline (release 1.3) against the requirements, and rows E1 to E4 from a reading of the plan of the not-steered drop (release 1.4) against the requirements and the project's files, with a failing case worked for each.
 
 A finding is high where a requirement or target would be missed, medium where it would force a redesign later, and low where a check would let a fault through to a later stage.
 

@@ -230,6 +230,48 @@ The shard's figures are from its sign-off (``shard_signoff_7``) and ``make ir-ma
 
 The maps of both rails of both levels, and of the block solved flat, are in doc/images (``LEVEL_RAIL_ir.png``, with ``rse_engine`` for the block): blue is no drop and red the level's share, or 3% for the block, white above it, grey no cell, and the worst instance is crossed.
 
+Release 1.4: the not-steered drop
+---------------------------------
+
+Release 1.4's block is release 1.3's with one function added as an ECO on its routed layout: while MISS_ACTION bit 13 is set, every header that is not steered gets ``drop`` in its descriptor (Barletta-RSE interface, sections Registers and Descriptor link). Its views are in ``build/handoff/rse_top_not_steered_drop/rse_top`` after ``make handoff``. The block keeps its name, ``rse_top``, so software tells the two apart by ID.
+
+.. list-table:: What the integrator sees change
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - ID (0x0000)
+     - 0x52534501
+     - 0x52534502
+   * - MISS_ACTION bit 13
+     - ignored, reads 0
+     - drop_not_steered, reset 0, read back as written
+   * - descriptor of a header that is not steered
+     - ``drop`` 0
+     - ``drop`` as MISS_ACTION bit 13; every other field as before, and DROPS counts it
+   * - scan chain 3
+     - 6,588 flops, not inverting
+     - 6,589 flops, not inverting; the new flop follows ``u_maint/miss_drop`` in the chain
+   * - scan chains 0 to 2, 4 to 8
+     - 6,588 flops each (chain 8: 91, inverting)
+     - unchanged
+   * - GDS, netlist, SPEF, ``scan_chains.json``
+     -
+     - written again: 12 cells added, 47 nets routed again; in ``scan_chains.json`` only chain 3 changes, by the new flop at place 6,326 after ``u_maint/miss_drop``
+   * - Liberty views at SS, TT and FF
+     -
+     - written again from the changed layout: the same cell, pins, timing arcs and their types and senses, with new figures
+   * - LEF abstract, SDC of the ``func`` and ``shift`` modes
+     -
+     - the same files, byte for byte
+   * - pins, outline, power grid, bumps, shard views, clocks and port budgets
+     -
+     - unchanged
+
+Software that sets MISS_ACTION must write bit 13 as 0 to keep release 1.3's behaviour, and software that reads MISS_ACTION back sees bit 13 as written. The test program takes chain 3's new length and order from ``scan_chains.json`` of release 1.4; the other chains' order is release 1.3's. The comparison of the two hand-offs is from ``make handoff`` on ``top_route_20`` and ``top_eco_1``.
+
 Software after a reset
 ----------------------
 

@@ -74,3 +74,4 @@ outline_t4,rse_top,6_final,88.6,0.0,6.2,76 tracks over capacity (488027 in the f
 outline_t5,rse_top,6_final,80.0,0.0,5.7,104 tracks over capacity (489536 in the first routes); 77 after repair,0,194965
 outline_t6,rse_top,6_final,119.4,0.0,3.8,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
 top_route_20,rse_top,6_final,114.1,0.0,4.7,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
+top_eco_1,rse_top_not_steered_drop,6_final,114.0,0.0,4.7,incremental: 37 nets routed again; no overflow,0,194943
