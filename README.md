@@ -6,11 +6,11 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Release 1.3 is commit 193c1d1, released as not signed off; its notes, and those of releases 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9), all also not signed off, are in doc/release.rst. It sizes the shard's outline again for the specification's 54% utilization on the routed area of release 1.2 and places the top around it, on the same RTL, constraints and testbenches (run record Shard outline of release 1.3): the shard is 72.792 um by 328.32 um (23,899 um2) and its routed cells and macros fill 53.9% of it, and the die is 642.276 um by 383.13 um (246,075 um2, 3,836 um2 less), tall enough for all 104 bumps. It also removes the causes of release 1.2's scan-hop and fence-edge congestion and of its setup loss before repair. `make signoff` in a fresh clone of the release commit (`release_1_3_clone`, run record Release 1.3 sign-off) rebuilt both levels byte for byte and gave SIGNOFF PASS for the shard and SIGNOFF OPEN for the top; every own check of both levels passed but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2.
+Release 1.4 is released as not signed off. It adds one function to the top, the drop of headers that are not steered (MISS_ACTION bit 13, ID revision 2), as a functional ECO on release 1.3's routed top: release 1.3's RTL, testbenches and scripts stay as they were, make rebuilds release 1.3's routed top byte for byte, applies the change's patches (eco/not_steered_drop) to a copy of the sources, and grafts the changed registers' inputs onto the rebuilt top with 12 new cells, no cell moved, removed or resized (run record Not-steered drop: a functional ECO on release 1.3's routed top). The shard does not change. Release 1.3 (commit 193c1d1) stays buildable from the same commit, with its own configuration and `make signoff-rse_top`. Releases 1.3, 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst. The shard's sign-off gives SIGNOFF PASS and both tops' SIGNOFF OPEN, on the IR tool item alone (`shard_signoff_8`, `top_signoff_10`, `top_eco_signoff_2`); every own check passes but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2. The fresh-clone run of the release is recorded in the release notes.
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries, reloads a range in every shard that writes all four ways, and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard (`shard_route_16`) is signed off: SIGNOFF PASS (`shard_signoff_7`), with setup +81.8 ps at SS and hold +1.5 ps at FF. On the top (`top_route_20`) every sign-off check but one passes (`top_signoff_9`: setup +112.0 ps, hold +4.3 ps), and so do flat timing at SS and FF in both modes (setup +71.7 ps, hold +4.7 ps at FF and +15.1 ps at SS), core skew across the hierarchy (82.4 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat.
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries, reloads a range in every shard that writes all four ways, and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard (`shard_route_16`) is signed off: SIGNOFF PASS (`shard_signoff_7`), with setup +81.8 ps at SS and hold +1.5 ps at FF. On the top (`top_route_20`) every sign-off check but one passes (`top_signoff_9`: setup +112.0 ps, hold +4.3 ps), and so do flat timing at SS and FF in both modes (setup +71.7 ps, hold +4.7 ps at FF and +15.1 ps at SS), core skew across the hierarchy (82.4 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat. Release 1.4's changed top (`top_eco_1`, the ECO on the rebuilt `top_route_20`) keeps release 1.3's ports, pins, outline, placement and clock tree but for the new register (sign-off `frozen`; 12 cells added, none removed, moved or resized), passes every sign-off check but the same one (`top_eco_signoff_2`: setup +112.0 ps, hold +4.4 ps) and every own check (`top_eco_checks_2`): the proof of its netlist against the patched RTL, flat timing (setup +71.7 ps, hold +4.7 ps at FF and +15.4 ps at SS), core skew (82.4 ps at SS), the scan flush with chain 3 one flop longer and still not inverting, the four-state reset check, the split-pin and flat drop, the DRC strip and the bump feed points.
 
-Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN (28 passed; open: ir) on the static IR drop of VSS, 2.54% at the virus power against 1.4% (`top_signoff_9`). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending; it was tried again in this release and gave the same result. The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops 1.08% (6.80 mV, `rebuffer2818`) on VDD and 1.08% (6.83 mV, `u_dispatch/rebuffer4692`) on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.06% (6.70 mV, `rebuffer2818`) and 1.09% (6.84 mV, `u_dispatch/rebuffer4692`), within 1.75%. Three targets are missed and listed in signoff/pending: the shard holds 1,150 hold cells against at most 1,000 (`shard_hold_cells`, four attempts), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 49 tracks after repair (`shard_overflow`; detailed routing ends clean).
+Open: neither top is signed off, so the design is not signed off. The sign-off of each ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.54% at the virus power against 1.4% (`top_signoff_9` for release 1.3's top, `top_eco_signoff_2` for the changed top). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending, once for each top (`rse_top:ir`, `rse_top_not_steered_drop:ir`); it was tried again in this release and gave the same result. The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops 1.08% (6.80 mV, `rebuffer2818`) on VDD and 1.08% (6.83 mV, `u_dispatch/rebuffer4692`) on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.06% (6.70 mV, `rebuffer2818`) and 1.09% (6.84 mV, `u_dispatch/rebuffer4692`), within 1.75%; the changed top gives the same figures (`top_eco_checks_2`). Three targets are missed and listed in signoff/pending: the shard holds 1,150 hold cells against at most 1,000 (`shard_hold_cells`, four attempts), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 49 tracks after repair (`shard_overflow`; detailed routing ends clean).
 
 ## Targets and results
 
@@ -45,13 +45,34 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | coverage | 90% of lines and branches | shard 99.8% and 99.7%, top 99.9% and 99.8% | sign-off of both levels | met |
 | mutants | 85% of 30, 70% of 20 in control | shard 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off of both levels | met |
 
+### The changed top of release 1.4
+
+The changed top is release 1.3's routed top with the not-steered drop grafted on by `make eco-not_steered_drop` (`top_eco_1`, routed DEF MD5 83fc5a31, run record Not-steered drop: a functional ECO on release 1.3's routed top). `top_eco_signoff_2` is its sign-off with `--record` (`signoff/rse_top_not_steered_drop.toml`), and `top_eco_checks_2` the project's own checks of it (`make checks-rse_top_not_steered_drop`). Its targets are those of release 1.3's top, with the ECO's own goals.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| the ECO's goals | cells removed 0, moved 0, added at most 30, resized at most 10; ports, pins, pin order, outline, placement and clock tree kept but for the new register | added 12, removed 0, moved 0, resized 0; nets rerouted 47 (recorded); every kept item passes | sign-off `frozen` in `top_eco_signoff_2` | met |
+| setup at SS, hold at FF and SS | within 5 ps of release 1.3's or better (+112.0 ps in sign-off, +71.7 ps flat); hold met, both modes | sign-off setup +112.0 ps, hold +4.4 ps; flat setup +71.7 ps, hold +4.7 ps at FF and +15.4 ps at SS (release 1.3: +15.1 ps) | `top_eco_signoff_2`, `make flat-timing` in `top_eco_checks_2` | met |
+| skew across the hierarchy | 100 ps | 82.4 ps at SS, 63.8 ps at FF, over 52,774 clock pins | `make flat-skew` in `top_eco_checks_2` | met |
+| equivalence | the changed netlist equal to the patched RTL | sign-off equiv and rtl pass; the project's proof, scan stitched: EQUIVALENT | `top_eco_signoff_2`, `make eco-equivalence-not_steered_drop` | met |
+| bench, coverage, mutants on the patched RTL | every run; 90% of lines and branches; 85% of 30, 70% of 20 in control | 15 of 15 bench items, with the new run `+test=not_steered_drop`; coverage 99.9% of lines and 99.8% of branches; mutants 30 of 30, and 20 of 20 in control | `top_eco_signoff_2` | met |
+| scan chains | every chain flushed; the changed chain one flop longer, of the same sense | 9 chains flushed; chain 3 6,589 flops, not inverting; 0 to 2 and 4 to 7 6,588, not inverting; 8 91, inverting | `make scan-flush-rse_top` on the changed netlist, the hand-off's chain list | met |
+| four-state reset check | the control outputs known after reset | XCHECK PASS | `make xcheck-rse_top` on the changed netlist | met |
+| static IR drop | top's share 1.75% and the engine's 3% per rail at 1.25 times the virus power | split-pin VDD 1.06% (`rebuffer2818`), VSS 1.09% (`u_dispatch/rebuffer4692`); flat VDD 1.08% (6.80 mV, `rebuffer2818`), VSS 1.08% (6.83 mV, `u_dispatch/rebuffer4692`); sign-off VSS 2.54% at the virus power | `top_eco_checks_2`, `top_eco_signoff_2` | own analyses met; sign-off fails, a tool item in signoff/pending |
+| hold cells | at most 2,000, every hold cell counted | 1,818, `engine_hold_pad_0` among them (release 1.3's top counts 1,818 the same way) | `make targets-rse_top` | met |
+| SLVT share, layers | at most 28%; M1 to M7 | 24.6% (5,549 of 22,558); within M1 to M7 | `make targets-rse_top`, sign-off routing check | met |
+| DRC strip, bumps | no cut spacing marker; 104 bumps fed as committed | no marker; 104 bumps, 420 VDD and 447 VSS feed points | `make drc-strip-rse_top`, `make bump-check-rse_top` | met |
+| power virus on the changed netlist | as release 1.3's | every header a hit, every macro in 100% of the window; lowest share of a way's read data bits toggling a cycle 31.8, 31.6, 32.1 and 27.7% in ways 0 to 3 (at least 25%) | `make virus-netlist-rse_top` in `top_eco_checks_2` | met in simulation |
+| power at the virus window | the top's own cells at most 16.5 mW | own cells 16.40 mW; engine 254.71 mW | `make power-groups-rse_top` on `top_eco_signoff_2` | met |
+| throughput, latency | 1 header per clock, at most 18 cycles | 1000 headers per 1000 cycles, 17 cycles | the patched `rse_tb` in `top_eco_signoff_2` | met in simulation |
+
 ## Known weaknesses
 
 - The shard holds 1,150 hold cells, above the 1,000 of the target, so `make targets-rse_shard` and `make signoff` fail (signoff/pending, `shard_hold_cells`). The repair on the global routes adds 777 of them, and its estimate reads many ends shorter than the extracted routes do; lowering its margin left SRAM write-data pins short of hold, which the pad on the extracted routes does not reach.
 - The shard's global route ends 49 tracks over the adjusted capacity of M3 and M5 in the channel beside the GID macros of ways 1 and 3 (signoff/pending, `shard_overflow`); the router's count moves by about 30 tracks from trial to trial of one placement. Detailed routing ends with no violation.
 - The shard draws 29.79 mW at the virus window, 0.7% above release 1.1's 29.59 mW (signoff/pending, `shard_power`); a power recovery after the last setup repair did nothing inside the flow's step, for a reason not found.
 - The shard's hold at FF is +1.5 ps in sign-off, its lowest so far.
-- The top's repair on the extracted routes pads input-port paths against the engine's port reference by a gap measured once on flat timing (`ENGINE_HOLD_GAP`, 15 ps at SS); it must be measured again when either level changes. Its one delay cell is named `engine_hold_pad_0` and is not in the hold count of `make targets-rse_top`.
+- The top's repair on the extracted routes pads input-port paths against the engine's port reference by a gap measured once on flat timing (`ENGINE_HOLD_GAP`, 15 ps at SS); it must be measured again when either level changes. Its one delay cell is named `engine_hold_pad_0`, which `make targets-rse_top` counts among the hold cells since release 1.4.
 - The scan chains are ordered by the clock tree since release 1.2, and release 1.3 walks the tree by distance, so each release's chain order differs; a test program must take the order of the release it tests (integration notes, section Test).
 - The tree builder sizes each level's root by the outline, so the roots are set in the settings; a new outline must check them again (run record Shard outline of release 1.3).
 - The sign-off command's IR analysis of the top joins each supply pin shape of a shard to the shard's one current node at the shape's middle, so each shard's current enters the top at mid-height of its M7 pins, and the VSS pin middles lie between the M8 VSS straps. Its VSS figure (2.54% at the virus power) is therefore the solver's placement of the current (run record Top IR drop: where the shards' current enters the grid). A top sign-off started while the shard's own run is still going, or beside a shard run that checked only some items, takes the shards at 0 mW, and so does one whose shard GDS was written again after the shard's run, even with the same layout, since the GDS header holds its date: run the shard's whole sign-off on the GDS at hand first, as `make signoff` does.
@@ -65,10 +86,17 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 - The hand-off SPEF is the flow's single extraction; sign-off extracts its own at SS and FF.
 - Flat timing finds drivers without parasitics; each is a full adder's CON output that drives nothing (run record Setup repair on the routed top).
 - Figures that rest on the SRAM views are estimates: their timing is typical only (derated by 10%), and their power is the specification's full-access figure charged at every clock edge.
+- The changed top keeps the old inputs of `csr_rdata[0]` and `csr_rdata[1]` in place, since no cell may be removed: their gates drive nothing, and flat timing counts two more drivers without parasitics (3,281 against 3,279).
+- The ECO clears 286 filler and decap cells around the new cells and fills the rows again; sign-off's frozen check does not count fillers, so their change is seen only in the ECO's own report.
+- The ECO's patch (`scripts/eco_patch.py`) takes only changes in which every register keeps its name and none is removed, and proves each kept point with the SAT solver within a time limit; a point it cannot decide stops the ECO. It needs `z3` on the path, which the landing checks do not install, since they do not build the ECO.
+- The changed top's hold pad on the input ports rests on release 1.3's `ENGINE_HOLD_GAP`, which the ECO does not measure again; flat timing of the changed top holds at +15.4 ps at SS.
+- The patched testbench fails on release 1.3's RTL, by design: it checks ID revision 2 and the drop of bit 13.
+- Two make calls on one build folder at the same time can rewrite the shard's typical view and abstract under each other, after which the top's flow runs again from synthesis with mixed inputs; every target that builds the changed top builds release 1.3's top first, so run one such make at a time.
+- Chain 3 of the changed top takes the new register after `u_maint/miss_drop`; a test program of release 1.3 must take release 1.4's chain order (`scan_chains.json`) for chain 3.
 
 ## Hand-off
 
-The integration notes (doc/integration.rst) tell the integrator how to use each view. `make handoff` builds them for both levels into `build/handoff/LEVEL/`: the GDS, the LEF abstract with its cut obstructions and supply pins, Liberty at SS, TT and FF, the routed netlist with its scan chains stitched, the SPEF, the SDC of the `func` and `shift` modes with every port budget resolved, and the order of each scan chain. The layout pictures are doc/images/rse_top_routed.png and doc/images/rse_shard_routed.png, and the IR maps of each rail at 1.25 times the virus power, of each level and of the whole engine solved flat, are beside them.
+The integration notes (doc/integration.rst) tell the integrator how to use each view. `make handoff` builds them for both levels into `build/handoff/LEVEL/`, and for the changed top of release 1.4 into `build/handoff/rse_top_not_steered_drop/rse_top/`: the GDS, the LEF abstract with its cut obstructions and supply pins, Liberty at SS, TT and FF, the routed netlist with its scan chains stitched, the SPEF, the SDC of the `func` and `shift` modes with every port budget resolved, and the order of each scan chain, whose length and sense it checks against the integration notes. The layout pictures are doc/images/rse_top_routed.png and doc/images/rse_shard_routed.png, and the IR maps of each rail at 1.25 times the virus power, of each level and of the whole engine solved flat, are beside them.
 
 ## RTL freeze
 
@@ -76,14 +104,14 @@ The RTL is frozen at commit 749ec57, the last change of any file under rtl/. Fro
 
 ## Using the repository
 
-The project needs the `signoff` command (version 1.6d), the OpenROAD flow scripts with OpenROAD and KLayout, the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst (which also gives their versions and the step that each runs), Verilator, Python 3 with NumPy and the klayout module, and Debian's `rumur` for the protocol models. Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
+The project needs the `signoff` command (version 1.6d), the OpenROAD flow scripts with OpenROAD and KLayout, the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst (which also gives their versions and the step that each runs), Verilator, Python 3 with NumPy and the klayout module, Debian's `rumur` for the protocol models, and for the changed top GNU `patch` and the `z3` SAT solver. Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them: lock, design, bench and mutants of both levels, the shard through placement, equivalence of its placed netlist with the RTL, the floorplan and scan check, early sign-off of both levels, and coverage of both levels |
-| `make signoff` | both levels from a clean checkout to GDS and their views, the whole sign-off of each, and the project's own checks of each; it fails at the end if any of them failed (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make ci` | the landing checks, as CI runs them: lock, design, bench and mutants of both levels, lock, design and bench of the changed top on the patched copy, the shard through placement, equivalence of its placed netlist with the RTL, the floorplan and scan check, early sign-off of both levels, and coverage of both levels |
+| `make signoff` | both levels from a clean checkout to GDS and their views, the changed top of release 1.4, the whole sign-off of each, and the project's own checks of each; it fails at the end if any of them failed (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make final-rse_shard`, `make final-rse_top` | a level through routing, the hold padding of the routed shard or the clock balance and setup and hold repair of the routed top, extraction, GDS and its timing views |
-| `make handoff` | the hand-off views of both routed levels |
+| `make handoff` | the hand-off views of both routed levels and of the changed top |
 | `make checks-rse_shard`, `make checks-rse_top` | the project's own checks of a routed level: scan flush, four-state reset check, implementation targets, IR maps, shard latency, the virus on the routed netlists, power by group, and at the top flat timing, flat skew, the flat drop of the engine, the DRC of the shards' south edge and the bump feed points |
 | `make flat-timing`, `make flat-skew` | the top timed flat with its eight shards at SS and FF in both modes, and core skew across the hierarchy |
 | `make drc-strip-rse_top` | the kit's DRC deck on the whole strip along the shards' south edge, judging the cut spacing rules (`DRC_STRIP_ARGS=--plant` plants a V4 fault) |
@@ -95,6 +123,9 @@ The project needs the `signoff` command (version 1.6d), the OpenROAD flow script
 | `make bump-check-rse_top` | the bump feed points of the sign-off configuration against those of the routed top, all 104 bumps on the die |
 | `make hold-census-LEVEL` | the routed level's hold cells by the stage that made them and the pin they pad, and the clock arrivals at each scan hop (outside `make signoff`) |
 | `make sram-power` | the SRAM power views that sign-off reads |
+| `make eco-not_steered_drop` | release 1.4's change: the patched copy of the sources in `build/eco/not_steered_drop`, its synthesis, the ECO on release 1.3's rebuilt routed top, extraction, GDS and views |
+| `make signoff-rse_top_not_steered_drop`, `make checks-rse_top_not_steered_drop` | the whole sign-off of the changed top, and the project's own checks of it with the proof of its netlist against the patched RTL (`make eco-equivalence-not_steered_drop`) |
+| `make handoff-rse_top_not_steered_drop`, `make timing-eco-not_steered_drop`, `make picture-eco-not_steered_drop` | the changed top's hand-off views; the slack of the changed endpoints before and after the ECO; the picture of the new cells |
 | `make model` | the two Murphi models of the shard's protocol (outside CI) |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
