@@ -1,6 +1,118 @@
 Barletta-RSE releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 of Barletta-RSE is commit 48d658c. It adds one function to the top: while MISS_ACTION bit 13 (``drop_not_steered``) is set, every header that is not steered gets ``drop`` in its descriptor, and ID reads 0x52534502 (Barletta-RSE interface, section Registers; Barletta-RSE specification, section Not-steered drop). The change is a functional ECO on release 1.3's routed top: release 1.3's RTL, testbenches, constraints and scripts are unchanged, make rebuilds release 1.3's routed top byte for byte and grafts the change onto it with 12 new cells, none removed, moved or resized. The shard does not change. Like releases 1.1 to 1.3 it is released as **not signed off**: the shard passes its whole sign-off, and each top passes every sign-off item but its static IR drop, the tool item of release 1.1, now listed for each top, whose stand-ins meet their limits. Every target of the changed top is met; the shard's three misses of release 1.3 stand.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- MISS_ACTION bit 13 and ID revision 2, in ``eco/not_steered_drop/rtl.patch``: one new scan flop in ``rse_maint``, an OR term into the rule stage's drop register, the read-back of bit 13, and two bits of ID's constant in ``rse_csr``.
+- The testbench's patch, ``eco/not_steered_drop/tb.patch``: the reference model takes bit 13 and ID, a directed run ``+test=not_steered_drop`` sends not-steered headers of every kind in mid-traffic with the bit toggled between them and after each reset, and the random runs set the bit at random.
+- ``make eco-not_steered_drop`` copies the sources that synthesis, equivalence and the bench read to ``build/eco/not_steered_drop``, applies both patches, synthesizes the copy, finds the changed registers by function against the rebuilt routed top, places and routes the new cells with every other cell locked, and extracts, streams and writes the views as the flow does (run record Not-steered drop: a functional ECO on release 1.3's routed top).
+- The changed top has its own sign-off configuration, ``signoff/rse_top_not_steered_drop.toml``, with the top's locked limits, a ``[frozen]`` table against release 1.3's rebuilt top and the ECO's goals; release 1.3's top keeps ``signoff/rse_top.toml``, and the two share ``signoff/rse_top.common.toml``.
+- ``make signoff``, ``make handoff`` and the landing checks take the changed top in; the hand-off checks every chain's length and sense against the integration notes.
+- ``make targets-rse_top`` counts every hold cell, the engine-reference pad and an ECO's pads among them: release 1.3's top now counts 1,818.
+- Design review rows E1 to E4 cover the changed chain's sense, the IR tool row of the new configuration, the clock tree in the frozen table, and the copy of the whole source tree.
+
+Release 1.3 stays buildable from the same commit, with ``make signoff-rse_top``; ``make signoff`` rebuilds and signs off both tops.
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``release_1_4_clone``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 48d658c beside the project's specification folder, with an empty build folder
+     - Started at 14:00 UTC; it had not ended when these notes were written (15:40 UTC). By then it had rebuilt the shard and given ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the shard's own checks had failed on its hold cells alone, as in release 1.3 (``targets: FAIL 1150 hold cells, at most 1000``); release 1.3's top was in its sign-off, with the IR item open on VSS 2.5395% at ``u_shard6`` as before. Its result is in the run record Release 1.4 sign-off
+   * - ``shard_release_1_4``
+     - ``signoff run signoff/rse_shard.toml --release`` at commit 48d658c on the rebuilt shard of ``shard_route_16``
+     - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; the record check compared all 134 figures with runs/signoff.csv
+   * - ``top_eco_release_1_4``
+     - ``signoff run signoff/rse_top_not_steered_drop.toml --release`` at commit 48d658c on the changed top of ``top_eco_1``
+     - ``SIGNOFF FAIL rse_top_not_steered_drop (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults``. Under the release bars the open IR item fails; every other check passed, frozen 7 of 7, goals 7 of 7, levels and the record of 135 figures among them
+   * - ``ci_1_4``
+     - ``bash .ci/run`` (``make ci``, the landing checks) in a fresh clone of commit 9b9dd2a, two commits before the release commit, which changed only documents, the pending list and the recorded figures, none of which the landing checks read, with the environment emptied but for an empty HOME and the PATH
+     - ``ci: 14 passed, 0 failed`` in 10 minutes; the patched copy's lock, design and bench (``eco_bench``) took 73 s
+
+The release commit records the sign-off figures of all three configurations in runs/signoff.csv; the commits after it change documents and run records only, none of which a build reads (run record Release 1.4 sign-off).
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure of the top
+     - release 1.4, changed top
+     - release 1.3
+   * - cells added, removed, moved, resized by the ECO; nets routed again
+     - 12, 0, 0, 0; 47 in sign-off (37 by the ECO)
+     -
+   * - sign-off setup at SS, hold at FF
+     - +112.0 ps, +4.4 ps
+     - +112.0 ps, +4.3 ps
+   * - flat setup at SS; hold at FF and SS
+     - +71.7 ps; +4.7 and +15.4 ps
+     - +71.7 ps; +4.7 and +15.1 ps
+   * - core skew across the hierarchy, SS and FF
+     - 82.4 and 63.8 ps
+     - 82.4 and 63.8 ps
+   * - scan chains
+     - chain 3 6,589 flops, not inverting; 0 to 2 and 4 to 7 6,588, not inverting; 8 91, inverting
+     - 0 to 7 6,588, not inverting; 8 91, inverting
+   * - logic cells, hold cells, SLVT share
+     - 22,558; 1,818; 24.6%
+     - 22,546; 1,818; 24.6%
+   * - design area with the shards
+     - 194,943 um2
+     - 194,941 um2
+   * - power at the virus window: own cells, engine
+     - 16.40, 254.71 mW
+     - 16.39, 254.71 mW
+   * - split-pin drop at 1.25 times, VDD and VSS
+     - 1.06%, 1.09%
+     - 1.06%, 1.09%
+   * - engine's flat drop at 1.25 times, VDD and VSS
+     - 1.08% (6.80 mV, ``rebuffer2818``), 1.08% (6.83 mV, ``u_dispatch/rebuffer4692``)
+     - 1.08%, 1.08%
+   * - sign-off's VSS drop at the virus power
+     - 2.54% at ``u_shard6``
+     - 2.54% at ``u_shard6``
+   * - coverage of lines and branches; mutants
+     - 99.9% of lines and 99.8% of branches; 30 of 30, and 20 of 20 in control
+     - 99.9% and 99.8%; 30 of 30 and 20 of 20
+
+The changed top's figures are from ``top_eco_signoff_2`` and ``top_eco_checks_2`` on ``top_eco_1``, release 1.3's from ``top_signoff_9`` and its checks on ``top_route_20`` (hold cells counted as release 1.4 counts them). The shard's figures are release 1.3's (``shard_signoff_7``); its sign-off on the rebuilt shard (``shard_signoff_8``) recorded the same figures. The fresh clone ``release_1_4_clone`` had not ended when these notes were written (sign-off runs of the release, above).
+
+Open items
+~~~~~~~~~~
+
+These are in signoff/pending, each with its best figure:
+
+- ``rse_top:ir`` and ``rse_top_not_steered_drop:ir``, the tool item, tried again on both tops: the sign-off analysis joins each shard's supply pins to one current node at their middle and gives VSS 2.54% at the virus power against 1.4% on each. The engine solved flat and the top's split-pin analysis stand in (figures above).
+- ``shard_hold_cells``, ``shard_power`` and ``shard_overflow``, as in release 1.3: the shard has not changed.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+See the README, section Known weaknesses. New in this release: the changed top keeps the old, now unloaded, gates of ``csr_rdata[0]`` and ``csr_rdata[1]``; the ECO's patch takes only changes that keep every register's name and proves each point within a time limit; the changed top's hold pad rests on release 1.3's measured gap; chain 3's order has the new register after ``u_maint/miss_drop``; the ECO needs GNU ``patch`` and ``z3``; and two make calls on one build folder at once can mix the shard's views.
+
+Not run
+~~~~~~~
+
+- Release 1.3's top was not signed off under the release bars again; its configuration now shares its items with the changed top's, and its ordinary sign-off (``top_signoff_10`` and the fresh clone's) recorded the same figures as release 1.3.
+- A sign-off of the changed top with any other ECO placement; the change took one layout.
+- Sign-off's DRC of the top with other seeds, as for releases 1.0 to 1.3.
+
 Release 1.3
 -----------
 
