@@ -31,7 +31,7 @@ Sign-off runs of the release
      - verdict
    * - ``release_1_4_clone``
      - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 48d658c beside the project's specification folder, with an empty build folder
-     - Started at 14:00 UTC; it had not ended when these notes were written (15:40 UTC). By then it had rebuilt the shard and given ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the shard's own checks had failed on its hold cells alone, as in release 1.3 (``targets: FAIL 1150 hold cells, at most 1000``); release 1.3's top was in its sign-off, with the IR item open on VSS 2.5395% at ``u_shard6`` as before. Its result is in the run record Release 1.4 sign-off
+     - Started at 14:00 UTC and not complete: the session that ran it ended first. It rebuilt all three routed DEFs byte for byte (``da7d757e``, ``db01c74f``, ``83fc5a31``), gave ``SIGNOFF PASS rse_shard: 28 passed`` and ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir`` with runs/signoff.csv unchanged, every own check of both levels but the shard's hold-cell target, and the changed top's sign-off up to its open IR item; the changed top's verdict, record and own checks in the clone were not seen (run record Release 1.4 sign-off)
    * - ``shard_release_1_4``
      - ``signoff run signoff/rse_shard.toml --release`` at commit 48d658c on the rebuilt shard of ``shard_route_16``
      - ``SIGNOFF PASS rse_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; the record check compared all 134 figures with runs/signoff.csv
@@ -91,7 +91,7 @@ Figures against release 1.3
      - 99.9% of lines and 99.8% of branches; 30 of 30, and 20 of 20 in control
      - 99.9% and 99.8%; 30 of 30 and 20 of 20
 
-The changed top's figures are from ``top_eco_signoff_2`` and ``top_eco_checks_2`` on ``top_eco_1``, release 1.3's from ``top_signoff_9`` and its checks on ``top_route_20`` (hold cells counted as release 1.4 counts them). The shard's figures are release 1.3's (``shard_signoff_7``); its sign-off on the rebuilt shard (``shard_signoff_8``) recorded the same figures. The fresh clone ``release_1_4_clone`` had not ended when these notes were written (sign-off runs of the release, above).
+The changed top's figures are from ``top_eco_signoff_2`` and ``top_eco_checks_2`` on ``top_eco_1``, release 1.3's from ``top_signoff_9`` and its checks on ``top_route_20`` (hold cells counted as release 1.4 counts them). The shard's figures are release 1.3's (``shard_signoff_7``); its sign-off on the rebuilt shard (``shard_signoff_8``) recorded the same figures. The fresh clone ``release_1_4_clone`` gave the same figures for the shard and release 1.3's top; it did not complete on the changed top (sign-off runs of the release, above).
 
 Open items
 ~~~~~~~~~~
@@ -109,6 +109,7 @@ See the README, section Known weaknesses. New in this release: the changed top k
 Not run
 ~~~~~~~
 
+- The fresh clone's sign-off verdict, record and own checks of the changed top: the run did not complete.
 - Release 1.3's top was not signed off under the release bars again; its configuration now shares its items with the changed top's, and its ordinary sign-off (``top_signoff_10`` and the fresh clone's) recorded the same figures as release 1.3.
 - A sign-off of the changed top with any other ECO placement; the change took one layout.
 - Sign-off's DRC of the top with other seeds, as for releases 1.0 to 1.3.

@@ -14,7 +14,20 @@ folder, ``build`` linked to an empty folder, then ``make signoff
 SIGNOFF_ARGS=--record`` (``release_1_4_clone``, from 14:00 UTC, signoff
 1.6d, flows at 8 threads, beside the project's own release runs below).
 
-The run had not ended when this record was written (15:40 UTC). By then:
+The run had not ended when this record was last written (17:25 UTC), and
+the session that ran it ended before it could; what it had given by then:
+
+- It rebuilt all three layouts from an empty folder byte for byte: the
+  routed DEFs of the shard, release 1.3's top and the changed top have the
+  MD5 sums ``da7d757e...``, ``db01c74f...`` and ``83fc5a31...``, as
+  ``shard_route_16``, ``top_route_20`` and ``top_eco_1``.
+- The shard's sign-off and release 1.3's top's sign-off, with ``--record``,
+  left the clone's runs/signoff.csv equal to the release commit's.
+- The shard's own checks failed on the listed miss ``shard_hold_cells``
+  alone, as in release 1.3, and release 1.3's top passed every own check.
+- The changed top's sign-off had passed every item up to its IR item, which
+  is open as in ``top_eco_signoff_2``, and was in its DRC; its own checks had
+  not started.
 
 .. code-block:: text
 
@@ -27,10 +40,29 @@ The run had not ended when this record was written (15:40 UTC). By then:
    power-groups: rse_shard 29.79 mW: macro 20.45, clock 2.12, sequential 4.19, combinational 3.03 mW (315 clock instances)
    signoff: checks-rse_shard failed
    OPEN  ir           1 of 2 items passed, 1759 s
+   PASS  drc          3 of 3 items passed, 3543 s
+   SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN FLUSH PASS: 9 chains
+   XCHECK PASS
+   targets: all implementation targets are met
+   ir-spread: PASS, every rail within 1.4% at the virus power
+   slow   func         71.7          0.0       0       15.1          0.0       0 PASS
+   fast   func        255.8          0.0       0        4.7          0.0       0 PASS
+   slow   clk      52773     484.9     567.2      82.4 PASS
+   fast   clk      52773     301.0     364.8      63.8 PASS
+   drc strip: PASS, no marker of the rules ^V[0-9]\.S\. in the strip [0.0, 51.0, 643.0, 59.0]
+   BENCH PASS
+   power-groups: rse_top own cells 16.39 mW: macro 1.11, clock 2.52, sequential 4.72, combinational 8.04 mW
+   ir-flat: PASS, every rail within 3% at 1.25 times the virus power
+   bump-sources: PASS signoff/rse_top.common.toml feeds the 104 bumps of the DEF, 420 VDD and 447 VSS feed points
+   PASS  frozen       7 of 7 items passed, 259 s
+   OPEN  ir           1 of 2 items passed, 1203 s
 
-The last line is release 1.3's top, in its sign-off. The shard's sign-off and
-its own checks gave release 1.3's figures again, and ``checks-rse_shard``
-fails on the listed miss ``shard_hold_cells`` alone, as in release 1.3.
+The fresh-clone run of release 1.4 is therefore not complete: the changed
+top's sign-off verdict, its recorded figures and its own checks in the clone
+were not seen. A whole ``make signoff`` now takes about four hours on this
+machine, since the three sign-offs and the flat drop analyses run one after
+another; it must start early in a session.
 
 Release bars
 ------------

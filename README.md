@@ -6,11 +6,11 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Release 1.4 is commit 48d658c, released as not signed off. It adds one function to the top, the drop of headers that are not steered (MISS_ACTION bit 13, ID revision 2), as a functional ECO on release 1.3's routed top: release 1.3's RTL, testbenches and scripts stay as they were, make rebuilds release 1.3's routed top byte for byte, applies the change's patches (eco/not_steered_drop) to a copy of the sources, and grafts the changed registers' inputs onto the rebuilt top with 12 new cells, no cell moved, removed or resized (run record Not-steered drop: a functional ECO on release 1.3's routed top). The shard does not change. Release 1.3 (commit 193c1d1) stays buildable from the same commit, with its own configuration and `make signoff-rse_top`. Releases 1.3, 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst. The shard's sign-off gives SIGNOFF PASS and both tops' SIGNOFF OPEN, on the IR tool item alone (`shard_signoff_8`, `top_signoff_10`, `top_eco_signoff_2`); every own check passes but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2. Under the release bars the shard passes (`shard_release_1_4`: SIGNOFF PASS, 29 passed) and the changed top fails on the IR item alone (`top_eco_release_1_4`: 30 passed; failed: ir). The fresh clone of the release commit (`release_1_4_clone`, run record Release 1.4 sign-off) had not ended when this was written: it had rebuilt the shard and given SIGNOFF PASS and every own figure of the shard again, and was signing off release 1.3's top.
+Release 1.4 is commit 48d658c, released as not signed off. It adds one function to the top, the drop of headers that are not steered (MISS_ACTION bit 13, ID revision 2), as a functional ECO on release 1.3's routed top: release 1.3's RTL, testbenches and scripts stay as they were, make rebuilds release 1.3's routed top byte for byte, applies the change's patches (eco/not_steered_drop) to a copy of the sources, and grafts the changed registers' inputs onto the rebuilt top with 12 new cells, no cell moved, removed or resized (run record Not-steered drop: a functional ECO on release 1.3's routed top). The shard does not change. Release 1.3 (commit 193c1d1) stays buildable from the same commit, with its own configuration and `make signoff-rse_top`. Releases 1.3, 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst. The shard's sign-off gives SIGNOFF PASS and both tops' SIGNOFF OPEN, on the IR tool item alone (`shard_signoff_8`, `top_signoff_10`, `top_eco_signoff_2`); every own check passes but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2. Under the release bars the shard passes (`shard_release_1_4`: SIGNOFF PASS, 29 passed) and the changed top fails on the IR item alone (`top_eco_release_1_4`: 30 passed; failed: ir). The fresh clone of the release commit (`release_1_4_clone`, run record Release 1.4 sign-off) rebuilt all three routed layouts byte for byte and gave the shard's and release 1.3's top's verdicts, recorded figures and own checks again, but did not complete on the changed top: its sign-off verdict and own checks in the clone were not seen, so the changed top's figures rest on the project's own runs `top_eco_signoff_2` and `top_eco_checks_2`.
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL (frozen), constraints by mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus, which loads every way of every shard with random entries, reloads a range in every shard that writes all four ways, and accesses every macro in every cycle, with at least 25% of each way's read data bits toggling a cycle. The shard (`shard_route_16`) is signed off: SIGNOFF PASS (`shard_signoff_7`), with setup +81.8 ps at SS and hold +1.5 ps at FF. On the top (`top_route_20`) every sign-off check but one passes (`top_signoff_9`: setup +112.0 ps, hold +4.3 ps), and so do flat timing at SS and FF in both modes (setup +71.7 ps, hold +4.7 ps at FF and +15.1 ps at SS), core skew across the hierarchy (82.4 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat. Release 1.4's changed top (`top_eco_1`, the ECO on the rebuilt `top_route_20`) keeps release 1.3's ports, pins, outline, placement and clock tree but for the new register (sign-off `frozen`; 12 cells added, none removed, moved or resized), passes every sign-off check but the same one (`top_eco_signoff_2`: setup +112.0 ps, hold +4.4 ps) and every own check (`top_eco_checks_2`): the proof of its netlist against the patched RTL, flat timing (setup +71.7 ps, hold +4.7 ps at FF and +15.4 ps at SS), core skew (82.4 ps at SS), the scan flush with chain 3 one flop longer and still not inverting, the four-state reset check, the split-pin and flat drop, the DRC strip and the bump feed points.
 
-Open: neither top is signed off, so the design is not signed off. The sign-off of each ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.54% at the virus power against 1.4% (`top_signoff_9` for release 1.3's top, `top_eco_signoff_2` for the changed top). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending, once for each top (`rse_top:ir`, `rse_top_not_steered_drop:ir`); it was tried again in this release and gave the same result. The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops 1.08% (6.80 mV, `rebuffer2818`) on VDD and 1.08% (6.83 mV, `u_dispatch/rebuffer4692`) on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.06% (6.70 mV, `rebuffer2818`) and 1.09% (6.84 mV, `u_dispatch/rebuffer4692`), within 1.75%; the changed top gives the same figures (`top_eco_checks_2`). Three targets are missed and listed in signoff/pending: the shard holds 1,150 hold cells against at most 1,000 (`shard_hold_cells`, four attempts), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 49 tracks after repair (`shard_overflow`; detailed routing ends clean).
+Open: neither top is signed off, so the design is not signed off, and the fresh-clone run of release 1.4 did not complete on the changed top. The sign-off of each ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.54% at the virus power against 1.4% (`top_signoff_9` for release 1.3's top, `top_eco_signoff_2` for the changed top). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending, once for each top (`rse_top:ir`, `rse_top_not_steered_drop:ir`); it was tried again in this release and gave the same result. The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops 1.08% (6.80 mV, `rebuffer2818`) on VDD and 1.08% (6.83 mV, `u_dispatch/rebuffer4692`) on VSS at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is 1.06% (6.70 mV, `rebuffer2818`) and 1.09% (6.84 mV, `u_dispatch/rebuffer4692`), within 1.75%; the changed top gives the same figures (`top_eco_checks_2`). Three targets are missed and listed in signoff/pending: the shard holds 1,150 hold cells against at most 1,000 (`shard_hold_cells`, four attempts), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 49 tracks after repair (`shard_overflow`; detailed routing ends clean).
 
 ## Targets and results
 
