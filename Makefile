@@ -14,7 +14,6 @@ all: $(addprefix place-,$(LEVELS))
 
 include tools/synth.mk
 include tools/flow.mk
-include tools/eco.mk
 include scripts/power.mk
 include tools/views.mk
 include tools/flat.mk
@@ -58,8 +57,7 @@ checks-rse_top: scan-flush-rse_top xcheck-rse_top targets-rse_top ir-spread-rse_
 # Every check runs, and make fails at the end if any of them failed
 signoff:
 	status=0; \
-	for target in signoff-rse_shard checks-rse_shard signoff-rse_top checks-rse_top \
-		$(foreach name,$(ECO_NAMES),signoff-rse_top_$(name) checks-rse_top_$(name)); do \
+	for target in signoff-rse_shard checks-rse_shard signoff-rse_top checks-rse_top ; do \
 		$(MAKE) -k --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

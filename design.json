@@ -78,7 +78,8 @@
       "+test=single_key",
       "+test=rules",
       "+test=reload",
-      "+test=stash_parity"
+      "+test=stash_parity",
+      "+test=not_steered_drop"
     ]
   },
   "spec": "doc/spec.rst",

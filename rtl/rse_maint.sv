@@ -19,6 +19,7 @@ module rse_maint
   // configuration
   output logic [VPORT_BITS-1:0]               miss_vport,
   output logic                                miss_drop,
+  output logic                                drop_not_steered,
 
   // rule table
   output logic                                rule_request,
@@ -220,7 +221,7 @@ module rse_maint
 
   always_comb begin
     read_value[0] = {16'd0, shard_ready_q, 6'd0, busy, rule_walk_done & (&shard_ready_q)};
-    read_value[1] = {19'd0, miss_drop, miss_vport};
+    read_value[1] = {18'd0, drop_not_steered, miss_drop, miss_vport};
     for (int w = 0; w < 4; w++) begin
       read_value[2 + w] = key_word[w];
     end
@@ -367,6 +368,7 @@ module rse_maint
     if (!rst_n) begin
       miss_vport <= '0;
       miss_drop <= 1'b0;
+      drop_not_steered <= 1'b0;
       entry <= '0;
       loc_shard <= '0;
       loc_way <= '0;
@@ -377,6 +379,7 @@ module rse_maint
         ADDR_MISS_ACTION: begin
           miss_vport <= acc_wdata[11:0];
           miss_drop <= acc_wdata[12];
+          drop_not_steered <= acc_wdata[13];
         end
         ADDR_ENTRY: begin
           entry <= acc_wdata[20:0];

@@ -118,6 +118,6 @@ package rse_pkg;
   localparam logic [15:0] ADDR_RESULT_KEY0  = 16'h0140;
   localparam logic [15:0] ADDR_COUNTER0     = 16'h0200;
   localparam logic [15:0] ADDR_RULE0        = 16'h0400;
-  localparam logic [31:0] ID_VALUE          = 32'h5253_4501;
+  localparam logic [31:0] ID_VALUE          = 32'h5253_4502;
 
 endpackage

@@ -21,6 +21,7 @@ module rse_rules
   // configuration
   input  logic [VPORT_BITS-1:0]  miss_vport,
   input  logic                   miss_drop,
+  input  logic                   drop_not_steered,
 
   // register access in the flagged slot
   input  logic                   rule_write,
@@ -128,7 +129,7 @@ module rse_rules
   end
 
   always_ff @(posedge clk) begin
-    miss_drop15 <= miss_drop & lookup14 & ~steered14;
+    miss_drop15 <= (miss_drop & lookup14 & ~steered14) | (drop_not_steered & ~lookup14);
     class15 <= class14;
     vport15 <= steered14 ? vport14 : miss_vport;
     func15 <= steered14 ? func14 : '0;

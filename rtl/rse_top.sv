@@ -72,6 +72,7 @@ module rse_top
   // configuration and rule access
   logic [VPORT_BITS-1:0] miss_vport;
   logic miss_drop;
+  logic drop_not_steered;
   logic rule_request;
   logic rule_done;
   logic [31:0] rule_rdata;
@@ -583,6 +584,7 @@ module rse_top
     .retried14      (retried14),
     .miss_vport     (miss_vport),
     .miss_drop      (miss_drop),
+    .drop_not_steered (drop_not_steered),
     .rule_write     (acc_write),
     .rule_addr      (acc_addr[9:2]),
     .rule_wdata     (acc_wdata),
@@ -626,6 +628,7 @@ module rse_top
     .acc_rdata       (acc_rdata),
     .miss_vport      (miss_vport),
     .miss_drop       (miss_drop),
+    .drop_not_steered (drop_not_steered),
     .rule_request    (rule_request),
     .rule_done       (rule_done),
     .rule_rdata      (rule_rdata),

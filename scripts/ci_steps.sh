@@ -75,13 +75,6 @@ step coverage_top signoff_step build/ci/top_coverage.log \
   signoff run signoff/rse_top.toml --only coverage -j 4 --out build/signoff/rse_top.coverage \
   -D shard_views=build/rse_shard/flow/results/asap7/rse_shard/base
 
-# copy the sources of the not-steered drop, apply its patches, and run the
-# bench of the changed top on them
-step eco_copy make eco-copy-not_steered_drop
-step eco_bench signoff_step build/ci/eco_bench.log \
-  signoff run signoff/rse_top_not_steered_drop.toml --only lock,design,bench -j 4 \
-  --out build/signoff/rse_top_not_steered_drop.bench
-
 # collect the benches
 wait "${shard_job}"
 shard_status=$?

@@ -6,11 +6,10 @@ HANDOFF_LEVELS := rse_shard rse_top
 # Length and sense of every chain, as the integration notes give them
 HANDOFF_CHAINS_rse_shard ?= 0:1515:inverting 1-3:1516:plain
 HANDOFF_CHAINS_rse_top ?= 0-7:6588:plain 8:91:inverting
-HANDOFF_CHAINS_rse_top_not_steered_drop ?= 0-2,4-7:6588:plain 3:6589:plain 8:91:inverting
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) $(foreach name,$(ECO_NAMES),handoff-rse_top_$(name))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # Collect the views of the routed level, write the constraints of each mode
 # and list the order of every scan chain

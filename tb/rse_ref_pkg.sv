@@ -45,6 +45,9 @@ package rse_ref_pkg;
 
   localparam int WAY_STASH = 4;
 
+  // engine identity, revision 2
+  localparam bit [31:0] ENGINE_ID = 32'h5253_4502;
+
   typedef bit [151:0] key_t;
 
   typedef struct {
@@ -256,10 +259,10 @@ package rse_ref_pkg;
 
   // Predict a descriptor from a parse, a lookup, MISS_ACTION and the rule
   // of the entry's function.
-  function automatic bit [47:0] predict_descriptor(int form, lookup_t look, bit [12:0] miss_action,
+  function automatic bit [47:0] predict_descriptor(int form, lookup_t look, bit [13:0] miss_action,
                                                    bit [31:0] rule, bit retried);
     if (form == FORM_NONE)
-      return make_descriptor(CLASS_NOT_STEERED, 0, 0, miss_action[11:0], 0, 0, FORM_NONE, 0);
+      return make_descriptor(CLASS_NOT_STEERED, miss_action[13], 0, miss_action[11:0], 0, 0, FORM_NONE, 0);
     if (look.perr)
       return make_descriptor(CLASS_PARITY, miss_action[12], 0, miss_action[11:0], 0, 0, form, retried);
     if (!look.hit)
@@ -485,7 +488,7 @@ package rse_ref_pkg;
   class rse_ref_engine;
     rse_ref_shard shards [SHARDS];
     bit [31:0]    rules [256];
-    bit [12:0]    miss_action;
+    bit [13:0]    miss_action;
 
     // command operands
     key_t         op_key;
