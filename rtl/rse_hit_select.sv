@@ -25,6 +25,7 @@ module rse_hit_select #(
   input  logic [SLOT_BITS-1:0] stash_slot,
   input  logic [7:0]           stash_func,
   input  logic [11:0]          stash_vport,
+  input  logic                 stash_perr,
 
   output logic                 stash_hit_q,
   output logic [SLOT_BITS-1:0] stash_slot_q,
@@ -66,6 +67,7 @@ module rse_hit_select #(
   logic            way_perr_q;
   logic [7:0]      way_func_q;
   logic [11:0]     way_vport_q;
+  logic            stash_perr_q;
   result_t         merged;
   result_t         retried;
   result_t         delay_1;
@@ -138,6 +140,7 @@ module rse_hit_select #(
     stash_slot_q <= stash_slot;
     stash_func_q <= stash_func;
     stash_vport_q <= stash_vport;
+    stash_perr_q <= stash_perr;
   end
 
   // merge the ways and the stash
@@ -151,7 +154,7 @@ module rse_hit_select #(
       merged.func = stash_func_q & {8{stash_hit_q}};
       merged.vport = stash_vport_q & {12{stash_hit_q}};
     end
-    merged.perr = way_perr_q;
+    merged.perr = way_perr_q | stash_perr_q;
     merged.retried = 1'b0;
     retried = merged;
     retried.retried = 1'b1;

@@ -6,7 +6,6 @@ module rse_ingress
   input  logic                clk,
   input  logic                rst_n,
   input  logic                rst_early_n,
-  input  logic                rst_port_n,
   input  logic                scan_en,
 
   // header link
@@ -33,7 +32,7 @@ module rse_ingress
   logic rule_slot_q;
 
   // Clear the ready register one cycle before the logic behind the port
-  // enters reset, and force the output low as soon as the reset asserts.
+  // enters reset, so that no header is taken into logic in reset.
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       ready_q <= 1'b0;
@@ -42,7 +41,7 @@ module rse_ingress
     end
   end
 
-  assign hdr_ready = ready_q & rst_port_n;
+  assign hdr_ready = ready_q;
   assign accept = hdr_valid & hdr_ready;
 
   // header and tag register

@@ -68,12 +68,14 @@ module rse_insert_engine
   input  logic [7:0]            stash_hit_func,
   input  logic [11:0]           stash_hit_vport,
   input  logic [191:0]          relocation_word,
+  input  logic [1:0]            relocation_perr,
 
   output logic                  stash_clear,
   output logic                  stash_alloc,
   output logic [151:0]          stash_alloc_key,
   output logic [7:0]            stash_alloc_func,
   output logic [11:0]           stash_alloc_vport,
+  output logic [1:0]            stash_alloc_perr,
   output logic                  stash_update,
   output logic [SLOT_BITS-1:0]  stash_update_slot,
   output logic [7:0]            stash_update_func,
@@ -87,6 +89,7 @@ module rse_insert_engine
   input  logic [7:0]            stash_read_func,
   input  logic [11:0]           stash_read_vport,
   input  logic                  stash_read_valid,
+  input  logic [1:0]            stash_read_perr,
   input  logic [DEPTH-1:0]      stash_valid,
   input  logic [DEPTH-1:0]      stash_motion,
   input  logic [COUNT_BITS-1:0] stash_free_count,
@@ -156,9 +159,11 @@ module rse_insert_engine
   logic [151:0]            operand_key_next;
   logic [7:0]              operand_func_next;
   logic [11:0]             operand_vport_next;
+  logic [1:0]              operand_perr_next;
   logic [151:0]            operand_key;
   logic [7:0]              operand_func;
   logic [11:0]             operand_vport;
+  logic [1:0]              operand_perr;
   logic [3:0][7:0]         operand_index;
 
   // walk
@@ -293,6 +298,7 @@ module rse_insert_engine
     operand_key <= operand_key_next;
     operand_func <= operand_func_next;
     operand_vport <= operand_vport_next;
+    operand_perr <= operand_perr_next;
   end
 
   // pick the lowest hit and the lowest empty way
@@ -425,12 +431,13 @@ module rse_insert_engine
     write_func = operand_func;
     write_vport = operand_vport;
     write_valid = 1'b1;
-    write_flip = 2'b00;
+    write_flip = operand_perr;
     if (issue_zero) begin
       write_key = '0;
       write_func = '0;
       write_vport = '0;
       write_valid = 1'b0;
+      write_flip = 2'b00;
     end else if (issue_location) begin
       write_key = command_key;
       write_func = command_func;
@@ -441,6 +448,7 @@ module rse_insert_engine
       write_key = {command_key[151:32], reload_write_low};
       write_func = command_func;
       write_vport = reload_write_vport;
+      write_flip = 2'b00;
     end
   end
 
@@ -511,11 +519,13 @@ module rse_insert_engine
     operand_key_next = command_key;
     operand_func_next = command_func;
     operand_vport_next = command_vport;
+    operand_perr_next = 2'b00;
     stash_clear = 1'b0;
     stash_alloc = 1'b0;
     stash_alloc_key = operand_key;
     stash_alloc_func = operand_func;
     stash_alloc_vport = operand_vport;
+    stash_alloc_perr = operand_perr;
     stash_update = 1'b0;
     stash_update_slot = result_stash_slot;
     stash_update_func = operand_func;
@@ -578,6 +588,7 @@ module rse_insert_engine
               respond_func = stash_read_func & {8{stash_read_valid}};
               respond_vport = stash_read_vport & {12{stash_read_valid}};
               respond_entry_valid = stash_read_valid;
+              respond_perr = |stash_read_perr & stash_read_valid;
               respond_way = command_way;
               respond_index = command_index;
               state_next = STATE_IDLE;
@@ -648,7 +659,7 @@ module rse_insert_engine
               target_way_next = first_empty_way;
               status_next = STATUS_DONE;
               state_next = STATE_WRITE;
-            end else if (stash_free_count < COUNT_BITS'(STASH_RESERVED + 1)) begin
+            end else if (stash_free_count < COUNT_BITS'(STASH_RESERVED)) begin
               finish = 1'b1;
               respond_status = STATUS_FULL;
             end else begin
@@ -749,6 +760,7 @@ module rse_insert_engine
         stash_alloc_key = {relocation_meta.vni, relocation_word[191:64]};
         stash_alloc_func = relocation_meta.func;
         stash_alloc_vport = relocation_meta.vport;
+        stash_alloc_perr = relocation_perr;
         state_next = STATE_RELOCATE;
       end
 
@@ -784,6 +796,7 @@ module rse_insert_engine
           operand_key_next = {relocation_meta.vni, relocation_word[191:64]};
           operand_func_next = relocation_meta.func;
           operand_vport_next = relocation_meta.vport;
+          operand_perr_next = relocation_perr;
           if (kicks == 5'(MAX_KICKS - 1)) begin
             stash_settle = 1'b1;
             stash_settle_slot = victim_slot;
@@ -809,6 +822,7 @@ module rse_insert_engine
           operand_key_next = stash_read_key;
           operand_func_next = stash_read_func;
           operand_vport_next = stash_read_vport;
+          operand_perr_next = stash_read_perr;
           phase_next = PHASE_LEFT;
           state_next = STATE_PROBE;
         end

@@ -4,7 +4,6 @@ module rse_reset_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_port_n,
   output logic rst_early_n,
   output logic rst_logic_n
 );
@@ -16,8 +15,7 @@ module rse_reset_ctrl (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_async_n),
-    .rst_flop_n (rst_port_n)
+    .rst_sync_n (rst_async_n)
   );
 
   // Retime the assertion as well, so that every flop behind this domain

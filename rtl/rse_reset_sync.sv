@@ -4,8 +4,7 @@ module rse_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n,
-  output logic rst_flop_n
+  output logic rst_sync_n
 );
 
   logic stage1_n;
@@ -24,9 +23,5 @@ module rse_reset_sync (
 
   // take the reset straight from the port in test mode
   assign rst_sync_n = test_mode ? rst_n : stage2_n;
-
-  // Give the flop output without the bypass as well, for a gate on a
-  // port that must not wait for the multiplexer.
-  assign rst_flop_n = stage2_n;
 
 endmodule

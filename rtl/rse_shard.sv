@@ -91,14 +91,18 @@ module rse_shard #(
   // relocation bus
   logic                     capture_s2;
   logic                     capture_s3;
+  logic                     capture_s4;
   logic [1:0]               capture_way_s2;
   logic [1:0]               capture_way_s3;
+  logic [1:0]               capture_way_s4;
   logic                     relocation_clk;
   logic [191:0]             relocation_word;
+  logic [1:0]               relocation_perr;
 
   // ways
   logic [3:0]               way_accessed;
   logic [3:0][191:0]        way_read_word;
+  logic [3:0][1:0]          way_checks_near;
   logic [3:0]               way_hit_near;
   logic [3:0]               way_empty_near;
   logic [3:0]               way_perr_near;
@@ -116,6 +120,7 @@ module rse_shard #(
   logic [SLOT_BITS-1:0]     stash_match_slot;
   logic [7:0]               stash_match_func;
   logic [11:0]              stash_match_vport;
+  logic                     stash_match_perr;
   logic                     stash_hit;
   logic [SLOT_BITS-1:0]     stash_hit_slot;
   logic [7:0]               stash_hit_func;
@@ -125,6 +130,7 @@ module rse_shard #(
   logic [151:0]             stash_alloc_key;
   logic [7:0]               stash_alloc_func;
   logic [11:0]              stash_alloc_vport;
+  logic [1:0]               stash_alloc_perr;
   logic                     stash_update;
   logic [SLOT_BITS-1:0]     stash_update_slot;
   logic [7:0]               stash_update_func;
@@ -138,6 +144,7 @@ module rse_shard #(
   logic [7:0]               stash_read_func;
   logic [11:0]              stash_read_vport;
   logic                     stash_read_valid;
+  logic [1:0]               stash_read_perr;
   logic [STASH_DEPTH-1:0]   stash_valid;
   logic [STASH_DEPTH-1:0]   stash_motion;
   logic [COUNT_BITS-1:0]    stash_free_count;
@@ -278,6 +285,7 @@ module rse_shard #(
       .result_hit   (way_hit_near[way]),
       .result_empty (way_empty_near[way]),
       .result_perr  (way_perr_near[way]),
+      .result_checks (way_checks_near[way]),
       .result_func  (way_func_near[way]),
       .result_vport (way_vport_near[way])
     );
@@ -292,20 +300,23 @@ module rse_shard #(
     way_vport <= way_vport_near;
   end
 
-  // whole entry to the stash over the relocation bus
+  // whole entry to the stash over the relocation bus, with its parity checks
   always_ff @(posedge clk) begin
     if (reset) begin
       capture_s2 <= 1'b0;
       capture_s3 <= 1'b0;
+      capture_s4 <= 1'b0;
     end else begin
       capture_s2 <= engine_capture;
       capture_s3 <= capture_s2;
+      capture_s4 <= capture_s3;
     end
   end
 
   always_ff @(posedge clk) begin
     capture_way_s2 <= engine_capture_way;
     capture_way_s3 <= capture_way_s2;
+    capture_way_s4 <= capture_way_s3;
   end
 
   rse_clock_gate u_relocation_gate (
@@ -317,6 +328,13 @@ module rse_shard #(
 
   always_ff @(posedge relocation_clk) begin
     relocation_word <= way_read_word[capture_way_s3];
+  end
+
+  // take the word's two parity checks from the way's result a cycle later
+  always_ff @(posedge clk) begin
+    if (capture_s4) begin
+      relocation_perr <= way_checks_near[capture_way_s4];
+    end
   end
 
   // all eight memories accessed
@@ -342,6 +360,7 @@ module rse_shard #(
     .alloc_key     (stash_alloc_key),
     .alloc_func    (stash_alloc_func),
     .alloc_vport   (stash_alloc_vport),
+    .alloc_perr    (stash_alloc_perr),
     .update        (stash_update),
     .update_slot   (stash_update_slot),
     .update_func   (stash_update_func),
@@ -355,11 +374,13 @@ module rse_shard #(
     .match_slot    (stash_match_slot),
     .match_func    (stash_match_func),
     .match_vport   (stash_match_vport),
+    .match_perr    (stash_match_perr),
     .read_slot     (stash_read_slot),
     .read_key      (stash_read_key),
     .read_func     (stash_read_func),
     .read_vport    (stash_read_vport),
     .read_valid    (stash_read_valid),
+    .read_perr     (stash_read_perr),
     .entry_valid   (stash_valid),
     .entry_motion  (stash_motion),
     .free_count    (stash_free_count),
@@ -389,6 +410,7 @@ module rse_shard #(
     .stash_slot       (stash_match_slot),
     .stash_func       (stash_match_func),
     .stash_vport      (stash_match_vport),
+    .stash_perr       (stash_match_perr),
     .stash_hit_q      (stash_hit),
     .stash_slot_q     (stash_hit_slot),
     .stash_func_q     (stash_hit_func),
@@ -462,11 +484,13 @@ module rse_shard #(
     .stash_hit_func      (stash_hit_func),
     .stash_hit_vport     (stash_hit_vport),
     .relocation_word     (relocation_word),
+    .relocation_perr     (relocation_perr),
     .stash_clear         (stash_clear),
     .stash_alloc         (stash_alloc),
     .stash_alloc_key     (stash_alloc_key),
     .stash_alloc_func    (stash_alloc_func),
     .stash_alloc_vport   (stash_alloc_vport),
+    .stash_alloc_perr    (stash_alloc_perr),
     .stash_update        (stash_update),
     .stash_update_slot   (stash_update_slot),
     .stash_update_func   (stash_update_func),
@@ -480,6 +504,7 @@ module rse_shard #(
     .stash_read_func     (stash_read_func),
     .stash_read_vport    (stash_read_vport),
     .stash_read_valid    (stash_read_valid),
+    .stash_read_perr     (stash_read_perr),
     .stash_valid         (stash_valid),
     .stash_motion        (stash_motion),
     .stash_free_count    (stash_free_count),

@@ -17,6 +17,7 @@ module rse_stash
   input  logic [151:0]          alloc_key,
   input  logic [7:0]            alloc_func,
   input  logic [11:0]           alloc_vport,
+  input  logic [1:0]            alloc_perr,
   input  logic                  update,
   input  logic [SLOT_BITS-1:0]  update_slot,
   input  logic [7:0]            update_func,
@@ -31,12 +32,14 @@ module rse_stash
   output logic [SLOT_BITS-1:0]  match_slot,
   output logic [7:0]            match_func,
   output logic [11:0]           match_vport,
+  output logic                  match_perr,
 
   input  logic [SLOT_BITS-1:0]  read_slot,
   output logic [151:0]          read_key,
   output logic [7:0]            read_func,
   output logic [11:0]           read_vport,
   output logic                  read_valid,
+  output logic [1:0]            read_perr,
 
   output logic [DEPTH-1:0]      entry_valid,
   output logic [DEPTH-1:0]      entry_motion,
@@ -48,10 +51,13 @@ module rse_stash
   logic [DEPTH-1:0][151:0] entry_key;
   logic [DEPTH-1:0][7:0]   entry_func;
   logic [DEPTH-1:0][11:0]  entry_vport;
+  logic [DEPTH-1:0][1:0]   entry_perr;
+  logic [DEPTH-1:0]        entry_good;
   logic [DEPTH-1:0]        alloc_select;
   logic [DEPTH-1:0]        payload_select;
   logic [DEPTH-1:0]        key_clk;
   logic [DEPTH-1:0]        payload_clk;
+  logic [DEPTH-1:0]        key_equal;
   logic [DEPTH-1:0]        match;
   logic [SLOT_BITS:0][LEAVES-1:0]                tree_hit;
   logic [SLOT_BITS:0][LEAVES-1:0][SLOT_BITS-1:0] tree_slot;
@@ -120,6 +126,7 @@ module rse_stash
   // entry data, each field behind its own clock gate
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic [151:0] key_q;
+    logic [1:0]   perr_q;
     logic [7:0]   func_q;
     logic [11:0]  vport_q;
 
@@ -139,6 +146,7 @@ module rse_stash
 
     always_ff @(posedge key_clk[slot]) begin
       key_q <= alloc_key;
+      perr_q <= alloc_perr;
     end
 
     always_ff @(posedge payload_clk[slot]) begin
@@ -147,15 +155,21 @@ module rse_stash
     end
 
     assign entry_key[slot] = key_q;
+    assign entry_perr[slot] = perr_q;
     assign entry_func[slot] = func_q;
     assign entry_vport[slot] = vport_q;
   end
 
   // compare every entry with the key
+  // An entry that failed its parity check as a walk's victim never hits, and
+  // its key reports the parity error instead.
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      match[slot] = entry_valid[slot] & (entry_key[slot] == compare_key);
+      entry_good[slot] = entry_valid[slot] & ~|entry_perr[slot];
+      key_equal[slot] = entry_key[slot] == compare_key;
+      match[slot] = entry_good[slot] & key_equal[slot];
     end
+    match_perr = |(entry_valid & ~entry_good & key_equal);
   end
 
   // select the lowest matching slot by halves, the lower half first
@@ -198,12 +212,14 @@ module rse_stash
     read_func = '0;
     read_vport = '0;
     read_valid = 1'b0;
+    read_perr = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (read_slot == SLOT_BITS'(slot)) begin
         read_key = entry_key[slot];
         read_func = entry_func[slot];
         read_vport = entry_vport[slot];
         read_valid = entry_valid[slot];
+        read_perr = entry_perr[slot];
       end
     end
   end

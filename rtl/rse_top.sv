@@ -37,7 +37,6 @@ module rse_top
 );
 
   // resets
-  logic core_port_n;
   logic core_early_n;
   logic core_rst_n;
   logic mgmt_logic_n;
@@ -138,7 +137,6 @@ module rse_top
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .rst_port_n  (core_port_n),
     .rst_early_n (core_early_n),
     .rst_logic_n (core_rst_n)
   );
@@ -147,7 +145,6 @@ module rse_top
     .clk         (mgmt_clk),
     .rst_n       (mgmt_rst_n),
     .test_mode   (test_mode),
-    .rst_port_n  (),
     .rst_early_n (),
     .rst_logic_n (mgmt_logic_n)
   );
@@ -159,7 +156,6 @@ module rse_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .rst_early_n (core_early_n),
-    .rst_port_n  (core_port_n),
     .scan_en     (scan_en),
     .hdr_valid   (hdr_valid),
     .hdr_ready   (hdr_ready),

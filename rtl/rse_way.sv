@@ -16,6 +16,7 @@ module rse_way
   output logic         result_hit,
   output logic         result_empty,
   output logic         result_perr,
+  output logic [1:0]   result_checks,
   output logic [7:0]   result_func,
   output logic [11:0]  result_vport
 );
@@ -30,6 +31,8 @@ module rse_way
   logic [63:0]  meta_raw;
   meta_word_t   meta_word;
   logic         key_match;
+  logic         gid_error;
+  logic         meta_error;
   logic         parity_error;
   logic         hit;
 
@@ -88,16 +91,20 @@ module rse_way
 
   // compare and parity check
   assign key_match = (gid_word == key_q[127:0]) & (meta_word.vni == key_q[151:128]);
-  assign parity_error = (^{gid_word, meta_word.gid_parity}) | (^meta_raw);
+  assign gid_error = ^{gid_word, meta_word.gid_parity};
+  assign meta_error = ^meta_raw;
+  assign parity_error = gid_error | meta_error;
   assign hit = meta_word.valid & key_match & ~parity_error;
 
   // register the way result
   always_ff @(posedge clk) begin
     result_hit <= compare_q & hit;
     result_empty <= compare_q & ~meta_word.valid;
-    result_perr <= compare_q & parity_error;
+    result_checks <= {meta_error, gid_error} & {2{compare_q}};
     result_func <= meta_word.func & {8{compare_q & hit}};
     result_vport <= meta_word.vport & {12{compare_q & hit}};
   end
+
+  assign result_perr = |result_checks;
 
 endmodule
