@@ -79,7 +79,10 @@
       "+test=rules",
       "+test=reload",
       "+test=stash_parity",
-      "+test=not_steered_drop"
+      "+test=not_steered_drop",
+      "+test=parity_walk",
+      "+test=reset_ready",
+      "+test=stash_depth"
     ]
   },
   "spec": "doc/spec.rst",

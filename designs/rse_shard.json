@@ -63,7 +63,9 @@
       "+test=single_key",
       "+test=rules",
       "+test=reload",
-      "+test=stash_parity"
+      "+test=stash_parity",
+      "+test=parity_walk",
+      "+test=stash_depth"
     ],
     "data": [
       "tests/cases/parser_vectors.hex"

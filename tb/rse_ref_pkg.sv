@@ -14,7 +14,7 @@ package rse_ref_pkg;
   localparam int WAYS = 4;
   localparam int BUCKETS = 256;
   localparam int STASH_SLOTS = 12;
-  localparam int STASH_KEPT_FREE = 3;
+  localparam int STASH_KEPT_FREE = 2;
   localparam int MAX_MOVES = 16;
 
   localparam int FORM_NONE = 0;
@@ -64,6 +64,7 @@ package rse_ref_pkg;
     int        index;
   } lookup_t;
 
+  // In a stash slot, perr is the parity flag of the entry as a walk read it
   typedef struct {
     bit        valid;
     key_t      key;
@@ -285,6 +286,7 @@ package rse_ref_pkg;
     bit      stash_used [STASH_SLOTS];
     bucket_t stash [STASH_SLOTS];
     int      moves;
+    int      top_slot;  // highest stash slot that the last INSERT took
 
 
     function new(int shard_id);
@@ -301,10 +303,12 @@ package rse_ref_pkg;
         stash_used[slot] = 0;
         stash[slot] = empty;
       end
+      top_slot = -1;
     endfunction
 
+    // A bucket or stash slot that failed its parity check holds no key
     function bit holds(bucket_t bucket, key_t key);
-      return bucket.valid && bucket.key == key;
+      return bucket.valid && !bucket.perr && bucket.key == key;
     endfunction
 
     // Lookup as the header path does it
@@ -325,7 +329,8 @@ package rse_ref_pkg;
         end
       end
       for (int slot = 0; slot < STASH_SLOTS; slot++) begin
-        if (!result.hit && stash_used[slot] && stash[slot].key == key) begin
+        if (stash_used[slot] && stash[slot].perr && stash[slot].key == key) result.perr = 1;
+        if (!result.hit && stash_used[slot] && holds(stash[slot], key)) begin
           result.hit = 1;
           result.func = stash[slot].func;
           result.vport = stash[slot].vport;
@@ -344,7 +349,12 @@ package rse_ref_pkg;
     endfunction
 
     function int lowest_free_slot();
-      for (int slot = 0; slot < STASH_SLOTS; slot++) if (!stash_used[slot]) return slot;
+      for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+        if (!stash_used[slot]) begin
+          if (slot > top_slot) top_slot = slot;
+          return slot;
+        end
+      end
       return -1;
     endfunction
 
@@ -373,6 +383,7 @@ package rse_ref_pkg;
       int index;
       bucket_t motion;
       moves = 0;
+      top_slot = -1;
       found = lookup(key);
       if (found.hit) begin
         if (found.way == WAY_STASH) begin
@@ -391,7 +402,8 @@ package rse_ref_pkg;
       end
       if (free_slots() < STASH_KEPT_FREE) return ST_FULL;
 
-      // walk from the stash
+      // Walk from the stash. A victim keeps its parity flag through the
+      // stash and is written back failing the same check.
       motion_slot = lowest_free_slot();
       stash_used[motion_slot] = 1;
       stash[motion_slot] = fresh(key, func, vport);
@@ -453,7 +465,7 @@ package rse_ref_pkg;
       if (way == WAY_STASH && index < STASH_SLOTS) begin
         bucket = stash[index];
         bucket.valid = stash_used[index];
-        bucket.perr = 0;
+        bucket.perr = stash_used[index] && stash[index].perr;
         return ST_DONE;
       end
       return ST_BAD;

@@ -13,7 +13,10 @@ package rse_shard_model_pkg;
     logic [127:0] gid;
   } bucket_t;
 
+  // checks: the GID check (bit 0) and meta check (bit 1) that failed when
+  // a walk read the entry; a stash slot keeps them with its entry
   typedef struct packed {
+    logic [1:0]  checks;
     logic        valid;
     logic [7:0]  func;
     logic [11:0] vport;
@@ -34,6 +37,9 @@ package rse_shard_model_pkg;
   } move_t;
 
   localparam int STASH_WAY = 4;
+
+  // a walk needs two free stash slots to start
+  localparam int WALK_SLOTS = 2;
 
   function automatic bucket_t make_bucket(entry_t entry, logic [1:0] flip);
     meta_word_t meta;
@@ -56,6 +62,8 @@ package rse_shard_model_pkg;
     meta_word_t meta;
     entry_t     entry;
     meta = bucket.meta;
+    entry.checks[0] = (^bucket.gid) ^ meta.gid_parity;
+    entry.checks[1] = ^bucket.meta;
     entry.valid = meta.valid;
     entry.func = meta.func;
     entry.vport = meta.vport;
@@ -71,6 +79,7 @@ package rse_shard_model_pkg;
 
   function automatic entry_t make_entry(key_bits_t key, logic [7:0] func, logic [11:0] vport);
     entry_t entry;
+    entry.checks = 2'b00;
     entry.valid = 1'b1;
     entry.func = func;
     entry.vport = vport;
@@ -96,6 +105,7 @@ package rse_shard_model_pkg;
     int        walks;
     int        leftovers_made;
     int        leftovers_placed;
+    int        top_slot;
     bit        revisited;
     bit        ambiguous;
 
@@ -116,6 +126,7 @@ package rse_shard_model_pkg;
       walks = 0;
       leftovers_made = 0;
       leftovers_placed = 0;
+      top_slot = -1;
       revisited = 0;
       ambiguous = 0;
     endfunction
@@ -140,6 +151,11 @@ package rse_shard_model_pkg;
       return entry.valid && !bucket_perr(buckets[way][index]) && entry.key == key;
     endfunction
 
+    // a flagged stash slot holds no key either
+    function bit stash_holds(int slot, key_bits_t key);
+      return stash[slot].valid && stash[slot].checks == 0 && stash[slot].key == key;
+    endfunction
+
     function bit is_empty(int way, int index);
       return !buckets[way][index].meta[63];
     endfunction
@@ -152,7 +168,12 @@ package rse_shard_model_pkg;
     endfunction
 
     function int lowest_free();
-      foreach (stash[slot]) if (!stash[slot].valid) return slot;
+      foreach (stash[slot]) begin
+        if (!stash[slot].valid) begin
+          if (slot > top_slot) top_slot = slot;
+          return slot;
+        end
+      end
       return -1;
     endfunction
 
@@ -181,7 +202,8 @@ package rse_shard_model_pkg;
         end
       end
       foreach (stash[slot]) begin
-        if (!result.hit && stash[slot].valid && stash[slot].key == key) begin
+        if (stash[slot].valid && stash[slot].checks != 0 && stash[slot].key == key) result.perr = 1'b1;
+        if (!result.hit && stash_holds(slot, key)) begin
           result.hit = 1'b1;
           result.func = stash[slot].func;
           result.vport = stash[slot].vport;
@@ -206,7 +228,7 @@ package rse_shard_model_pkg;
         end
       end
       foreach (stash[slot]) begin
-        if (stash[slot].valid && stash[slot].key == key) begin
+        if (stash_holds(slot, key)) begin
           copies++;
           if (way < 0) begin
             way = STASH_WAY;
@@ -223,8 +245,10 @@ package rse_shard_model_pkg;
       return -1;
     endfunction
 
+    // An entry that failed a check is written with that parity bit inverted,
+    // so the bucket fails the same check.
     function void write_entry(int way, int index, entry_t entry);
-      buckets[way][index] = make_bucket(entry, 2'b00);
+      buckets[way][index] = make_bucket(entry, entry.checks);
     endfunction
 
     function void relocate(int way, int index, entry_t entry);
@@ -268,8 +292,8 @@ package rse_shard_model_pkg;
         return STATUS_DONE;
       end
 
-      // walk only with three free stash slots
-      if (free_slots() < 3) return STATUS_FULL;
+      // walk only with two free stash slots
+      if (free_slots() < WALK_SLOTS) return STATUS_FULL;
       changed.push_back(key);
       walks++;
       moving = lowest_free();
@@ -346,6 +370,7 @@ package rse_shard_model_pkg;
       end
       if (way == STASH_WAY && index < STASH_DEPTH) begin
         entry = stash[index];
+        perr = stash[index].valid && stash[index].checks != 0;
         return STATUS_DONE;
       end
       return STATUS_BAD;

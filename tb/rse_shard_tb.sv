@@ -1213,29 +1213,32 @@ module rse_shard_tb;
     key_bits_t  keys[$];
     shard_table trial;
     logic [2:0] status;
-    int         slot, walked_with_three;
+    int         slot, walked_with_two, through_last_slot;
     key_bits_t  base;
 
     restart(6, 8);
 
-    // fill the closed set until only the reserved slots are free
+    // fill the closed set until one stash slot is free
     closed_set(indices);
-    walked_with_three = 0;
+    walked_with_two = 0;
+    through_last_slot = 0;
     for (int number = 0; number < 40; number++) begin
       key = closed_key(indices);
       trial = model.copy();
       trial.start_command();
       status = trial.insert(key, 8'(number), 12'(number + 16));
       if (status == STATUS_FULL) break;
-      if (model.free_slots() == 3 && trial.walks > 0) walked_with_three++;
+      if (model.free_slots() == WALK_SLOTS && trial.walks > 0) walked_with_two++;
+      if (trial.top_slot == STASH_DEPTH - 1) through_last_slot++;
       keys.push_back(key);
       insert_key(key, 8'(number), 12'(number + 16));
     end
-    if (model.free_slots() != STASH_RESERVED) fail($sformatf("bench setup: %0d stash slots free instead of %0d", model.free_slots(), STASH_RESERVED));
-    if (walked_with_three == 0) fail("bench setup: no walk started with exactly three free slots");
+    if (model.free_slots() != WALK_SLOTS - 1) fail($sformatf("bench setup: %0d stash slots free instead of %0d", model.free_slots(), WALK_SLOTS - 1));
+    if (walked_with_two == 0) fail("bench setup: no walk started with exactly two free slots");
+    if (through_last_slot == 0) fail($sformatf("bench setup: no walk held an entry in stash slot %0d", STASH_DEPTH - 1));
     compare_table("filling the stash");
 
-    // With slots 0 to 8 taken, a walk parks every other victim in slot 10
+    // With slots 0 to 9 taken, a walk parks every other victim in slot 11
     // alone, so the whole set is looked up while the last leftover walks again.
     for (int round = 0; round < 4; round++) begin
       slot = -1;
@@ -1246,16 +1249,16 @@ module rse_shard_tb;
       pools[1] = keys;
       lookups_random(75, 1, 0, 0);
       insert_key(leftover, 8'h3c, 12'(12'h3c0 + round));
-      expect_status(STATUS_DONE, "walk from stash slot 9");
+      expect_status(STATUS_DONE, "walk from stash slot 10");
       drain();
       $display("[%s] walk %0d from slot %0d under lookups, %0d stash slots free", test_name, round, slot, model.free_slots());
     end
-    $display("[%s] insert with only the reserved slots free", test_name);
+    $display("[%s] insert with one stash slot free", test_name);
     pools[1] = keys;
     pools[2] = '{key};
     lookups_random(40, 3, 1, 0);
     insert_key(key, 8'hee, 12'heee);
-    expect_status(STATUS_FULL, "insert with two free slots");
+    expect_status(STATUS_FULL, "insert with one free slot");
     drain();
     compare_table("the refused insert");
 
@@ -1710,6 +1713,72 @@ module rse_shard_tb;
     wait_cycles(40);
     drain();
     compare_table("the parity cases");
+
+    // Walks take upset words as victims: a GID word with a flipped bit, and
+    // a meta word with a changed vport, each with its parity bit inverted.
+    // Every entry keeps the check that it failed, in the stash and wherever
+    // the walk writes it.
+    for (int flip = 1; flip <= 2; flip++) begin
+      key_bits_t upset, walker, filler;
+      key_bits_t present[$];
+      int        index0;
+      clear_table();
+      index0 = rng.below(256);
+      key = key_at(0, index0, -1, -1, -1);
+      upset = key;
+      if (flip == 1) upset[77] = ~upset[77];
+      write_location(0, index0, upset, 8'h90, 12'h1cd, 1'b1, 2'(flip));
+      walker = key_at(0, index0, -1, -1, -1);
+      for (int way = 1; way < WAYS; way++) begin
+        filler = key_at(0, -1, way == 1 ? bucket_hash(1, walker) : -1, way == 2 ? bucket_hash(2, walker) : -1,
+                        way == 3 ? bucket_hash(3, walker) : -1);
+        write_location(way, bucket_hash(way, walker), filler, 8'(8'h90 + way), 12'(12'h900 + way), 1'b1, 2'b00);
+      end
+      insert_key(walker, 8'h94, 12'h904);
+      expect_status(STATUS_DONE, "walk over an upset word");
+      if (model.kicks != 1) fail($sformatf("bench setup: the walk over the upset word took %0d moves", model.kicks));
+
+      // look up every key held, the upset key, and a neighbour of each bucket
+      model.present(present);
+      pools[1] = present;
+      pools[1].push_back(key);
+      for (int way = 0; way < WAYS; way++) begin
+        for (int index = 0; index < 256; index++) begin
+          if (model.buckets[way][index].meta[63])
+            pools[1].push_back(key_at(0, way == 0 ? index : -1, way == 1 ? index : -1, way == 2 ? index : -1, way == 3 ? index : -1));
+        end
+      end
+      lookups_pattern("1.");
+      wait_cycles(60);
+      drain();
+      compare_table($sformatf("a walk over an upset %s word", flip == 1 ? "GID" : "meta"));
+    end
+
+    // an upset entry left in the stash by a walk of 16 moves, then placed by a delete
+    clear_table();
+    for (int way = 0; way < WAYS; way++) indices[way][0] = rng.below(256);
+    flipped[0] = key_at(0, indices[0][0], indices[1][0], indices[2][0], indices[3][0]);
+    insert_key(flipped[0], 8'ha0, 12'ha00);
+    for (int way = 1; way < WAYS; way++) insert_key(key_at(0, indices[0][0], indices[1][0], indices[2][0], indices[3][0]), 8'(8'ha0 + way), 12'(12'ha00 + way));
+    write_location(0, indices[0][0], flipped[0], 8'ha0, 12'ha20, 1'b1, 2'b10);
+    key = key_at(0, indices[0][0], indices[1][0], indices[2][0], indices[3][0]);
+    insert_key(key, 8'ha4, 12'ha04);
+    expect_status(STATUS_DONE, "walk of 16 moves over an upset word");
+    if (model.leftovers_made != 1 || !model.stash[0].valid || model.stash[0].key != flipped[0] || model.stash[0].checks != 2'b10)
+      fail("bench setup: the upset entry is not flagged in stash slot 0");
+    model.present(pools[1]);
+    lookups_pattern("1.");
+    wait_cycles(40);
+    drain();
+    compare_table("an upset entry left in the stash");
+    search_key(flipped[0]);
+    expect_status(STATUS_NOT_FOUND, "search of a flagged stash entry");
+    delete_key(bucket_entry(model.buckets[2][indices[2][0]]).key);
+    expect_status(STATUS_DONE, "delete that places the flagged leftover");
+    lookups_pattern("1.");
+    wait_cycles(40);
+    drain();
+    compare_table("the flagged leftover placed");
 
     // a key both in the stash and in a way: the way wins
     clear_table();

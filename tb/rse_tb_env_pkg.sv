@@ -91,6 +91,21 @@ package rse_tb_env_pkg;
 
   localparam int STASH_SHARD = 5;
   localparam int DEEP_SHARD = 3;
+  localparam int DEPTH_SHARD = 7;
+
+  // An upset entry of the parity walk runs: one vport bit flipped in the
+  // meta word, or one GID bit in the GID word
+  localparam bit [7:0] UPSET_FUNC = 8'h5F;
+  localparam bit [11:0] GOOD_VPORT = 12'h1ED;
+  localparam bit [11:0] UPSET_VPORT = 12'h1CD;
+  localparam int UPSET_GID_BIT = 77;
+
+  // hdr_ready is low from the third rising edge after rst_n falls. The reset
+  // run watches six edges, and takes a change of hdr_ready up to a tenth of
+  // a period after an edge as made by that edge.
+  localparam int READY_RESET_EDGES = 3;
+  localparam int READY_EDGES = 6;
+  localparam real READY_SKEW = 0.1;
 
   // One-move inserts tried in each shard until one of its lookups is retried
   localparam int RETRY_TRIES = 8;
@@ -138,6 +153,7 @@ package rse_tb_env_pkg;
     lookup_t   look_old;
     int        window;
     bit        may_lose;
+    bit        dropped;
   } expect_t;
 
   class rse_tb_env;
@@ -303,6 +319,7 @@ package rse_tb_env_pkg;
     bit             core_in_reset = 1;
     longint         core_reset_cycle = 0;
     longint         core_release_cycle = 0;
+    int             reset_edges = 0;
 
     function bit retry_allowed(longint hdr_cycle);
       for (int n = windows.size() - 1; n >= 0; n--) begin
@@ -328,6 +345,7 @@ package rse_tb_env_pkg;
       item.has_old = 0;
       item.window = -1;
       item.may_lose = 0;
+      item.dropped = 0;
       if (parsed.form != FORM_NONE) begin
         item.look_new = model.lookup(parsed.key);
         accepted_steered++;
@@ -446,7 +464,10 @@ package rse_tb_env_pkg;
       int latency;
       bit queue_empty;
       while (expected.size() > 0 && expected[0].may_lose) begin
-        if (expected[0].tag == tag && check_descriptor(expected[0], got, 0)) break;
+        if (expected[0].dropped && expected[0].tag == tag)
+          fail($sformatf("descriptor tag %04x for a header taken after rst_n fell (header cycle %0d)", tag,
+                         expected[0].hdr_cycle));
+        else if (expected[0].tag == tag && check_descriptor(expected[0], got, 0)) break;
         void'(expected.pop_front());
       end
       if (expected.size() == 0) begin
@@ -493,6 +514,7 @@ package rse_tb_env_pkg;
       forever begin
         @(posedge vif.clk);
         cycle++;
+        reset_edges = vif.rst_n === 1'b0 ? reset_edges + 1 : 0;
         if (cycle > watchdog_cycles && !finishing) begin
           $display("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
           end_run_now();
@@ -508,7 +530,8 @@ package rse_tb_env_pkg;
     function void sample_core();
       bit taken;
       if (!core_in_reset && !vif.rst_n) fail("core reset seen low outside a reset");
-      if (vif.rst_n === 1'b0 && vif.hdr_ready !== 1'b0 && cycle > 2) fail("hdr_ready high while the core is in reset");
+      if (vif.rst_n === 1'b0 && vif.hdr_ready !== 1'b0 && reset_edges >= READY_RESET_EDGES)
+        fail($sformatf("hdr_ready high %0d rising edges after rst_n fell", reset_edges));
       if (vif.rst_n === 1'b1 && cycle > core_reset_cycle + CORE_RESET_HOLD &&
           ($isunknown(vif.hdr_ready) || $isunknown(vif.desc_valid)))
         fail("hdr_ready or desc_valid unknown after reset");
@@ -517,6 +540,12 @@ package rse_tb_env_pkg;
       taken = vif.hdr_valid === 1'b1 && vif.hdr_ready === 1'b1;
       if (taken) begin
         record_header(vif.hdr_data, vif.hdr_tag);
+
+        // mark a header taken after rst_n fell as dropped by the reset
+        if (core_in_reset) begin
+          expected[$].may_lose = 1;
+          expected[$].dropped = 1;
+        end
         accepted++;
         next_tag++;
         if (fixed_queue.size() > 0) void'(fixed_queue.pop_front());
@@ -2473,7 +2502,7 @@ package rse_tb_env_pkg;
     endtask
 
     task run_stash_parity();
-      key_t same [STASH_SLOTS + 3];
+      key_t same [STASH_SLOTS + 4];
       key_t mixed [12];
       key_t keys [$];
       int indices [4];
@@ -2555,15 +2584,15 @@ package rse_tb_env_pkg;
       reg_expect(ADDR_CMD, 0, "CMD read");
 
       note("phase walks of 16 moves leave keys in the stash");
-      for (int n = 4; n < STASH_SLOTS + 2; n++) begin
+      for (int n = 4; n < STASH_SLOTS + 3; n++) begin
         insert_key(same[n], 8'h71, 12'(16 + n));
         note($sformatf("INSERT %0d: outcome %0d, %0d moves, stash %0d", n, command_status,
                        model.shards[STASH_SHARD].moves, model.shards[STASH_SHARD].stash_count()));
       end
       compare_buckets(STASH_SHARD, indices);
 
-      note("phase FULL with two stash slots free leaves the table unchanged");
-      insert_key(same[STASH_SLOTS + 2], 8'h71, 12'h1A);
+      note("phase FULL with one stash slot free leaves the table unchanged");
+      insert_key(same[STASH_SLOTS + 3], 8'h71, 12'h1A);
       if (command_status != ST_FULL) fail("model: the last colliding key did not come out FULL");
       compare_buckets(STASH_SHARD, indices);
       keys.delete();
@@ -2759,7 +2788,8 @@ package rse_tb_env_pkg;
       // The other shards answer a one-key RELOAD at once, so the outcome
       // shows whether the late answer of the key's own shard was taken.
       note("phase RELOAD of one key that does not fit");
-      insert_key(colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]), 8'h83, 12'h3E0);
+      for (int n = 0; n < 2; n++)
+        insert_key(colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]), 8'h83, 12'(12'h3E0 + n));
       mover = colliding_key(DEEP_SHARD, indices[0], indices[1], indices[2], indices[3]);
       pool.push_back(mover);
       reload_range(mover, 1, 8'h83, 12'h3F0);
@@ -2937,6 +2967,409 @@ package rse_tb_env_pkg;
     endtask
 
     //------------------------------------------------------------------
+    // parity_walk: entries that fail their parity check stay bad through
+    // walks, the stash and the placement of leftovers
+
+    // Check the model's class (and vport when steered) for each key, then send the keys
+    task send_expecting(key_t keys [$], int want_class, int want_vport = -1);
+      bit [47:0] want;
+      foreach (keys[n]) begin
+        want = model.descriptor(FORM_V6, keys[n]);
+        if (want[47:46] != 2'(want_class))
+          fail($sformatf("model: key %038x gives class %0d, the rule gives %0d", keys[n], want[47:46], want_class));
+        if (want_vport >= 0 && want[43:32] != 12'(want_vport))
+          fail($sformatf("model: key %038x steered to vport %03x, the rule gives %03x", keys[n], want[43:32], want_vport));
+      end
+      send_keys(keys);
+    endtask
+
+    // Read a location back, and check that the model flags it as the rule says
+    task read_expecting(int shard, int way, int index, bit want_perr);
+      read_location(shard, way, index);
+      if (model.result_perr != want_perr)
+        fail($sformatf("model: location %0d/%0d/%0d has parity flag %0d, the rule gives %0d", shard, way, index,
+                       model.result_perr, want_perr));
+    endtask
+
+    // A key of a shard on a way 0 bucket whose way 1 to 3 buckets are empty and not those of another key
+    function key_t key_apart(int shard, int index0, key_t other);
+      key_t key;
+      bit clash;
+      do begin
+        key = colliding_key(shard, index0, $urandom % 256, $urandom % 256, $urandom % 256);
+        clash = 0;
+        for (int way = 1; way < WAYS; way++) begin
+          if (bucket_of(way, key) == bucket_of(way, other)) clash = 1;
+          if (model.shards[shard].buckets[way][bucket_of(way, key)].valid) clash = 1;
+        end
+      end while (clash);
+      return key;
+    endfunction
+
+    // Fill the way 1 to 3 buckets of a key by WRITE_LOC, so that its insert walks from way 0
+    task fill_upper_buckets(int shard, key_t key, bit [11:0] vport);
+      int indices [4];
+      for (int way = 1; way < WAYS; way++) begin
+        foreach (indices[n]) indices[n] = $urandom % 256;
+        indices[way] = bucket_of(way, key);
+        set_key(colliding_key(shard, indices[0], indices[1], indices[2], indices[3]));
+        set_entry(UPSET_FUNC, vport + 12'(way), 1);
+        set_loc(shard, way, indices[way]);
+        run_command(OP_WRITE_LOC);
+      end
+    endtask
+
+    // Rewrite a key's entry in place with one vport bit upset and the meta parity bit inverted
+    task upset_meta(int shard, int way, int index, key_t key);
+      set_key(key);
+      set_entry(UPSET_FUNC, UPSET_VPORT, 1);
+      set_loc(shard, way, index);
+      run_command(OP_WRITE_LOC, 2'b10);
+    endtask
+
+    // Insert a key whose four buckets are full and check the walk the model made
+    task walk_over(key_t key, bit [11:0] vport, int want_moves);
+      insert_key(key, UPSET_FUNC, vport);
+      note($sformatf("INSERT %038x: outcome %0d, %0d moves, stash %0d", key, command_status,
+                     model.shards[shard_of(key)].moves, model.shards[shard_of(key)].stash_count()));
+      if (command_status != ST_DONE || model.shards[shard_of(key)].moves != want_moves)
+        fail($sformatf("bench setup: the walk of %038x is not one of %0d moves", key, want_moves));
+    endtask
+
+    task run_parity_walk();
+      key_t key;
+      key_t upset;
+      key_t walker;
+      key_t neighbour;
+      key_t same [5];
+      key_t keys [$];
+      int shard;
+      int index0;
+      int slot;
+      watchdog_cycles = 60000;
+      start_up();
+      set_miss_action(13'h0ABC);
+      set_rule(UPSET_FUNC, 32'h4000_05F5);
+
+      note("phase upset meta word taken by a walk");
+      shard = 1;
+      index0 = $urandom % 256;
+      key = key_apart(shard, index0, '0);
+      insert_key(key, UPSET_FUNC, GOOD_VPORT);
+      send_expecting('{key}, CLASS_STEERED, GOOD_VPORT);
+      upset_meta(shard, 0, index0, key);
+      read_expecting(shard, 0, index0, 1);
+      send_expecting('{key}, CLASS_PARITY);
+      walker = key_apart(shard, index0, key);
+      fill_upper_buckets(shard, walker, 12'h2A0);
+      walk_over(walker, 12'h1EE, 1);
+      read_expecting(shard, 0, index0, 0);
+      read_expecting(shard, 1, bucket_of(1, key), 1);
+      read_expecting(shard, WAY_STASH, 0, 0);
+      send_expecting('{key}, CLASS_PARITY);
+      send_expecting('{walker}, CLASS_STEERED, 12'h1EE);
+      search_key(key);
+      delete_key(key);
+      if (command_status != ST_NOT_FOUND) fail("model: DELETE found the upset entry");
+      check_counters();
+
+      // The flipped GID bit moves the entry to the buckets of another key,
+      // which a lookup of a neighbour on its way 0 bucket then reads.
+      note("phase upset GID word taken by a walk");
+      shard = 2;
+      index0 = $urandom % 256;
+      key = key_apart(shard, index0, '0);
+      insert_key(key, UPSET_FUNC, GOOD_VPORT);
+      upset = key;
+      upset[UPSET_GID_BIT] = ~upset[UPSET_GID_BIT];
+      set_key(upset);
+      set_entry(UPSET_FUNC, GOOD_VPORT, 1);
+      set_loc(shard, 0, index0);
+      run_command(OP_WRITE_LOC, 2'b01);
+      read_expecting(shard, 0, index0, 1);
+      send_expecting('{key}, CLASS_PARITY);
+      walker = key_apart(shard, index0, key);
+      fill_upper_buckets(shard, walker, 12'h2B0);
+      walk_over(walker, 12'h1EE, 1);
+      if (model.shards[shard].buckets[0][bucket_of(0, upset)].key != upset)
+        fail("bench setup: the upset entry did not go to way 0 of its own buckets");
+      read_expecting(shard, 0, index0, 0);
+      read_expecting(shard, 0, bucket_of(0, upset), 1);
+      neighbour = colliding_key(shard, bucket_of(0, upset), $urandom % 256, $urandom % 256, $urandom % 256);
+      send_expecting('{neighbour}, CLASS_PARITY);
+      send_expecting('{key, upset}, CLASS_MISS);
+      check_counters();
+
+      note("phase upset copy beside a good copy of the same key");
+      shard = 3;
+      index0 = $urandom % 256;
+      key = key_apart(shard, index0, '0);
+      insert_key(key, UPSET_FUNC, GOOD_VPORT);
+      upset_meta(shard, 0, index0, key);
+      delete_key(key);
+      if (command_status != ST_NOT_FOUND) fail("model: DELETE found the upset entry");
+      insert_key(key, UPSET_FUNC, GOOD_VPORT);
+      if (!model.shards[shard].buckets[1][bucket_of(1, key)].valid) fail("model: the good copy is not in way 1");
+      send_expecting('{key}, CLASS_PARITY);
+      walker = key_apart(shard, index0, key);
+      fill_upper_buckets(shard, walker, 12'h2C0);
+      walk_over(walker, 12'h1EE, 1);
+      read_expecting(shard, 1, bucket_of(1, key), 0);
+      read_expecting(shard, 2, bucket_of(2, key), 1);
+      send_expecting('{key}, CLASS_PARITY);
+      delete_key(key);
+      if (command_status != ST_DONE) fail("model: DELETE did not find the good copy");
+      send_expecting('{key}, CLASS_PARITY);
+      delete_key(key);
+      if (command_status != ST_NOT_FOUND) fail("model: DELETE found the upset copy");
+      set_key('0);
+      set_entry(8'h00, 12'h000, 0);
+      set_loc(shard, 2, bucket_of(2, key));
+      run_command(OP_WRITE_LOC);
+      send_expecting('{key}, CLASS_MISS);
+      check_counters();
+
+      // The four keys of a walk of 16 moves share their buckets, and the
+      // entry of way 0 is the one left in the stash.
+      note("phase upset entry left in the stash by a walk of 16 moves");
+      shard = 6;
+      foreach (same[n]) same[n] = colliding_key(shard, 10, 20, 30, 40);
+      for (int n = 0; n < 4; n++) insert_key(same[n], UPSET_FUNC, 12'(12'h100 + n));
+      upset_meta(shard, 0, 10, same[0]);
+      walk_over(same[4], 12'h104, MAX_MOVES);
+      slot = -1;
+      for (int n = 0; n < STASH_SLOTS; n++)
+        if (model.shards[shard].stash_used[n] && model.shards[shard].stash[n].key == same[0]) slot = n;
+      if (slot < 0 || !model.shards[shard].stash[slot].perr) fail("bench setup: the upset entry is not flagged in the stash");
+      compare_stash(shard);
+      read_expecting(shard, WAY_STASH, slot, 1);
+      send_expecting('{same[0]}, CLASS_PARITY);
+      keys.delete();
+      for (int n = 1; n < 5; n++) keys.push_back(same[n]);
+      send_expecting(keys, CLASS_STEERED);
+      search_key(same[0]);
+      if (command_status != ST_NOT_FOUND) fail("model: SEARCH found the flagged stash entry");
+      delete_key(same[0]);
+      if (command_status != ST_NOT_FOUND) fail("model: DELETE found the flagged stash entry");
+
+      note("phase RELOAD of the flagged key walks it in again");
+      reload_range(same[0], 1, UPSET_FUNC, GOOD_VPORT);
+      if (model.shards[shard].stash_count() != 2) fail("model: the RELOAD did not leave a second key in the stash");
+      compare_stash(shard);
+      send_expecting('{same[0]}, CLASS_PARITY);
+
+      note("phase DELETE places the flagged leftover, which keeps its bad parity");
+      delete_key(model.shards[shard].buckets[2][30].key);
+      if (model.shards[shard].moves == 0) fail("model: the DELETE placed no leftover");
+      read_expecting(shard, 2, 30, 1);
+      compare_stash(shard);
+      keys.delete();
+      for (int way = 0; way < WAYS; way++) keys.push_back(colliding_key(shard, 10, 20, 30, 40));
+      send_expecting(keys, CLASS_PARITY);
+
+      note("phase CLEAR empties the stash and every bucket");
+      run_command(OP_CLEAR);
+      compare_stash(shard);
+      for (int way = 0; way < WAYS; way++) read_expecting(shard, way, 10 * (way + 1), 0);
+      keys.delete();
+      foreach (same[n]) keys.push_back(same[n]);
+      send_expecting(keys, CLASS_MISS);
+      check_counters();
+    endtask
+
+    //------------------------------------------------------------------
+    // reset_ready: hdr_ready across core resets asserted at any phase
+
+    bit      ready_watch_on = 0;
+    realtime ready_change_time [$];
+    bit      ready_change_value [$];
+
+    // Record every change of hdr_ready while the watch is on
+    task ready_watch();
+      forever begin
+        @(vif.hdr_ready);
+        if (ready_watch_on) begin
+          ready_change_time.push_back($realtime);
+          ready_change_value.push_back(vif.hdr_ready === 1'b1);
+        end
+      end
+    endtask
+
+    // Drop rst_n with hdr_ready high and a header offered, and follow hdr_ready edge by edge
+    task reset_at_phase(real fraction, int hold);
+      realtime edge_time [READY_EDGES + 1];
+      bit after_edge [READY_EDGES + 1];
+      realtime fall_time;
+      string levels;
+      int high;
+      int waited;
+      int last;
+
+      // wait for hdr_ready high in 16 cycles in a row
+      high = 0;
+      waited = 0;
+      while (high < 16) begin
+        @(posedge vif.clk);
+        high = vif.hdr_ready === 1'b1 ? high + 1 : 0;
+        if (++waited > 4000) begin
+          fail("hdr_ready never stayed high before the core reset");
+          return;
+        end
+      end
+
+      // drop rst_n between two edges
+      @(posedge vif.clk);
+      edge_time[0] = $realtime;
+      #(period_ns * fraction);
+      if (vif.hdr_ready !== 1'b1 || vif.hdr_valid !== 1'b1) fail("no header offered with hdr_ready high as rst_n falls");
+      ready_change_time.delete();
+      ready_change_value.delete();
+      ready_watch_on = 1;
+      fall_time = $realtime;
+      core_in_reset = 1;
+      vif.rst_n = 0;
+      core_reset_cycle = cycle;
+      core_reset_model();
+      for (int n = 1; n <= READY_EDGES; n++) begin
+        @(posedge vif.clk);
+        edge_time[n] = $realtime;
+        #(period_ns * 0.5);
+        after_edge[n] = vif.hdr_ready === 1'b1;
+      end
+      ready_watch_on = 0;
+      levels = "";
+      for (int n = 1; n <= READY_EDGES; n++) levels = {levels, after_edge[n] ? "1" : "0"};
+      note($sformatf("rst_n fell %0.3f ns after an edge: hdr_ready %s after edges 1 to %0d, %0d changes",
+                     fall_time - edge_time[0], levels, READY_EDGES, ready_change_time.size()));
+
+      // check every change against the edge before it
+      foreach (ready_change_time[c]) begin
+        last = 0;
+        for (int n = 1; n <= READY_EDGES; n++) if (edge_time[n] <= ready_change_time[c]) last = n;
+        if (ready_change_time[c] - edge_time[last] > period_ns * READY_SKEW)
+          fail($sformatf("hdr_ready went %0d %0.3f ns after rising edge %0d, between edges (rst_n fell %0.3f ns after edge 0)",
+                         ready_change_value[c], ready_change_time[c] - edge_time[last], last, fall_time - edge_time[0]));
+        if (last < READY_RESET_EDGES)
+          fail($sformatf("hdr_ready went %0d at edge %0d after rst_n fell, before edge %0d", ready_change_value[c], last,
+                         READY_RESET_EDGES));
+      end
+      for (int n = 1; n <= READY_EDGES; n++) begin
+        if (n < READY_RESET_EDGES && !after_edge[n]) fail($sformatf("hdr_ready low after edge %0d, before edge %0d", n, READY_RESET_EDGES));
+        if (n >= READY_RESET_EDGES && after_edge[n]) fail($sformatf("hdr_ready high after edge %0d of the core reset", n));
+      end
+
+      // release and let the engine recover
+      repeat (hold) @(posedge vif.clk);
+      #(period_ns * 0.6);
+      vif.rst_n = 1;
+      core_in_reset = 0;
+      core_release_cycle = cycle;
+      wait_ready();
+      while (vif.hdr_ready !== 1'b1) @(posedge vif.clk);
+      note($sformatf("engine ready %0d cycles after the release", cycle - core_release_cycle));
+    endtask
+
+    task run_reset_ready();
+      key_t base;
+      real fractions [6];
+      watchdog_cycles = 40000;
+      fractions = '{0.45, 0.05, 0.25, 0.7, 0.9, 0.98};
+      fork
+        ready_watch();
+      join_none
+      start_up();
+      set_miss_action(13'h0321);
+      base = {24'h0, 80'h0, 16'hffff, 32'h0A09_0000};
+      reload_range(base, 128, 8'h31, 12'h310);
+      pool_add_range(base, 128);
+      valid_pct = 100;
+      hit_pct = 60;
+      junk_pct = 10;
+      ready_pct = 100;
+      traffic_on = 1;
+      foreach (fractions[n]) begin
+        note($sformatf("phase core reset %0.3f ns after a rising edge, a header offered in every cycle", fractions[n] * period_ns));
+        reset_at_phase(fractions[n], 12 + n);
+        wait_cycles(100);
+      end
+      drain();
+      check_counters();
+    endtask
+
+    //------------------------------------------------------------------
+    // stash_depth: walks that start with two slots free, so eleven
+    // leftovers stay and every stash slot takes an entry
+
+    task run_stash_depth();
+      key_t same [STASH_SLOTS + 5];
+      key_t keys [$];
+      int indices [4];
+      watchdog_cycles = 100000;
+      start_up();
+      set_miss_action(13'h0DEF);
+      set_rule(8'h77, 32'h4000_0777);
+      indices = '{10, 20, 30, 40};
+      foreach (same[n]) same[n] = colliding_key(DEPTH_SHARD, 10, 20, 30, 40);
+
+      note("phase four keys on the same four buckets, then ten walks of 16 moves");
+      for (int n = 0; n < 4; n++) insert_key(same[n], 8'h77, 12'(12'h700 + n));
+      for (int n = 4; n < 14; n++) walk_over(same[n], 12'(12'h700 + n), MAX_MOVES);
+      if (model.shards[DEPTH_SHARD].free_slots() != 2) fail("model: ten walks did not leave two stash slots free");
+      compare_buckets(DEPTH_SHARD, indices);
+
+      // Every victim of an odd move waits in slot 11 alone until its next
+      // move, so every key of the set is looked up while the walk runs.
+      note("phase the eleventh walk starts with two slots free, under lookups of every key it moves");
+      pool.delete();
+      for (int n = 0; n < 15; n++) pool.push_back(same[n]);
+      valid_pct = 60;
+      hit_pct = 100;
+      junk_pct = 0;
+      traffic_on = 1;
+      wait_cycles(20);
+      walk_over(same[14], 12'h70E, MAX_MOVES);
+      if (model.shards[DEPTH_SHARD].top_slot != STASH_SLOTS - 1)
+        fail($sformatf("model: the eleventh walk reached stash slot %0d, not %0d", model.shards[DEPTH_SHARD].top_slot, STASH_SLOTS - 1));
+      wait_cycles(20);
+      drain();
+      if (model.shards[DEPTH_SHARD].stash_count() != STASH_SLOTS - 1) fail("model: eleven leftovers do not stay");
+      compare_buckets(DEPTH_SHARD, indices);
+
+      note("phase FULL with one stash slot free leaves the table unchanged");
+      insert_key(same[15], 8'h77, 12'h70F);
+      if (command_status != ST_FULL) fail("model: the insert with one slot free did not come out FULL");
+      compare_buckets(DEPTH_SHARD, indices);
+      keys.delete();
+      for (int n = 0; n < 16; n++) keys.push_back(same[n]);
+      send_keys(keys);
+
+      note("phase a leftover deleted from slot 0, and a walk from it through slot 11");
+      delete_key(model.shards[DEPTH_SHARD].stash[0].key);
+      pool.push_back(same[15]);
+      traffic_on = 1;
+      wait_cycles(20);
+      walk_over(same[15], 12'h70F, MAX_MOVES);
+      if (model.shards[DEPTH_SHARD].top_slot != STASH_SLOTS - 1)
+        fail($sformatf("model: the walk from slot 0 reached stash slot %0d", model.shards[DEPTH_SHARD].top_slot));
+      wait_cycles(20);
+      drain();
+      compare_buckets(DEPTH_SHARD, indices);
+      insert_key(same[16], 8'h77, 12'h710);
+      if (command_status != ST_FULL) fail("model: the insert with one slot free did not come out FULL");
+
+      note("phase DELETE in a way places the first leftover");
+      delete_key(model.shards[DEPTH_SHARD].buckets[1][20].key);
+      note($sformatf("DELETE: %0d leftovers placed, stash %0d", model.shards[DEPTH_SHARD].moves,
+                     model.shards[DEPTH_SHARD].stash_count()));
+      if (model.shards[DEPTH_SHARD].moves != 1) fail("model: the DELETE did not place one leftover");
+      compare_buckets(DEPTH_SHARD, indices);
+      keys.delete();
+      foreach (same[n]) keys.push_back(same[n]);
+      send_keys(keys);
+      check_counters();
+    endtask
+
+    //------------------------------------------------------------------
     // Main
 
     task run();
@@ -2971,6 +3404,9 @@ package rse_tb_env_pkg;
         "reload": run_reload();
         "stash_parity": run_stash_parity();
         "not_steered_drop": run_not_steered_drop();
+        "parity_walk": run_parity_walk();
+        "reset_ready": run_reset_ready();
+        "stash_depth": run_stash_depth();
         default: begin
           $display("unknown run %s", test_name);
           end_run_now();
