@@ -139,12 +139,12 @@ A header is transferred at the end of every cycle in which ``hdr_valid`` and ``h
 
 ``hdr_ready`` is low in these cases:
 
-- while the core is in reset, from the cycle in which the reset takes hold, and after it until every table and the rule table have been cleared (about 320 cycles);
+- while the core is in reset, from the third rising edge of ``clk`` after ``rst_n`` falls, and after it until every table and the rule table have been cleared (about 320 cycles);
 - while the descriptor queue could not hold a descriptor for every header already in flight;
 - for one cycle, to leave an empty slot for a rule-table access from the register port;
 - for three adjacent cycles, when a shard's maintenance engine has had an access held back for 64 cycles; two such windows start at least 16 cycles apart.
 
-An accepted header always gets exactly one descriptor, unless a core reset intervenes.
+``hdr_ready`` comes from a register and changes only at a rising edge of ``clk``, also when ``rst_n`` falls between edges. An accepted header always gets exactly one descriptor, unless a core reset intervenes.
 
 Descriptor link
 ---------------
@@ -198,7 +198,7 @@ Latency is counted from the cycle in which a header is transferred to the first 
      - func
      - mirror_vport
    * - steered
-     - the key is in the table and every bucket read had good parity
+     - the key is in the table, every bucket read had good parity, and no stash entry of the key failed its parity check
      - rule drop
      - rule mirror
      - entry vport
@@ -219,7 +219,7 @@ Latency is counted from the cycle in which a header is transferred to the first 
      - 0
      - 0
    * - parity error
-     - a bucket that the lookup read failed its parity check
+     - a bucket that the lookup read, or a stash entry with the lookup's key, failed its parity check
      - MISS_ACTION drop
      - 0
      - MISS_ACTION vport
@@ -717,12 +717,12 @@ A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` en
 
 - INSERT of a key that is present (in a way or in the stash) rewrites its func and vport where it is.
 - INSERT of a key that is absent writes it into the lowest-numbered way whose bucket is empty.
-- If all four buckets are full and fewer than three stash slots are free, the insert fails with FULL and changes nothing. Two stash slots are kept for entries in motion, and a third for an entry that a walk may leave behind.
+- If all four buckets are full and fewer than two stash slots are free, the insert fails with FULL and changes nothing. Two stash slots are kept for entries in motion, and the entry that a walk leaves behind stays in the slot of its last victim, so up to 11 keys can be left in the stash.
 - Otherwise the key enters the lowest free stash slot and a walk starts. At each step the entry in motion is placed into the lowest-numbered way whose bucket is empty, which ends the walk. If there is none, the victim is the entry in the bucket of way v, with v = 0 at the first step and one more (modulo 4) at each later step. The victim is copied into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed, and the victim becomes the entry in motion. After 16 moves the walk stops and the entry in motion stays in the stash. The insert succeeds with DONE in every case.
 - DELETE of a key in a way writes the bucket to zero, and of a key in the stash frees its slot. Then, unless the key was not found, each key left in the stash by a walk, in ascending slot order, is written into the lowest-numbered way whose bucket is empty, if there is one, and its slot is freed.
 - After a reset and on CLEAR, all 256 indices of every way are written to zero and the stash is emptied. A shard is not ready while it does this.
 
-An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set, its parity is good, and key and VNI are equal. A bucket is empty only if its valid bit is clear, so a bucket with a parity error is never taken as empty. A walk that takes such a bucket's entry as its victim stores it again with fresh parity bits. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot, and INSERT and DELETE act on that same first place.
+An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set, its parity is good, and key and VNI are equal. A bucket is empty only if its valid bit is clear, so a bucket with a parity error is never taken as empty. A walk that takes such a bucket's entry as its victim keeps it detectably bad. In the stash the entry never hits, a lookup whose key matches it gets class 3, and READ_LOC of its slot sets the parity flag. Written into a bucket, by the walk or as a leftover after a DELETE, it keeps its parity bits as they were read, so that the bucket fails the same check. The entry stays until WRITE_LOC rewrites its bucket or CLEAR empties the table. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot, and INSERT and DELETE act on that same first place.
 
 Ordering
 --------
@@ -753,7 +753,7 @@ Ordering
    * - a register access and a management reset
      - an open request is abandoned with no answer; if the core had already taken it, it completes there and its answer is dropped
    * - a header and a core reset
-     - no header is taken in a cycle in which the core is in reset; descriptors that have not been transferred when ``rst_n`` falls may be delivered, in order and correct, or lost
+     - no header is taken in a cycle in which the core is in reset; a header taken after ``rst_n`` falls, before ``hdr_ready`` has fallen, gets no descriptor; descriptors that have not been transferred when ``rst_n`` falls may be delivered, in order and correct, or lost
 
 Resets
 ------

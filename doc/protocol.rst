@@ -40,7 +40,7 @@ The model checks these properties:
 - Ownership. A key is in at most one bucket and at most one stash slot. Where it is in both, the stash copy is in motion and holds the same function and vport.
 - Data. After each command every key holds the value that the command's outcome predicts, and no other key changed. FULL leaves the table as it was.
 - Placement. Every stored key sits in one of its own buckets.
-- Reserve. Between commands at least two stash slots are free.
+- Reserve. A victim never arrives at a full stash, and between commands at least one stash slot is free.
 - Deadlock. Every reachable state has a rule that changes it, which the checker tests by default.
 
 It leaves out timing (the pipeline model has it), CLEAR, READ_LOC, WRITE_LOC and parity, and it keeps two keys in flight where the RTL may keep more. It copies a victim with a way access of its own, where the RTL takes the victim from the walk step's read. The walk runs alone, so both see the same entry.
@@ -107,7 +107,7 @@ Freeing the stash slot one cycle after the write is what limits the retry to the
 
 The top's window was also cut to two empty slots on a copy, and the pipeline model passed with 1,772,756 states. With the present rule, a relocation write in the second empty slot has no lookup before it to disturb. The interface keeps three slots.
 
-The walk that starts only with three free stash slots could not be told from one that starts with two at this size. That needs a fourth key in collision, and the message model with four keys ran past five minutes. Test M2 covers the rule in the RTL.
+At this size the models cannot tell the walk that starts with two free stash slots from one that starts with one: copies of both models with the rule of one passed too. A victim that finds the stash full needs a fourth key in collision, and the message model with four keys ran past five minutes. The top's testbench covers the rule (test M2).
 
 Rules for the specification
 ---------------------------
@@ -150,7 +150,7 @@ M1, two absent reload keys with one empty bucket
    Choose two keys of this shard, k1 before k2 in a RELOAD, that are absent, share the way 0 bucket, and have every other bucket full. The way 0 bucket is empty. Run RELOAD over a range that holds both. Both keys must be present once afterwards, with their own vports. Repeat with k1 present in way 1 at index 40 and k2 absent with its four buckets full, way 1 at index 40 among them. Both must be present once with the new vports, and k1 must not be in the stash.
 
 M2, walk that reaches the move limit
-   Load keys so that an insert needs more than 16 moves, with the stash empty. Send INSERT. The outcome must be DONE, the inserted key and every key present before must be found, exactly one stash slot must hold a leftover, and at least two slots must be free. Then fill the stash with leftovers until fewer than three slots are free and send an insert that needs a walk. The outcome must be FULL and the table and stash must be unchanged.
+   Load keys so that an insert needs more than 16 moves, with the stash empty. Send INSERT. The outcome must be DONE, the inserted key and every key present before must be found, exactly one stash slot must hold a leftover, and at least two slots must be free. Then fill the stash with leftovers until fewer than two slots are free, which leaves 11 leftovers, slot 11 among them, and send an insert that needs a walk. The outcome must be FULL and the table and stash must be unchanged.
 
 M3, leftover placed after a delete
    Leave C in the stash as in the pipeline model's first command, then delete a key that frees one of C's buckets. C must be written to the lowest empty way of its buckets and its slot freed. Run lookups of C in every cycle around the write, and every one must hit. Only the lookup in c = w - 3 is retried.

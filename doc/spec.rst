@@ -241,9 +241,9 @@ In one slot the engine writes at most one entry, which travels up the channel on
 Hit select and stash
 ~~~~~~~~~~~~~~~~~~~~
 
-The stash holds ``STASH_DEPTH`` (12) whole entries (key, function, vport and valid) in flops, each with a state of free, in motion or left over. It is compared against the lookup key in cycle 5, S = R + 3, when the way results arrive at the south end. The compare's result (hit, slot, function and vport) is registered, and the hit select merges it with the way results in cycle 6. The compare and the merge are split over two cycles for timing. The lowest free slot is always allocated.
+The stash holds ``STASH_DEPTH`` (12) whole entries (key, function, vport and valid) in flops, each with a state of free, in motion or left over, and with the results of the GID and meta parity checks of an entry that came from a bucket. It is compared against the lookup key in cycle 5, S = R + 3, when the way results arrive at the south end. The compare's result (hit, slot, function and vport) is registered, and the hit select merges it with the way results in cycle 6. The compare and the merge are split over two cycles for timing. The lowest free slot is always allocated.
 
-A lookup hits in way 0, 1, 2 or 3 in that order of priority, and then in the lowest stash slot. Several matches occur only after a location write has placed one key twice, or while an entry in motion is in a way and in the stash at once. In the second case both hold the same entry. This includes a leftover placed after a delete, which is in motion from its write until its slot is freed. The lookup's ``res_perr`` is the OR of the four ways' parity errors in the attempt whose result is used. A command that finds a key stored twice updates or deletes it at its first place in this order.
+A lookup hits in way 0, 1, 2 or 3 in that order of priority, and then in the lowest stash slot. Several matches occur only after a location write has placed one key twice, or while an entry in motion is in a way and in the stash at once. In the second case both hold the same entry. This includes a leftover placed after a delete, which is in motion from its write until its slot is freed. A stash slot whose entry failed a parity check never hits, and a lookup whose key matches it reports a parity error. The lookup's ``res_perr`` is the OR of the four ways' parity errors and of that stash report in the attempt whose result is used. A command that finds a key stored twice updates or deletes it at its first place in this order.
 
 Insert engine
 ~~~~~~~~~~~~~
@@ -252,13 +252,13 @@ The engine runs one command at a time, and ``cmd_ready`` is low while it is busy
 
 - A probe reads the four buckets of a key, each way possibly in a different free slot, and compares the stash. Insert, delete and search all probe, so a key held in the stash is updated or freed there. The key goes through the shard's bucket hash, and the engine keeps the four indices from that pass, since it has no hash unit of its own.
 - An update in place, a delete, a location write and the insert of a new key into an empty bucket are plain writes. Each needs one free slot.
-- An insert that finds all four buckets full starts a walk only when at least three stash slots are free, and otherwise ends with FULL and changes nothing. The key enters the lowest free stash slot and becomes the entry in motion.
-- A walk step probes the entry in motion, reading its four buckets again, the first step included. If one of them is empty, the entry is written into the lowest such way, its stash slot is freed and the walk ends. Otherwise the victim is the entry in way v, where v is 0 at the first step and one more, modulo 4, at each later step, taken from that same read. The victim's whole entry comes south over the 192-bit relocation bus into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed one cycle later, and the victim becomes the entry in motion. A victim with a parity error is written back with fresh parity bits.
+- An insert that finds all four buckets full starts a walk only when at least two stash slots are free, and otherwise ends with FULL and changes nothing. The key enters the lowest free stash slot and becomes the entry in motion.
+- A walk step probes the entry in motion, reading its four buckets again, the first step included. If one of them is empty, the entry is written into the lowest such way, its stash slot is freed and the walk ends. Otherwise the victim is the entry in way v, where v is 0 at the first step and one more, modulo 4, at each later step, taken from that same read. The victim's whole entry comes south over the 192-bit relocation bus into the lowest free stash slot, the entry in motion is written into the victim's bucket, its stash slot is freed one cycle later, and the victim becomes the entry in motion. The victim's two parity checks follow it a cycle later into its stash slot. A victim that failed either check stays detectably bad: its slot never hits, and the engine writes it into a bucket with its parity bits as they were read, so that the bucket fails the same check. Only a WRITE_LOC or a CLEAR removes it.
 - A walk step reads the buckets of a new entry in motion only after the previous relocation write, so no read can see a bucket that the walk is about to change.
 - After ``MAX_KICKS`` (16) moves the walk stops without probing the last victim's buckets, and the entry in motion stays in the stash as a leftover. The insert still ends with DONE.
 - After a delete that found its key, each leftover, in ascending slot order, is probed and written into the lowest empty way of its four buckets if there is one. Leftovers are placed one at a time, each probed after the previous placement, so two of them never take the same bucket. A delete that ends with NOT_FOUND skips this pass.
 
-A walk holds at most two stash slots at once (the entry in motion and the victim being copied) and may leave one behind. The rule of three free slots at the start keeps one slot spare through the whole walk, so an insert that starts always ends with DONE and never has to be undone. Only one walk runs at a time.
+A walk holds at most two stash slots at once (the entry in motion and the victim being copied), and the entry that it leaves behind stays in the slot of its last victim. The rule of two free slots at the start is therefore enough for the whole walk, so an insert that starts always ends with DONE and never has to be undone, and up to 11 leftovers can stay, so every slot can hold an entry. Only one walk runs at a time.
 
 Relocation and retry
 ~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +399,7 @@ Resets
 
 ``rst_n`` and ``mgmt_rst_n`` are active low and are each handled by ``rse_reset_ctrl`` in their own domain. The port goes to ``rse_reset_sync``, two flops that assert asynchronously and release synchronously, and then through three plain flops, p1, p2 and p3. The logic of the domain is reset synchronously by p3, because no ASAP7 scan flop has an asynchronous reset. The plain flops make the assertion synchronous too. A synchronizer output that fell in the middle of a cycle would otherwise reach some flops of one register before the edge and others after it, and could leave, for example, a command request standing with its key and opcode already reset.
 
-The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset takes effect, so no header is taken into logic that is in reset. Each shard receives p3 of the core domain as its ``rst_n`` and registers it once more at its port. In test mode the synchronizer is bypassed and follows the port.
+The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset takes effect, so no header is taken into logic that is in reset. ``hdr_ready`` is that register's output alone and changes only at a rising edge of ``clk``. A header taken at edges 1 to 3 is dropped with the rest of the pipeline. Each shard receives p3 of the core domain as its ``rst_n`` and registers it once more at its port. In test mode the synchronizer is bypassed and follows the port.
 
 .. list-table:: Core reset, counted in clock edges after ``rst_n`` falls
    :header-rows: 1
@@ -442,11 +442,11 @@ Modes and test
      - 0
      - ``clk`` at 1.125 GHz, ``mgmt_clk`` at 200 MHz
    * - ``shift``
-     - 1
+     - 1 to shift, 0 to capture
      - 1
      - both at 100 MHz from their own ports
 
-Both levels have full scan. Chains never mix clocks. The RTL ties the shard's ``scan_out`` to 0 and leaves the top's own flops unstitched, and the chains are stitched in layout. Once the clock tree stands, each chain is ordered by the tree: the flops of one leaf sit together, and the chain passes from leaf to leaf along a walk of the tree, so that a hop's launch and capture share most of their clock path. No chain needs a lockup latch.
+In the shift mode ``scan_en`` is timed as an input with the tester's 2.5 ns of the 10 ns period, into the scan flops and the clock gates, so that it settles between the last shift edge and the capture edge. Both levels have full scan. Chains never mix clocks. The RTL ties the shard's ``scan_out`` to 0 and leaves the top's own flops unstitched, and the chains are stitched in layout. Once the clock tree stands, each chain is ordered by the tree: the flops of one leaf sit together, and the chain passes from leaf to leaf along a walk of the tree, so that a hop's launch and capture share most of their clock path. No chain needs a lockup latch.
 
 .. list-table:: Scan chains
    :header-rows: 1

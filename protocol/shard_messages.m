@@ -666,7 +666,7 @@ begin
   if empty < WAYS then
     flights[f].state := UPDATING;
     send(empty, WRITE, PROBE, f, hashes[key][empty], entry_of(key, cmd_value));
-  elsif free_slots() >= 3 then
+  elsif free_slots() >= 2 then
     mover := lowest_free();
     stash[mover].status := MOTION;
     stash[mover].key := key;
@@ -764,8 +764,8 @@ invariant "each key in one bucket at most, plus its copy in motion"
   end;
 
 -- Stash reserve
-invariant "two stash slots free between commands"
-  command = NONE -> free_slots() >= 2;
+invariant "one stash slot free between commands"
+  command = NONE -> free_slots() >= 1;
 
 -- Wrong-place entries
 invariant "every stored key sits in one of its own buckets"

@@ -481,7 +481,7 @@ begin
             target_bucket := hash(cmd_key, empty);
             write_key := cmd_key;
             phase := PLAIN_WRITE;
-          elsif free_slots() >= 3 then
+          elsif free_slots() >= 2 then
             mover := lowest_free();
             stash[mover].status := MOTION;
             stash[mover].key := cmd_key;
@@ -605,8 +605,8 @@ invariant "each key in one bucket at most, plus its copy in motion"
   end;
 
 -- Stash reserve
-invariant "two stash slots free between commands"
-  phase = PROBE_READ -> free_slots() + (release < STASH_DEPTH ? 1 : 0) >= 2;
+invariant "one stash slot free between commands"
+  phase = PROBE_READ -> free_slots() + (release < STASH_DEPTH ? 1 : 0) >= 1;
 
 -- Bounded wait
 invariant "a pending engine access completes"
