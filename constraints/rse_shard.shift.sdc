@@ -11,8 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Every register shifts, and the clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths into the scan flops and the
+# clock gates are timed from the port with the tester's budget below. It must
+# settle between the last shift edge and the capture edge.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

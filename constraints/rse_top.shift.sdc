@@ -16,8 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Every register shifts, and the clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths into the scan flops and the
+# clock gates are timed from the port with the tester's budget below. It must
+# settle between the last shift edge and the capture edge.
 # Resets come straight from their ports
 set_case_analysis 1 [get_ports test_mode]
 

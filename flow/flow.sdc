@@ -3,16 +3,16 @@
 source $::env(FUNC_SDC)
 
 # Leave the scan enable free
-# Sign-off holds scan_en at 0 in the functional mode and lets it switch in
-# the shift mode. The flow times one mode, and held at 0 the enable's tree was
-# never sized: its stash clock gates saw 0.36 ns of slew at SS, against a
+# Sign-off holds scan_en at 0 in the functional mode and times it as an input
+# in the shift mode. The flow times one mode, and held at 0 the enable's tree
+# was never sized: its stash clock gates saw 0.36 ns of slew at SS, against a
 # limit of 0.32 ns.
 unset_case_analysis [get_ports scan_en]
 
 # Give the scan enable a shift cycle
-# It is constant in the functional mode and has 10 ns in the shift mode, but
-# at the functional clock its paths into the stash clock gates held up
-# setup repair.
+# Sign-off gives it 7.5 ns of the 10 ns shift period, but at the functional
+# clock its paths into the stash clock gates held up setup repair. The hold
+# multicycle keeps its hold check at the launch edge, as in the shift mode.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold 10 -from [get_ports scan_en]
 
