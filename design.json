@@ -79,10 +79,7 @@
       "+test=rules",
       "+test=reload",
       "+test=stash_parity",
-      "+test=not_steered_drop",
-      "+test=parity_walk",
-      "+test=reset_ready",
-      "+test=stash_depth"
+      "+test=not_steered_drop"
     ]
   },
   "spec": "doc/spec.rst",

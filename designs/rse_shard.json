@@ -63,9 +63,7 @@
       "+test=single_key",
       "+test=rules",
       "+test=reload",
-      "+test=stash_parity",
-      "+test=parity_walk",
-      "+test=stash_depth"
+      "+test=stash_parity"
     ],
     "data": [
       "tests/cases/parser_vectors.hex"

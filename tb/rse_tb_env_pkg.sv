@@ -3036,7 +3036,7 @@ package rse_tb_env_pkg;
         fail($sformatf("bench setup: the walk of %038x is not one of %0d moves", key, want_moves));
     endtask
 
-    task run_parity_walk();
+    task run_parity_walk(input bit chained = 0);
       key_t key;
       key_t upset;
       key_t walker;
@@ -3046,8 +3046,8 @@ package rse_tb_env_pkg;
       int shard;
       int index0;
       int slot;
-      watchdog_cycles = 60000;
-      start_up();
+      watchdog_cycles = chained ? cycle + 60000 : 60000;
+      if (!chained) start_up();
       set_miss_action(13'h0ABC);
       set_rule(UPSET_FUNC, 32'h4000_05F5);
 
@@ -3269,15 +3269,15 @@ package rse_tb_env_pkg;
       note($sformatf("engine ready %0d cycles after the release", cycle - core_release_cycle));
     endtask
 
-    task run_reset_ready();
+    task run_reset_ready(input bit chained = 0);
       key_t base;
       real fractions [6];
-      watchdog_cycles = 40000;
+      watchdog_cycles = chained ? cycle + 40000 : 40000;
       fractions = '{0.45, 0.05, 0.25, 0.7, 0.9, 0.98};
       fork
         ready_watch();
       join_none
-      start_up();
+      if (!chained) start_up();
       set_miss_action(13'h0321);
       base = {24'h0, 80'h0, 16'hffff, 32'h0A09_0000};
       reload_range(base, 128, 8'h31, 12'h310);
@@ -3300,12 +3300,12 @@ package rse_tb_env_pkg;
     // stash_depth: walks that start with two slots free, so eleven
     // leftovers stay and every stash slot takes an entry
 
-    task run_stash_depth();
+    task run_stash_depth(input bit chained = 0);
       key_t same [STASH_SLOTS + 5];
       key_t keys [$];
       int indices [4];
-      watchdog_cycles = 100000;
-      start_up();
+      watchdog_cycles = chained ? cycle + 100000 : 100000;
+      if (!chained) start_up();
       set_miss_action(13'h0DEF);
       set_rule(8'h77, 32'h4000_0777);
       indices = '{10, 20, 30, 40};
@@ -3397,12 +3397,21 @@ package rse_tb_env_pkg;
         "virus": run_virus();
         "parser": run_parser();
         "backpressure": run_backpressure();
-        "core_reset": run_core_reset();
+        "core_reset": begin
+          run_core_reset();
+          run_reset_ready(1);
+        end
         "mgmt_reset": run_mgmt_reset();
         "single_key": run_single_key();
         "rules": run_rules();
         "reload": run_reload();
-        "stash_parity": run_stash_parity();
+        "stash_parity": begin
+          run_stash_parity();
+          run_command(OP_CLEAR);
+          run_stash_depth(1);
+          run_command(OP_CLEAR);
+          run_parity_walk(1);
+        end
         "not_steered_drop": run_not_steered_drop();
         "parity_walk": run_parity_walk();
         "reset_ready": run_reset_ready();
