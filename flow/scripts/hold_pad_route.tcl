@@ -1,4 +1,4 @@
-# Hold padding of the routed shard
+# Setup swap and hold padding of the routed shard
 
 # The shard met hold at the fast corner by 3.5 ps in the flow and by 1.3 ps
 # at sign-off, on input ports whose one buffer feeds a register clocked
@@ -23,6 +23,17 @@ set dbu [$block getDbUnitsPerMicron]
 balance_extract
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# Swap the threshold of cells on paths short of setup
+# No earlier stage repairs setup on the extracted routes, and the routed
+# shard kept 63.2 ps at sign-off where it must keep 64.5 ps, on input-port
+# and engine paths that the repairs on estimates had left above their margin
+# (shard_route_17). Sign-off read the worst of them, an input-port path,
+# 4.4 ps below the flow, since it refers the port budget to a slightly later
+# clock arrival. A threshold swap keeps each cell's footprint and pins, so
+# no cell moves and no wire is routed again.
+set swap_setup_margin 75
+repair_timing -setup -setup_margin $swap_setup_margin -sequence vt_swap -skip_cell_moves -skip_placing_again
 global_route -start_incremental
 
 set padded {}
