@@ -104,11 +104,16 @@ export HOLD_SLACK_MARGIN = 1
 # The same margin for the repair on the routed database
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # How much earlier flat timing's port reference stands than the top's, by
-# corner: at SS a shard register at 451.8 ps against a top register at
-# 466.8 ps, which left desc_ready into u_outq 5.8 ps short of hold flat and
-# 9.2 ps over it at the top (top_route_20 before this pad). At FF flat hold
-# met by 4.7 ps.
-export ENGINE_HOLD_GAP = slow 15
+# corner: at SS a shard register at 659.5 ps against the rule table's SRAM
+# at 665.8 ps (top_route_24), rounded up. The gap is measured again whenever
+# either level changes: the 15 ps of release 1.3 padded desc_ready into
+# u_outq with a delay cell that left it 14.8 ps of hold and took 31.6 ps of
+# its setup, which set flat setup at SS to +32.2 ps.
+export ENGINE_HOLD_GAP = slow 7
+# Threshold recovery on the extracted routes: SLVT cells with this much setup
+# go back to LVT, and those that then fall under the margin return
+export VT_RECOVER_SLACK = 120
+export VT_RECOVER_MARGIN = 60
 # Hold on the global routes: even from the rules, the estimate there read
 # the header bits 15 ps or more short of their extracted slack, and put a
 # second delay cell on most of them. Ends up to 15 ps short are left to the

@@ -62,6 +62,7 @@ proc advance_report {label names} {
   set times [lsort -real $times]
   puts [format "clock advance: %s, %d registers clocked %+.1f to %+.1f ps from the mean of %.1f ps" \
     $label [llength $times] [lindex $times 0] [lindex $times end] $mean]
+  return [lindex $times 0]
 }
 
 proc advance_plain {inst} {
@@ -125,6 +126,42 @@ foreach gate $gate_insts {
   $clock disconnect
   $clock connect $upstream
   puts "clock advance: [$gate getName] now clocked from [$upstream getName]"
+}
+
+# Hold the gates' registers within the window
+# One stage is not the same in every tree: it put the top's header registers
+# 24 to 30 ps before the mean at FF (top_route_22), at the window's edge,
+# where it widened the skew across the hierarchy to 115.9 ps at SS. While the
+# earliest of them stands more than CLOCK_ADVANCE_LIMIT before the mean, each
+# gate's clock input gets a buffer, the fastest of the cells below that
+# brings them within it, since each picosecond given back costs hold padding
+# on every port bit behind the gate.
+set limit [expr {[info exists ::env(CLOCK_ADVANCE_LIMIT)] ? $::env(CLOCK_ADVANCE_LIMIT) : 20.0}]
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set dbu [$block getDbUnitsPerMicron]
+set earliest [advance_report "gates moved" $moved]
+if {[llength $gate_insts] > 0 && $earliest < -$limit} {
+  set buffers {}
+  foreach gate $gate_insts {
+    set name [string map {/ _ . _} "clkadvance_delay_[$gate getName]"]
+    lassign [$gate getLocation] gx gy
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
+      -buffer_name $name -net_name $name]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend buffers $buffer
+  }
+  foreach cell $delay_cells {
+    set master [[ord::get_db] findMaster $cell]
+    foreach buffer $buffers {
+      $buffer swapMaster $master
+    }
+    set earliest [advance_report "gates behind $cell" $moved]
+    if {$earliest >= -$limit} {
+      break
+    }
+  }
 }
 
 # Move each leaf's matching registers onto a copy of the leaf further up

@@ -2,3 +2,4 @@
 
 source [file join [file dirname [info script]] clock_balance_route.tcl]
 source [file join [file dirname [info script]] repair_route.tcl]
+source [file join [file dirname [info script]] vt_recover.tcl]
