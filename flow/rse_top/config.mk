@@ -103,13 +103,17 @@ export CLOCK_ADVANCE_GATES = u_ingress/u_gate.u_cell
 export HOLD_SLACK_MARGIN = 1
 # The same margin for the repair on the routed database
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-# How much earlier flat timing's port reference stands than the top's, by
-# corner: at SS a shard register at 659.5 ps against the rule table's SRAM
-# at 665.8 ps (top_route_24), rounded up. The gap is measured again whenever
-# either level changes: the 15 ps of release 1.3 padded desc_ready into
-# u_outq with a delay cell that left it 14.8 ps of hold and took 31.6 ps of
-# its setup, which set flat setup at SS to +32.2 ps.
-export ENGINE_HOLD_GAP = slow 7
+# How much earlier the judge's port reference stands than the top's, by
+# corner. At SS the judge is flat timing, whose reference is a shard
+# register at 659.5 ps against the rule table's SRAM at 665.8 ps
+# (top_route_24), rounded up; release 1.3's 15 ps had padded desc_ready into
+# u_outq with a delay cell that took 31.6 ps of its setup, and flat setup at
+# SS fell to +32.2 ps. At FF the judge is sign-off, whose reference stands
+# 4.5 ps later than the flow's and whose extraction gives the input buffer
+# 6.2 ps less: hdr_data[693] into u_ingress/data0[693] kept +3.6 ps in the
+# flow and -3.5 ps in sign-off (top_signoff_12). The gaps follow the trees
+# of both levels, so they are measured again whenever either changes.
+export ENGINE_HOLD_GAP = slow 7 fast 8
 # Threshold recovery on the extracted routes: SLVT cells with this much setup
 # go back to LVT, and those that then fall under the margin return
 export VT_RECOVER_SLACK = 120

@@ -43,32 +43,6 @@ if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
 }
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_args
 
-# Pad the input-port paths short of hold against the engine's reference
-# The port budgets count from the register nearest the mean clock arrival.
-# Here that is a top register, but in the engine as a whole it is one of the
-# shards', which hold nine in ten registers. ENGINE_HOLD_GAP gives, by
-# corner, how much earlier that reference stands in flat timing, and each
-# input-port path is held to the margin plus that gap.
-set padded 0
-if {[info exists ::env(ENGINE_HOLD_GAP)]} {
-  dict for {corner gap} $::env(ENGINE_HOLD_GAP) {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -from [all_inputs -no_clocks] \
-                    -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$route_hold_margin + $gap}]] {
-      set pin [get_property $path endpoint]
-      set inst [$block findInst [get_full_name [get_property $pin instance]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
-        -buffer_name engine_hold_pad_$padded -net_name engine_hold_pad_$padded
-      puts [format "route repair: %s met hold by %.1f ps at %s, a delay cell added" \
-        [get_full_name $pin] [get_property $path slack] $corner]
-      incr padded
-    }
-  }
-}
-puts "route repair: $padded input-port paths padded against the engine's reference"
-
 # New and resized cells move, the rest are held
 set movable {}
 set locked {}
