@@ -335,7 +335,7 @@ root by the outline: on this one it chose a ``BUFx8``, which put the
 registers 38 ps later, and the top must then clock its own registers later
 still to meet the shards. The tree reaches the registers at 341 to 357 ps
 at SS after it is built, and the median register of the routed shard at
-337.5 ps (``shard_route_16``). The top's tree has an SLVT ``BUFx16f`` root
+360.2 ps (``shard_route_20``). The top's tree has an SLVT ``BUFx16f`` root
 for the same reason.
 
 The SRAM clock pins are taken off the clock net before the tree is built.
@@ -361,7 +361,14 @@ both once more on its own wire estimates. The top takes its estimates from
 the extraction rules, and its repair on the global routes leaves ends that
 read up to 15 ps short of hold to the repair on the extracted routes, since
 even from the rules that estimate read the header bits 15 ps and more short
-of their extracted slack (runs record Hold recovery).
+of their extracted slack (runs record Hold recovery). On the extracted routes
+the shard swaps the threshold of the cells on paths under 75 ps of setup,
+which sign-off reads up to 4.4 ps below the flow on input ports (run record
+Shard routing: a threshold swap on the extracted routes), and the top gives
+SLVT cells with 120 ps of setup back to LVT, clock cells aside, and takes back
+any swap that falls under 60 ps (run record Top routing: the header
+registers' early clock, the port reference and the SLVT share). A threshold
+swap keeps a cell's footprint and pins, so no cell moves and no wire changes.
 
 The registers that capture input ports are clocked one tree stage early.
 The clock gate of the shard's command registers (``u_engine/u_command_gate``)
@@ -369,7 +376,9 @@ and that of the top's header registers (``u_ingress/u_gate``) take their
 clock from the net that drives their old driver's input
 (``flow/scripts/clock_advance.tcl``), which puts those registers 5 to 20 ps
 before the mean arrival, inside sign-off's window for registers on port
-paths. The Barletta-RSE specification, section Clocks, derives the hold need
+paths. Where one stage puts them more than 20 ps early, as it does the
+top's header registers, the gate's clock input takes the fastest ``BUFx2``
+that brings them within 20 ps. The Barletta-RSE specification, section Clocks, derives the hold need
 of these ports.
 
 At the top, the rule table's SRAM buffer is fed one level up the tree, and
@@ -387,10 +396,10 @@ than 11 ps off, and hold is then repaired once more on the extracted routes
 (run record Top clock balance and hold on the routed top). That repair also
 holds each input-port path to its margin plus the gap by which flat timing's
 port reference, a shard register, stands earlier than the top's own
-(``ENGINE_HOLD_GAP``, 15 ps at SS), since the port budgets count from the
-register nearest the mean arrival, and nine in ten of the engine's registers
-are the shards'. Core skew across the hierarchy is 82.4 ps at SS on
-``top_route_20``.
+(``ENGINE_HOLD_GAP``, 7 ps at SS, measured on ``top_route_24``), since the
+port budgets count from the register nearest the mean arrival, and nine in
+ten of the engine's registers are the shards'. The gap follows the trees of
+both levels, so it is measured again whenever either changes.
 
 The flow reads ``flow/flow.sdc``, which is the functional mode
 with two changes for the layout. The scan enable is left free, so that
@@ -411,11 +420,11 @@ Shard routing
 -------------
 
 The shard is routed on M2 to M6, the clock on M4 to M6, with the platform's
-global adjustment of 25% on every layer. Global routing ends 49 tracks over
-the adjusted capacity after its repair (``shard_route_16``), all of them in
+global adjustment of 25% on every layer. Global routing ends 48 tracks over
+the adjusted capacity after its repair (``shard_route_20``), all of them in
 the channel beside the GID macros of ways 1 and 3 and above, where the long
 buses pass the comparators and the SRAM pins escape; the tightest gcells
-(112% of what detailed routing can fill) lie there. M3 is 51% used and M5
+(111% of what detailed routing can fill) lie there. M3 is 51% used and M5
 38%. The item is open in signoff/pending. After the last repair, every port that setup repair
 left joined straight to a gate gets a buffer again, since sign-off wants a
 buffer, an inverter or a register at each port. Detailed routing is clean
@@ -424,7 +433,7 @@ antenna rules, so antenna repair after global and detailed routing finds
 nothing to do. Filler and decap cells of the three Vt fill every row, and no
 metal fill is drawn.
 
-The routed shard comes to 12,887 um2, 53.9% of the core (``shard_route_16``). The picture is drawn
+The routed shard comes to 12,893 um2, 53.9% of the core (``shard_route_20``). The picture is drawn
 from the final DEF by ``make picture-final-rse_shard``.
 
 .. image:: images/rse_shard_routed.png

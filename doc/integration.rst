@@ -190,7 +190,7 @@ Both levels have full scan. In ``shift``, hold ``scan_en`` and ``test_mode`` hig
      - ``mgmt_clk``
      - the management flops
 
-``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 7 hold 6,588 flops each and chain 8 holds 91. Each scan flop inverts, because its only output is QN, so a chain inverts from end to end when it holds an odd number of flops: chain 8 does, chains 0 to 7 do not (``make handoff`` prints each chain's length and sense). The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
+``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 6 hold 6,623 flops each, chain 7 holds 6,624 and chain 8 holds 91. Each scan flop inverts, because its only output is QN, so a chain inverts from end to end when it holds an odd number of flops: chains 0 to 6 and 8 do, chain 7 does not (``make handoff`` prints each chain's length and sense). The order of each chain is in ``scan_chains.json`` of the hand-off views, and ``make scan-flush-rse_top`` shifts a pattern through all of them in the routed netlist.
 
 Since release 1.2 the chains are ordered by the clock tree rather than by location: within each chain the flops of one clock leaf come together, and the chain walks from leaf to leaf down the tree. Release 1.3 walks the tree by distance and so changes the order again. The test program must therefore take each chain's order from ``scan_chains.json`` of the release it tests; the orders of earlier releases no longer hold, though the chains' ports, clocks, lengths and sense do. The chains hold no lockup latch, and none is needed: every chain holds flops of one clock only, and the falling-edge flops come last in their chain.
 
@@ -211,18 +211,18 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - worst VSS drop at 1.25 times
    * - shard, each
      - 29.8 mW
-     - 0.44%, 2.78 mV (``sram_clkbuf_5``)
-     - 0.47%, 2.98 mV (``sram_clkbuf_7``)
+     - 0.55%, 3.49 mV (``sram_clkbuf_7``)
+     - 0.63%, 3.96 mV (``sram_clkbuf_7``)
    * - top, its own cells and the rule table
-     - 16.4 mW
-     - 1.06%, 6.70 mV (``rebuffer2818``)
-     - 1.09%, 6.84 mV (``u_dispatch/rebuffer4692``)
+     - 15.3 mW
+     - 1.00%, 6.30 mV (``FILLER_191_9805``)
+     - 1.03%, 6.48 mV (``clkbuf_0_u_ingress__0813_``)
    * - block, solved flat
-     - 254.7 mW
-     - 1.08%, 6.80 mV (``rebuffer2818``)
-     - 1.08%, 6.83 mV (``u_dispatch/rebuffer4692``)
+     - 253.6 mW
+     - 1.04%, 6.56 mV (``u_shard6/sram_clkbuf_7``)
+     - 1.06%, 6.68 mV (``u_shard4/sram_clkbuf_7``)
 
-The shard's figures are from its sign-off (``shard_signoff_7``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_9``), on ``shard_route_16`` and ``top_route_20`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.7 mW in the macros, 19.5 mW in the clock network, 38.2 mW in registers and 32.3 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.54% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
+The shard's figures are from its sign-off (``shard_signoff_12``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_13``), on ``shard_route_20`` and ``top_route_29`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.4 mW in the macros, 19.5 mW in the clock network, 38.6 mW in registers and 31.1 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.54% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
 
 .. image:: images/rse_engine_VSS_ir.png
    :width: 600
@@ -230,47 +230,41 @@ The shard's figures are from its sign-off (``shard_signoff_7``) and ``make ir-ma
 
 The maps of both rails of both levels, and of the block solved flat, are in doc/images (``LEVEL_RAIL_ir.png``, with ``rse_engine`` for the block): blue is no drop and red the level's share, or 3% for the block, white above it, grey no cell, and the worst instance is crossed.
 
-Release 1.4: the not-steered drop
----------------------------------
+Release 1.5: changes from release 1.4
+-------------------------------------
 
-Release 1.4's block is release 1.3's with one function added as an ECO on its routed layout: while MISS_ACTION bit 13 is set, every header that is not steered gets ``drop`` in its descriptor (Barletta-RSE interface, sections Registers and Descriptor link). Its views are in ``build/handoff/rse_top_not_steered_drop/rse_top`` after ``make handoff``. The block keeps its name, ``rse_top``, so software tells the two apart by ID.
+Release 1.5 lays both levels out anew from RTL that holds release 1.4's not-steered drop and three repairs, so every view is written again and software sees three rules change (Barletta-RSE interface, sections Header link, Ordering and Table behaviour). ID still reads 0x52534502.
 
 .. list-table:: What the integrator sees change
    :header-rows: 1
    :widths: 28 36 36
 
    * - item
-     - release 1.3
      - release 1.4
-   * - ID (0x0000)
-     - 0x52534501
-     - 0x52534502
-   * - MISS_ACTION bit 13
-     - ignored, reads 0
-     - drop_not_steered, reset 0, read back as written
-   * - descriptor of a header that is not steered
-     - ``drop`` 0
-     - ``drop`` as MISS_ACTION bit 13; every other field as before, and DROPS counts it
-   * - scan chain 3
-     - 6,588 flops, not inverting
-     - 6,589 flops, not inverting; the new flop follows ``u_maint/miss_drop`` in the chain
-   * - scan chains 0 to 2, 4 to 8
-     - 6,588 flops each (chain 8: 91, inverting)
-     - unchanged
-   * - GDS, netlist, SPEF, ``scan_chains.json``
+     - release 1.5
+   * - INSERT whose four buckets are full
+     - FULL when fewer than three stash slots are free
+     - FULL when fewer than two are free, so up to 11 keys stay in a shard's stash
+   * - an entry that failed its parity check, taken as a walk's victim
+     - written back with fresh parity bits, as a good entry
+     - stays detectably bad: a lookup of its key gets class 3, READ_LOC of its stash slot sets the parity flag, and its bucket fails the same check
+   * - ``hdr_ready`` when ``rst_n`` falls
+     - falls at once, between clock edges
+     - changes only at a rising edge of ``clk`` and is low from the third; a header taken before then gets no descriptor
+   * - ``scan_en`` in the SDC of the ``shift`` mode
+     - held at 1
+     - an input with 2.5 ns of the 10 ns period, timed into every scan flop and clock gate
+   * - scan chains
+     - 0 to 7: 6,588 flops, not inverting; 8: 91, inverting
+     - 0 to 6: 6,623 flops, inverting; 7: 6,624, not inverting; 8: 91, inverting
+   * - GDS, LEF abstract, netlist, SPEF, Liberty views, ``scan_chains.json``
      -
-     - written again: 12 cells added, 47 nets routed again; in ``scan_chains.json`` only chain 3 changes, by the new flop at place 6,326 after ``u_maint/miss_drop``
-   * - Liberty views at SS, TT and FF
-     -
-     - written again from the changed layout: the same cell, pins, timing arcs and their types and senses, with new figures
-   * - LEF abstract, SDC of the ``func`` and ``shift`` modes
-     -
-     - the same files, byte for byte
-   * - pins, outline, power grid, bumps, shard views, clocks and port budgets
+     - written again from the new layouts of both levels
+   * - pins, outline, power grid, bumps, clocks and port budgets
      -
      - unchanged
 
-Software that sets MISS_ACTION must write bit 13 as 0 to keep release 1.3's behaviour, and software that reads MISS_ACTION back sees bit 13 as written. The test program takes chain 3's new length and order from ``scan_chains.json`` of release 1.4; the other chains' order is release 1.3's. The comparison of the two hand-offs is from ``make handoff`` on ``top_route_20`` and ``top_eco_1``.
+The test program takes every chain's length, sense and order from ``scan_chains.json`` of release 1.5.
 
 Software after a reset
 ----------------------

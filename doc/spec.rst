@@ -789,49 +789,7 @@ The top's testbench prints ``hdr_per_kcycle`` from the sustained lookup run, cou
 
 The virus run loads the table to 75% of its buckets before it measures, 768 entries a shard whose keys, functions and vports are random, placed as INSERT places them, so that way 0 is full and ways 1 to 3 hold about 90%, 70% and 40%. The entries are written into the memory models rather than inserted through the register port, which would take too long in simulation. In the window every header hits, because a miss leaves the rule table unread in its cycle, and every shard reloads a range of 320 of its keys, spread over all four ways. For every way macro of every shard the run prints its read and write rates, the share of the window's cycles in which its read data changed, and for every way the share of its 192 read data bits that toggle a cycle. It fails when a memory is not accessed in every cycle of the window, when a way takes no write, when a macro's read data changes in fewer than 20% of the cycles, or when a way's read data bits toggle less than 25% of the time. Random entries toggle about half of the bits on a read that returns another entry.
 
-Not-steered drop (release 1.4)
-------------------------------
+Not-steered drop
+----------------
 
-Release 1.4 adds one function to the top, as a functional ECO on release 1.3's routed top. While MISS_ACTION bit 13 (``drop_not_steered``) is set, every header that is not steered gets ``drop`` in its descriptor; every other field of the descriptor is as before, and ID reads revision 2 (0x52534502). The shard does not change.
-
-.. list-table:: What changes
-   :header-rows: 1
-   :widths: 14 26 60
-
-   * - unit
-     - register
-     - change
-   * - ``rse_maint``
-     - ``drop_not_steered``, new
-     - one flop on ``clk``, written from ``acc_wdata[13]`` by a MISS_ACTION write, as ``miss_drop`` is from bit 12, and cleared by the core reset. MISS_ACTION reads it back at bit 13.
-   * - ``rse_maint``
-     - ``acc_rdata[13]``
-     - the read data of a register read takes the new flop when MISS_ACTION is selected.
-   * - ``rse_rules``
-     - ``miss_drop15``
-     - the rule stage's drop register is also set for a header that was not looked up (``!lookup14``) while the new flop is set, so the descriptor's drop of class not steered follows bit 13. Misses and parity errors still take ``miss_drop``.
-   * - ``rse_csr``
-     - ``csr_rdata[1:0]``
-     - the ID constant is 0x52534502, which changes the read data of bits 0 and 1.
-
-The new flop and the drop register are both on ``clk`` and in the core's reset domain, so a MISS_ACTION write reaches the rule stage as ``miss_drop`` always has, and the ordering rule of MISS_ACTION holds for bit 13 unchanged. No port, macro, clock, constraint or shard changes.
-
-How the change is built
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3's RTL, testbench and scripts stay as they are, so that make rebuilds its routed top byte for byte. The change is two patches in ``eco/not_steered_drop``: ``rtl.patch`` against ``rtl/`` and ``tb.patch`` against ``tb/`` and ``design.json`` (the bench's new run ``+test=not_steered_drop``). ``make eco-not_steered_drop`` then
-
-#. copies every source that synthesis, equivalence and the bench read (``rtl/``, ``tb/``, ``tests/``, ``tools/``, ``constraints/``, ``design.json``) to ``build/eco/not_steered_drop/``, applies both patches there, and rewrites the copy's ``design.json`` to name the copy's files;
-#. synthesizes the copy with its own scripts, against the placed shard's view as release 1.3's top was, which gives the changed top's reference netlist;
-#. writes the netlists of the rebuilt routed top and of the reference, and compares every register's data input, every output and every macro input between them: a random simulation finds the points that differ, and a SAT solver proves the others equal. Exactly the registers above differ, and one is new;
-#. grafts each changed register's new input onto the routed netlist. Where the new input is the old one or'ed with the new flop's value under a condition that the routed netlist already carries, one AO21 or AO31 cell does it. Otherwise the new input's cone is copied from the reference, down to the nets that the routed netlist already has, each reuse proved by the SAT solver;
-#. places the new flop beside ``miss_drop`` on that register's clock leaf and scan enable, and stitches it into ``miss_drop``'s scan chain after it, with an inverter on the hop after it so that the chain keeps its sense. The other new cells go to the mean place of the cells they connect;
-#. clears the filler cells under the new cells, legalizes the new cells with every other cell locked, routes the changed nets again (global routing in its incremental mode, then detailed routing), extracts the routes and pads any changed path that is short of hold with a delay cell, then fills the rows again;
-#. runs the flow's own final report, GDS merge and timing views from the changed database, each corner's view in a session of its own.
-
-The project's equivalence run then proves the changed netlist, scan stitched, equal to the patched RTL (``make eco-equivalence-not_steered_drop``), and sign-off compares the changed top with the rebuilt release 1.3 top (``[frozen]`` of ``signoff/rse_top_not_steered_drop.toml``).
-
-What stays frozen
-~~~~~~~~~~~~~~~~~
-
-The die, the core, the ports, their pins and order, the place of every cell that release 1.3's top holds and the clock tree stay as they are; the new flop is the only new sink of the tree. No cell is removed, moved or resized, and at most 30 are added. The old cones of the changed registers stay in place: where a new cell now takes a register's input, the gates that drove it before either still feed the new cell or drive nothing. The changed top has a sign-off configuration of its own with release 1.3's limits and common settings (``signoff/rse_top.common.toml``), and release 1.3's top keeps its configuration and ``make signoff-rse_top``.
+While MISS_ACTION bit 13 (``drop_not_steered``) is set, every header that is not steered gets ``drop`` in its descriptor, and every other field is as for any header that is not steered. The bit is one flop in ``rse_maint`` on ``clk``, written from ``acc_wdata[13]`` by a MISS_ACTION write as ``miss_drop`` is from bit 12, cleared by the core reset and read back at bit 13. The rule stage's drop register is set for a header that was not looked up (``!lookup14``) while the flop is set; misses and parity errors take ``miss_drop`` as before. ID reads revision 2 (0x52534502).

@@ -75,3 +75,12 @@ outline_t5,rse_top,6_final,80.0,0.0,5.7,104 tracks over capacity (489536 in the 
 outline_t6,rse_top,6_final,119.4,0.0,3.8,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
 top_route_20,rse_top,6_final,114.1,0.0,4.7,127 tracks over capacity (482355 in the first routes); 21 after repair,0,194941
 top_eco_1,rse_top_not_steered_drop,6_final,114.0,0.0,4.7,incremental: 37 nets routed again; no overflow,0,194943
+shard_route_17,rse_shard,6_final,53.8,0.0,4.1,98 tracks over capacity (50834 in the first routes); 48 after repair,0,12893
+shard_route_18,rse_shard,6_final,65.6,0.0,4.1,98 tracks over capacity (50834 in the first routes); 48 after repair,0,12893
+shard_route_20,rse_shard,6_final,74.5,0.0,4.1,98 tracks over capacity (50834 in the first routes); 48 after repair,0,12893
+top_route_22,rse_top,6_final,30.6,0.0,5.6,546 tracks over capacity (375115 in the first routes),0,195080
+top_route_23,rse_top,6_final,60.1,0.0,5.5,not read,0,195045
+top_route_24,rse_top,6_final,25.9,0.0,4.6,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195076
+top_route_25,rse_top,6_final,52.0,0.0,3.6,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195075
+top_route_27,rse_top,6_final,51.8,0.0,3.6,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195075
+top_route_29,rse_top,6_final,51.8,0.0,6.2,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195076

@@ -119,18 +119,18 @@ rse_shard,bench_virus_way3_fill_pct_min,35.9
 rse_shard,bench_virus_way3_rdata_change_pct_min,65.5
 rse_shard,bench_virus_way3_toggle_pct_min,27
 rse_shard,bench_virus_window_cycles,512
-rse_shard,cell_area_um2,4367
+rse_shard,cell_area_um2,4373.5
 rse_shard,core_area_um2,23899.1
 rse_shard,die_area_um2,23899.1
 rse_shard,excepted_endpoints,0
-rse_shard,exceptions,2
-rse_shard,hold_slack_ns,0.001547
+rse_shard,exceptions,1
+rse_shard,hold_slack_ns,0.0078
 rse_shard,period_ns,0.8889
-rse_shard,power_mw,29.7893
-rse_shard,setup_slack_ns,0.081838
-rse_shard,synth_cells,21536
-rse_shard,timed_endpoints,26420
-rse_shard,wire_length_um,401022
+rse_shard,power_mw,29.7872
+rse_shard,setup_slack_ns,0.070517
+rse_shard,synth_cells,21547
+rse_shard,timed_endpoints,32691
+rse_shard,wire_length_um,399753
 rse_top,bench_all_access_pct,100
 rse_top,bench_clear_cycles,6524
 rse_top,bench_cmd_cycles_max,223
@@ -251,19 +251,19 @@ rse_top,bench_virus_way3_fill_pct_min,35.9
 rse_top,bench_virus_way3_rdata_change_pct_min,65.5
 rse_top,bench_virus_way3_toggle_pct_min,27
 rse_top,bench_virus_window_cycles,512
-rse_top,cell_area_um2,3306.7
+rse_top,cell_area_um2,3441.29
 rse_top,core_area_um2,33815.8
 rse_top,die_area_um2,246075
-rse_top,excepted_endpoints,372
-rse_top,exceptions,20
-rse_top,hold_slack_ns,0.004345
+rse_top,excepted_endpoints,556
+rse_top,exceptions,19
+rse_top,hold_slack_ns,0.006664
 rse_top,max_delays_ns,23.3889
 rse_top,period_ns,0.8889
-rse_top,power_mw,254.709
-rse_top,setup_slack_ns,0.112049
-rse_top,synth_cells,11609
-rse_top,timed_endpoints,23398
-rse_top,wire_length_um,780304
+rse_top,power_mw,253.608
+rse_top,setup_slack_ns,0.056625
+rse_top,synth_cells,11602
+rse_top,timed_endpoints,27735
+rse_top,wire_length_um,733196
 rse_top_not_steered_drop,bench_all_access_pct,100
 rse_top_not_steered_drop,bench_clear_cycles,6524
 rse_top_not_steered_drop,bench_cmd_cycles_max,223
