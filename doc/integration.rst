@@ -113,7 +113,7 @@ Resets and sequencing
 
 ``rst_n`` resets the core and ``mgmt_rst_n`` the management side. Both are active low. You may assert them at any time, without regard to the clock, and release them at any time, since the block synchronizes each release to its own clock. Each clock must run while its reset is low, because the logic is reset on clock edges. Hold each reset low for at least 8 cycles of its clock. The two resets are independent, and either may be used alone.
 
-At power-up, start both clocks with both resets low, then release them in either order. After the release of ``rst_n`` the block clears its tables and rule table, and ``hdr_ready`` rises about 320 cycles later. Until then no header is taken. The management side answers core registers with ``csr_err`` until the core has re-armed its side of the crossing, which PORT_STATUS bit 0 shows.
+At power-up, start both clocks with both resets low, and keep ``rst_n`` low until ``mgmt_rst_n`` has been low for at least 8 cycles of a running ``mgmt_clk``, since the management logic takes its reset only on the fourth ``mgmt_clk`` edge after it and its flops start in any state; a core released before that can take a request that a management state machine raised on its own from the idle port. Then release the resets in either order. After the release of ``rst_n`` the block clears its tables and rule table, and ``hdr_ready`` rises 264 cycles later (262 with ``test_mode`` high). Until then no header is taken. The management side answers core registers with ``csr_err`` until the core has re-armed its side of the crossing, which PORT_STATUS bit 0 shows.
 
 Note that headers are taken as soon as the clear walks end, before software has loaded the table. They all miss, and they are steered to the reset value of MISS_ACTION, vport 0 without drop. Keep ``hdr_valid`` low until software has configured the block if that is not what you want.
 
@@ -151,7 +151,7 @@ The budgets are external delays from the clock edge at the port. For an input, y
 
 The block is timed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. Drive each input with a buffer at least that strong placed near the pin, and buffer each output near the pin. ``hdr_ready`` and ``desc_valid`` come straight from registers.
 
-The header pins are grouped in about 75 um in the middle of the south edge, with the descriptor pins beside them. The control port, the management clock and reset and the test ports are on the west edge.
+The header pins span x = 201.2 to 441.0 um of the south edge, about 120 um on either side of the clock pin, with the descriptor pins beside them to the east. The control port and the management clock and reset are on the west edge. ``scan_en``, ``test_mode`` and every scan pin are on the south edge.
 
 Receive parser
 --------------

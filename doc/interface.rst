@@ -135,13 +135,13 @@ Top ports
 Header link
 -----------
 
-A header is transferred at the end of every cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. ``hdr_data`` and ``hdr_tag`` are sampled in that cycle only. ``hdr_ready`` does not depend on ``hdr_valid`` in the same cycle, and is high in every cycle in which the engine can take a header, so the engine takes one header per cycle for as long as the descriptor side keeps up.
+A header is transferred at the end of every cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. ``hdr_data`` and ``hdr_tag`` are sampled in that cycle only. ``hdr_ready`` does not depend on ``hdr_valid`` in the same cycle. It is high in every cycle but those listed below, so the engine takes one header per cycle for as long as the descriptor side keeps up.
 
 ``hdr_ready`` is low in these cases:
 
-- while the core is in reset, from the third rising edge of ``clk`` after ``rst_n`` falls, and after it until every table and the rule table have been cleared (about 320 cycles);
-- while the descriptor queue could not hold a descriptor for every header already in flight;
-- for one cycle, to leave an empty slot for a rule-table access from the register port;
+- while the core is in reset, from the third rising edge of ``clk`` after ``rst_n`` falls, and after it until every table and the rule table have been cleared, 264 cycles after ``rst_n`` rises (262 with ``test_mode`` high);
+- while the descriptor queue could not hold a descriptor for every header already in flight. The credit behind ``hdr_ready`` counts a descriptor's place as free only from the second cycle after its transfer, and counts a header in every cycle in which ``hdr_ready`` is high, taken or not, so ``hdr_ready`` can be low with 18 or 19 of the queue's 20 descriptors outstanding;
+- for one cycle, to leave an empty slot for a rule-table access from the register port; an access may instead take an empty slot of a window below, without a cycle of its own;
 - for three adjacent cycles, when a shard's maintenance engine has had an access held back for 64 cycles; two such windows start at least 16 cycles apart.
 
 ``hdr_ready`` comes from a register and changes only at a rising edge of ``clk``, also when ``rst_n`` falls between edges. An accepted header always gets exactly one descriptor, unless a core reset intervenes.
@@ -151,7 +151,7 @@ Descriptor link
 
 A descriptor is transferred at the end of every cycle in which ``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` stays high and ``desc_data`` and ``desc_tag`` stay stable until the transfer. ``desc_ready`` may fall in any cycle, for any length of time, and no descriptor is lost. Descriptors leave in the order in which their headers were transferred.
 
-Latency is counted from the cycle in which a header is transferred to the first cycle in which its descriptor is valid. It is exactly 17 cycles when the queue is empty, and never more than 18 for a descriptor that finds ``desc_ready`` high when it first becomes valid behind an empty queue. Descriptors that wait behind earlier ones in the queue take longer.
+Latency is counted from the cycle in which a header is transferred to the first cycle in which its descriptor is valid. It is exactly 17 cycles for every descriptor whose predecessor has been transferred by the end of the cycle before it becomes valid, and never more than 18 for a descriptor that finds ``desc_ready`` high when it first becomes valid behind an empty queue. Descriptors that wait behind earlier ones in the queue take longer.
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -553,11 +553,11 @@ Each of the select hash (3 bits) and the bucket hashes H0 to H3 (8 bits each) is
 Register port
 -------------
 
-A request starts in a cycle of ``mgmt_clk`` in which ``csr_req`` is high and no earlier request is open. It stays open until the cycle in which ``csr_ack`` or ``csr_err`` is high. These two are one-cycle pulses and never high together. The requester holds ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable and ``csr_req`` high while the request is open. It may keep ``csr_req`` high in the cycle after the answer to start the next request. ``csr_rdata`` carries read data in the cycle of ``csr_ack`` and is 0 in every other cycle.
+A request starts in a cycle of ``mgmt_clk`` in which ``csr_req`` is high and no earlier request is open. It stays open until the cycle in which ``csr_ack`` or ``csr_err`` is high. These two are one-cycle pulses and never high together. The requester holds ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable and ``csr_req`` high while the request is open. It may keep ``csr_req`` high in the cycle after the answer to start the next request. ``csr_rdata`` carries read data in the cycle of a read's ``csr_ack`` and is 0 in every other cycle, the acknowledge of a write included.
 
 ``csr_err`` means that the request had no effect. It is given for an address that is not in the map, for a request to a core register while the core is in reset or has not yet re-armed its side of the crossing after a reset, and for a write of CMD that the engine cannot take (a command is running, or a shard is not ready). Writes to read-only registers are acknowledged and ignored.
 
-The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` cycles. Every other register is in the core and is reached through the clock-domain crossing. Such an access takes about ten ``mgmt_clk`` cycles, and a rule-table access longer, since it waits for an empty slot in the header pipeline and for the rule stage to reach it (about 30 core cycles more). No access waits for a command to finish.
+The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` cycles. Every other register is in the core and is reached through the clock-domain crossing. Such an access takes about ten ``mgmt_clk`` cycles, and a rule-table access longer, since it waits for an empty slot in the header pipeline and for the rule stage to reach it (about 30 core cycles more). A rule-table access made after a core reset, once the core has re-armed but while the rule table's clear walk runs, waits until the walk has ended, 264 cycles after ``rst_n`` rises. No access waits for a command to finish. After a management reset these times count from the sixth ``mgmt_clk`` edge after ``mgmt_rst_n`` rises, the first at which the management logic is out of reset (its synchronizer and three reset flops).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -611,12 +611,12 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
      - CMD
      - WO
      -
-     - [3:0] opcode; [8] write the GID parity bit inverted and [9] the meta parity bit inverted, for WRITE_LOC. Reads as 0
+     - [3:0] opcode; [8] write the GID parity bit inverted and [9] the meta parity bit inverted, for WRITE_LOC; the other bits are ignored. Reads as 0
    * - 0x0134
      - CMD_STATUS
      - RO
      - 0
-     - [0] busy; [3:1] outcome of the last command; [4] parity error in the word that READ_LOC read; [7:5] shard of the last single command
+     - [0] busy; [3:1] outcome of the last command, 0 while one runs; [4] parity error in the word that READ_LOC read; [7:5] shard of the last single command, shown from the command's start. READ_LOC and WRITE_LOC set [7:5] to LOC's shard, also when they end with BAD, and an opcode that ends at once with BAD leaves it as it was. Read [3:1] and [7:5] only when [0] is 0
    * - 0x0138
      - RESULT_ENTRY
      - RO
@@ -653,7 +653,7 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
      - 0
      - rule of function n at 0x0400 + 4n: [31] drop; [30] mirror; [11:0] mirror_vport; other bits read as written
 
-The counters are 32 bits and wrap. A descriptor is counted when it is formed: LOOKUPS counts headers that were looked up, HITS, MISSES, NOT_STEERED and PARITY_ERRORS count descriptors by class, DROPS and MIRRORS count descriptors with those bits set, and RETRIES counts descriptors with ``retried`` set.
+Bits outside the listed fields (MISS_ACTION above bit 13, KEY4 above bit 23, ENTRY above bit 20, LOC bits 11 and 15 to 31, COUNT above bit 15) read as 0 and are not stored; RULE keeps its other bits as written. The counters are 32 bits and wrap. A descriptor is counted when it is formed: LOOKUPS counts headers that were looked up, HITS, MISSES, NOT_STEERED and PARITY_ERRORS count descriptors by class, DROPS and MIRRORS count descriptors with those bits set, and RETRIES counts descriptors with ``retried`` set.
 
 Commands
 --------
@@ -688,7 +688,7 @@ Every command clears the parity flag (CMD_STATUS[4]) when it starts, also one wi
    * - 4
      - READ_LOC
      - LOC's
-     - reads the bucket or stash slot at LOC; RESULT_KEY, RESULT_ENTRY and the parity flag
+     - reads the bucket or stash slot at LOC; RESULT_KEY, RESULT_ENTRY and the parity flag; a free stash slot reads 0 into RESULT_KEY and RESULT_ENTRY
      - DONE, BAD (no such location)
    * - 5
      - WRITE_LOC
@@ -722,7 +722,7 @@ A shard holds 1,024 buckets (four ways of 256) and a stash of ``STASH_DEPTH`` en
 - DELETE of a key in a way writes the bucket to zero, and of a key in the stash frees its slot. Then, unless the key was not found, each key left in the stash by a walk, in ascending slot order, is written into the lowest-numbered way whose bucket is empty, if there is one, and its slot is freed.
 - After a reset and on CLEAR, all 256 indices of every way are written to zero and the stash is emptied. A shard is not ready while it does this.
 
-An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set, its parity is good, and key and VNI are equal. A bucket is empty only if its valid bit is clear, so a bucket with a parity error is never taken as empty. A walk that takes such a bucket's entry as its victim keeps it detectably bad. In the stash the entry never hits, a lookup whose key matches it gets class 3, and READ_LOC of its slot sets the parity flag. Written into a bucket, by the walk or as a leftover after a DELETE, it keeps its parity bits as they were read, so that the bucket fails the same check. The entry stays until WRITE_LOC rewrites its bucket or CLEAR empties the table. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot, and INSERT and DELETE act on that same first place.
+An empty bucket is all zeros. A stored entry has its valid bit set and both parity bits even: the GID parity bit makes the 128-bit GID word and that bit even, and the meta parity bit makes the whole 64-bit word even. A lookup or command reads a bucket as holding a key only if its valid bit is set, its parity is good, and key and VNI are equal. A bucket is empty when its valid bit is clear, whatever its parity, and a bucket whose valid bit is set is never empty. A walk that takes such a bucket's entry as its victim keeps it detectably bad. In the stash the entry never hits, a lookup whose key matches it gets class 3, and READ_LOC of its slot sets the parity flag. Written into a bucket, by the walk or as a leftover after a DELETE, it keeps its parity bits as they were read, so that the bucket fails the same check. The entry stays until WRITE_LOC rewrites its bucket or CLEAR empties the table. Where WRITE_LOC has placed one key twice, a lookup takes the lowest way, then the lowest stash slot, and INSERT and DELETE act on that same first place.
 
 Ordering
 --------
@@ -733,7 +733,7 @@ Ordering
    * - requests
      - outcome
    * - a lookup and a relocation of one of its buckets
-     - the lookup finds every entry that was present throughout, if necessary by one retry; its latency does not change
+     - the lookup finds every entry that was present throughout, if necessary by one retry; its latency does not change. A key that was not present throughout (one stored by WRITE_LOC outside its own buckets, or behind a bucket with a parity error) may be found or missed at any point of the walk, and while a walk moves one copy of a key that WRITE_LOC placed twice, a lookup of that key may return either copy
    * - a lookup and an INSERT, DELETE or update of its own key
      - the lookup sees the table either before or after the command's single change; a header transferred after the command has finished sees the new state, and one transferred before CMD was written sees the old
    * - a lookup and CLEAR
@@ -742,6 +742,8 @@ Ordering
      - commands run one at a time: a CMD write while a command runs is refused with ``csr_err``, so commands take effect in the order in which their CMD writes were acknowledged
    * - a command and a clear walk after reset
      - a CMD write before every shard is ready is refused with ``csr_err``
+   * - a rule-table access and the clear walk after a core reset
+     - an access made after the core has re-armed but while the rule table's walk runs waits until the walk has ended, 264 cycles after ``rst_n`` rises, and is then carried out as usual (a read gives the reset value 0); other registers answer as usual
    * - RELOAD and single commands
      - as two commands: the single command is refused while the reload runs
    * - a rule write and lookups
@@ -749,7 +751,7 @@ Ordering
    * - a MISS_ACTION write and lookups
      - the new value of every field, drop_not_steered included, applies from a header near the write; every header transferred after the write's ``csr_ack`` uses it
    * - a register access and a core reset
-     - refused with ``csr_err`` while the core is in reset, and until the core's side of the crossing is re-armed after it
+     - refused with ``csr_err`` while the core is in reset, and until the core's side of the crossing is re-armed after it; a request that the core answered before its reset took hold is acknowledged, also when the answer reaches the port after ``rst_n`` has risen again, and the reset wipes its effect
    * - a register access and a management reset
      - an open request is abandoned with no answer; if the core had already taken it, it completes there and its answer is dropped
    * - a header and a core reset
@@ -758,7 +760,7 @@ Ordering
 Resets
 ------
 
-Both resets are asserted asynchronously into a synchronizer, whose two flops have an asynchronous reset, and released through it. Every other flop is reset synchronously: the top's flops within four cycles of their clock after the reset input falls, and the shards' flops one cycle later, since each shard registers the reset again at its port.
+Both resets are asserted asynchronously into a synchronizer, whose two flops have an asynchronous reset, and released through it. Every other flop is reset synchronously: the top's flops and the shards' within four cycles of their clock after the reset input falls; each shard registers the reset again at its port from one stage earlier in the top's reset pipeline, so both enter and leave reset on the same edge.
 
 A core reset alone (``rst_n``) returns every core register to its reset value: tables, stashes and the rule table are cleared by their walks, MISS_ACTION, the operand, result and status registers and the counters return to 0, and descriptors in flight and in the queue are dropped (``desc_valid`` is low from the cycle after the reset takes hold). ``hdr_ready`` is low while the core is in reset and until every walk has finished. The management side stays up: ID and PORT_STATUS answer as usual, and requests to core registers get ``csr_err`` until the core has re-armed its side of the crossing, which it does once it has seen ``csr_req``'s copy low after the reset. Configuration that software wrote into the core (MISS_ACTION, the rule table, the table entries) must be written again after a core reset.
 

@@ -399,7 +399,7 @@ Resets
 
 ``rst_n`` and ``mgmt_rst_n`` are active low and are each handled by ``rse_reset_ctrl`` in their own domain. The port goes to ``rse_reset_sync``, two flops that assert asynchronously and release synchronously, and then through three plain flops, p1, p2 and p3. The logic of the domain is reset synchronously by p3, because no ASAP7 scan flop has an asynchronous reset. The plain flops make the assertion synchronous too. A synchronizer output that fell in the middle of a cycle would otherwise reach some flops of one register before the edge and others after it, and could leave, for example, a command request standing with its key and opcode already reset.
 
-The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset takes effect, so no header is taken into logic that is in reset. ``hdr_ready`` is that register's output alone and changes only at a rising edge of ``clk``. A header taken at edges 1 to 3 is dropped with the rest of the pipeline. Each shard receives p3 of the core domain as its ``rst_n`` and registers it once more at its port. In test mode the synchronizer is bypassed and follows the port.
+The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset takes effect, so no header is taken into logic that is in reset. ``hdr_ready`` is that register's output alone and changes only at a rising edge of ``clk``. A header taken at edges 1 to 3 is dropped with the rest of the pipeline. Each shard receives p2 of the core domain as its ``rst_n`` and registers it once more at its port, so that the shards enter and leave reset on the same edge as the top's logic. In test mode the synchronizer is bypassed and follows the port.
 
 .. list-table:: Core reset, counted in clock edges after ``rst_n`` falls
    :header-rows: 1
@@ -414,13 +414,11 @@ The ``hdr_ready`` register is cleared by p2, one cycle before the logic's reset 
    * - 2
      - p2 low
    * - 3
-     - ``hdr_ready`` low; p3 low
+     - ``hdr_ready`` low; p3 low; shard port registers of ``rst_n`` low
    * - 4
-     - top core logic reset; shard port registers of ``rst_n`` low
-   * - 5
-     - shard logic reset
+     - top core logic and shard logic reset
 
-On release the synchronizer takes two edges and the pipeline three more, and the shards run one cycle after the top. The clear walks of the shards and of the rule table then take 256 cycles each, in parallel, and ``hdr_ready`` rises when every ``shard_ready`` is high and the rule-table walk has finished, about 320 cycles after ``rst_n`` rises (317 measured by the testbench).
+On release the synchronizer takes two edges and the pipeline three more, and the shards leave reset on the same edge as the top's logic. The clear walks of the shards and of the rule table then take 256 cycles each, in parallel, and ``hdr_ready`` rises when every ``shard_ready`` is high and the rule-table walk has finished, 264 cycles after ``rst_n`` rises, and 262 with ``test_mode`` high.
 
 A core reset alone clears the tables, the stashes and the rule table, returns every core register (configuration, operands, results, status and counters) to its reset value, and drops the descriptors in flight. Configuration is held in the core only, so what software reads back is always what applies, and software writes it again after a core reset. The management side stays up, and a request to a core register gets ``csr_err`` until the core has re-armed its side of the crossing. The management side gives ``csr_err`` on its own only while the core is down, and any effect of a command that the core took before its reset is wiped by that reset. A CMD write before every shard is ready is refused by the core itself.
 
@@ -599,7 +597,7 @@ The top places the eight shards side by side along the north, at a pitch of 80.7
    * - ``rse_csr``, ``rse_cdc``
      - west end of the strip, beside the control port
 
-The header pins (1,042 with the tag, valid and ready) are grouped in the middle of the south edge, about 75 um of it at 0.144 um on each of M3 and M5, and the 66 descriptor pins beside them. The control port, ``mgmt_clk`` and ``mgmt_rst_n`` are on the west edge. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` enter at the middle of the south edge, and each chain's ``scan_in`` and ``scan_out`` lie on the south edge under its shard. The key and command broadcast run east and west along the top of the strip, under the shards' pins.
+The header pins (1,042 with the tag, valid and ready) span x = 201.2 to 441.0 um of the south edge, about 120 um on either side of the clock pin, on M3 and M5, and the 66 descriptor pins lie beside them to the east. The control port, ``mgmt_clk`` and ``mgmt_rst_n`` are on the west edge. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` enter at the middle of the south edge, and each chain's ``scan_in`` and ``scan_out`` lie on the south edge under its shard. The key and command broadcast run east and west along the top of the strip, under the shards' pins.
 
 Power grid
 ----------
@@ -699,11 +697,11 @@ The shard's budgets follow from the top's wiring. Every shard input comes from a
    * - sum
      - 330 ps
      - 355 ps
-   * - shard budget
-     - input delay 400 ps
-     - output delay 400 ps
+   * - shard budget, half the period
+     - input delay 444.45 ps
+     - output delay 444.45 ps
 
-The shard is then left 464 ps (888.9 ps less 400 ps and the 25 ps uncertainty) between its pin and its port register, on either side. Its port registers sit in the south end within about 50 um of the pins and need much less. The shard's inputs are driven by ``BUFx4_ASAP7_75t_L``. Its outputs load 4 fF, because the top buffers each shard output within about 10 um of the pin. In shift mode the shard's scan ports have 2.5 ns like the top's.
+Both sums stay under half the period, so each side of the boundary gets half of it: the shard's functional constraints apply 444.45 ps of input and output delay to every port, and its sign-off configuration 0.4444 ns. The shard is then left 419 ps (888.9 ps less 444.45 ps and the 25 ps uncertainty) between its pin and its port register, on either side. Its port registers sit in the south end within about 50 um of the pins and need much less. The shard's inputs are driven by ``BUFx4_ASAP7_75t_L`` in both. The loads differ by purpose: the functional constraints, which the layout flow repairs to, load each output with 16 fF, the top's wire to its first buffer as the placed top showed it, so that the shard sizes its drivers for that wire; sign-off loads 4 fF, the first buffer's pin, since the top buffers each shard output within about 10 um of the pin and times the wire itself. In shift mode the shard's scan ports have 2.5 ns like the top's.
 
 Timing targets
 --------------
