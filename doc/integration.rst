@@ -215,7 +215,7 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - 0.63%, 3.96 mV (``sram_clkbuf_7``)
    * - top, its own cells and the rule table
      - 15.3 mW
-     - 1.00%, 6.30 mV (``FILLER_191_9805``)
+     - 1.00%, 6.30 mV (``u_dispatch/rebuffer4509``)
      - 1.03%, 6.48 mV (``clkbuf_0_u_ingress__0813_``)
    * - block, solved flat
      - 253.6 mW

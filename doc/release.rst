@@ -1,6 +1,135 @@
 Barletta-RSE releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 of Barletta-RSE is commit d17dd6d. It lays both levels out anew from RTL that holds release 1.4's not-steered drop and three repairs, and it times the scan enable in sign-off's shift mode. Like releases 1.1 to 1.4 it is released as **not signed off**: the shard passes its whole sign-off, and the top passes every sign-off item but its static IR drop, the tool item of release 1.1, whose stand-ins meet their limits. The top's sign-off setup is 0.8 ps under the floor of release 1.1, on a port path whose hold leaves no room, and the shard's three listed misses stand, with no new attempt on this layout; all four are in signoff/pending.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The not-steered drop is part of the RTL (``rse_maint``, ``rse_rules``, ID 0x52534502), and its test runs in the top's bench; release 1.4's ECO scripts and patches stay in the tree, outside the build and the landing checks, and run at commit 48d658c.
+- A walk keeps an upset entry detectably bad: each way registers its GID and meta parity checks apart, the relocation bus carries the captured word's two checks a cycle after it, each stash slot keeps them with its entry, a flagged slot never hits and reports a parity error to a lookup of its key, READ_LOC of it sets the parity flag, and the engine writes a flagged entry into a bucket with its parity bits as they were read (Barletta-RSE interface, section Table behaviour).
+- ``hdr_ready`` is the ready register alone, so it changes only at a rising edge of ``clk`` and falls at the third edge after ``rst_n`` falls; a header taken before then gets no descriptor (interface, sections Header link and Ordering). The reset synchronizer's flop output and the ports that carried it are gone.
+- An insert whose buckets are full starts a walk when two stash slots are free, in place of three, so every stash slot can hold an entry and up to 11 keys can be left in the stash.
+- The shift mode of both levels leaves ``scan_en`` free as an input with the tester's 2.5 ns of the 10 ns period, so sign-off times it into every scan flop and clock gate.
+- The top's bench has three new tests, run inside the stash and core-reset runs: the walk's parity (``parity_walk``), ``hdr_ready`` on a core reset at six phases between edges (``reset_ready``), and walks through the stash's last slot (``stash_depth``). Each fails on release 1.4's RTL. The shard's bench checks the same rules at its pins, and the reference and shard models predict them.
+- The hand-off writes each mode's constraints in a session of its own; before, both files also carried the flow's exceptions, and the shift file held the scan enable at 0.
+- The routed shard swaps the threshold of cells on paths under 75 ps of setup on the extracted routes (run record Shard routing: a threshold swap on the extracted routes).
+- The top's header registers are held within 20 ps of the mean clock arrival by a buffer on their gate's clock, the top's input-port paths are padded on the final routes against measured gaps to flat timing's reference at SS and sign-off's at FF, and SLVT cells with 120 ps of setup go back to LVT on the extracted routes (run record Top routing: the header registers' early clock, the port reference and the SLVT share).
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``shard_signoff_12``
+     - ``make signoff-rse_shard SIGNOFF_ARGS=--record`` on ``shard_route_20`` (the build of commit 1947cc3)
+     - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``top_signoff_13``
+     - ``make signoff-rse_top SIGNOFF_ARGS=--record`` on ``top_route_29``, after ``shard_signoff_12``
+     - ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``
+   * - ``checks_1_5``
+     - ``make checks-rse_shard checks-rse_top`` on the same build
+     - every check passes but ``targets-rse_shard``, on the listed hold-cell miss
+   * - ``release_1_5_clone``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the release commit with an empty build folder
+     - Both routed DEFs byte for byte (``0d0bf8b7``, ``4344bfee``); ``SIGNOFF PASS rse_shard: 28 passed``; ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir``; runs/signoff.csv unchanged by either record; every own check as in ``checks_1_5``, and ``make signoff`` exits 2 on the shard's hold-cell target alone. 09:24 to 10:28 UTC
+   * - ``ci_1_5``
+     - ``bash .ci/run`` in a fresh clone of the release commit, with the environment emptied but for the PATH and a HOME that does not exist
+     - ``ci: 12 passed, 0 failed`` in 8 minutes 19 seconds
+
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - shard sign-off setup at SS, hold at FF
+     - +70.5 ps, +7.8 ps
+     - +81.8 ps, +1.5 ps
+   * - top sign-off setup at SS, hold at FF
+     - +56.6 ps, +6.7 ps
+     - +112.0 ps, +4.4 ps
+   * - flat setup at SS; hold at FF and SS
+     - +54.9 ps; +6.9 and +5.0 ps
+     - +71.7 ps; +4.7 and +15.4 ps
+   * - core skew across the hierarchy, SS and FF
+     - 94.2 and 78.7 ps
+     - 82.4 and 63.8 ps
+   * - scan enable in the shift mode, setup at SS
+     - +6.37 ns at the shard, +5.30 ns at the top
+     - not timed
+   * - scan chains
+     - top 0 to 6 6,623 flops, inverting; 7 6,624, not inverting; 8 91, inverting; shard 1,524 and 1,525
+     - top 0 to 2 and 4 to 7 6,588, chain 3 6,589, not inverting; 8 91, inverting
+   * - hold cells, shard and top
+     - 1,127 and 1,451
+     - 1,150 and 1,818
+   * - SLVT share, shard and top
+     - 11.4% and 6.4%
+     - 12.4% and 24.6%
+   * - synthesized cells, shard and top
+     - 21,547 and 11,602
+     - 21,536 and 11,609
+   * - power at the virus window: shard, top's own cells, engine
+     - 29.79, 15.31, 253.60 mW
+     - 29.79, 16.40, 254.71 mW
+   * - shard's drop at 1.25 times, VDD and VSS
+     - 0.55%, 0.63%
+     - 0.44%, 0.47%
+   * - split-pin drop at 1.25 times, VDD and VSS
+     - 1.00%, 1.03%
+     - 1.06%, 1.09%
+   * - engine's flat drop at 1.25 times, VDD and VSS
+     - 1.04% (6.56 mV, ``u_shard6/sram_clkbuf_7``), 1.06% (6.68 mV, ``u_shard4/sram_clkbuf_7``)
+     - 1.08%, 1.08%
+   * - sign-off's VSS drop at the virus power
+     - 2.54% at ``u_shard6``
+     - 2.54% at ``u_shard6``
+   * - shard global routing after repair
+     - 48 tracks over
+     - 49 tracks over
+   * - coverage of lines and branches; mutants
+     - shard 99.8% and 99.7%, top 99.9% and 99.8%; 30 of 30 and 20 of 20 at each level
+     - the same
+
+Release 1.5's figures are from ``shard_signoff_12``, ``top_signoff_13`` and ``checks_1_5``, release 1.4's from its release notes (``shard_signoff_8``, ``top_eco_signoff_2``, ``top_eco_checks_2``).
+
+
+Open items
+~~~~~~~~~~
+
+These are in signoff/pending, each with its best figure:
+
+- ``rse_top:ir``, the tool item: the sign-off analysis joins each shard's supply pins to one current node at their middle and gives VSS 2.54% at the virus power against 1.4%. The engine solved flat and the top's split-pin analysis stand in (README, section State).
+- ``top_setup``: +56.6 ps at SS in sign-off against release 1.1's +57.4 ps, on ``desc_ready`` into ``u_outq/outstanding[4]``, which keeps +7.3 ps of hold at FF; flat timing gives +54.9 ps against its floor of +47.1 ps.
+- ``shard_hold_cells`` (1,127 against 1,000), ``shard_power`` (29.79 mW against release 1.1's 29.59 mW) and ``shard_overflow`` (48 tracks after repair), with no new attempt on this layout.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+See the README, section Known weaknesses. New in this release: slot 11 of the stash holds an entry only while a walk runs; the protocol models cannot tell the rule of two free slots from a rule of one; the three new tests run inside existing runs; the port padding rests on gaps measured on this layout; and chains 0 to 6 of the top now invert.
+
+Not run
+~~~~~~~
+
+- No new attempt on the shard's three listed misses (hold cells, power against release 1.1, overflow) on this layout; their rows give the attempts of earlier releases.
+- The release bars (``signoff run --release``) on either level.
+- Sign-off's DRC of the top with other seeds, as for earlier releases.
+- The protocol models with a fourth key, which would tell the rule of two free stash slots from a rule of one.
+
 Release 1.4
 -----------
 

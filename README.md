@@ -6,15 +6,15 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Release 1.5 lays both levels out anew from RTL that holds release 1.4's not-steered drop (MISS_ACTION bit 13, ID revision 2) and three repairs: an entry that failed its parity check stays detectably bad when a walk moves it, `hdr_ready` comes from its register alone and falls at the third clock edge after `rst_n`, and a walk starts with two free stash slots, so that every slot can hold an entry. Sign-off now also times the scan enable in the shift mode of both levels. The shard gives SIGNOFF PASS (`shard_signoff_12`) and the top SIGNOFF OPEN on the IR tool item alone (`top_signoff_13`); every own check passes but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2. Releases 1.4 (commit 48d658c), 1.3 (commit 193c1d1), 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst.
+Release 1.5 is commit d17dd6d, released as not signed off. It lays both levels out anew from RTL that holds release 1.4's not-steered drop (MISS_ACTION bit 13, ID revision 2) and three repairs: an entry that failed its parity check stays detectably bad when a walk moves it, `hdr_ready` comes from its register alone and falls at the third clock edge after `rst_n`, and a walk starts with two free stash slots, so that every slot can hold an entry. Sign-off now also times the scan enable in the shift mode of both levels. The shard gives SIGNOFF PASS (`shard_signoff_12`) and the top SIGNOFF OPEN on the IR tool item alone (`top_signoff_13`); every own check passes but the shard's implementation targets, which fail on its hold cells, so `make signoff` exits 2. Releases 1.4 (commit 48d658c), 1.3 (commit 193c1d1), 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst.
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL, constraints by mode with the scan enable timed in the shift mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus. The shard (`shard_route_20`) is signed off: SIGNOFF PASS (`shard_signoff_12`), with setup +70.5 ps at SS and hold +7.8 ps at FF. On the top (`top_route_29`) every sign-off check but one passes (`top_signoff_13`: setup +56.6 ps, hold +6.7 ps), and so do flat timing at SS and FF in both modes (setup +54.9 ps, hold +6.9 ps at FF and +5.0 ps at SS), core skew across the hierarchy (94.2 ps at SS), the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat (`checks_1_5`).
 
-Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.54% at the virus power against 1.4% (`top_signoff_13`). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending (`rse_top:ir`). The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops VDD 1.04% (6.56 mV, `u_shard6/sram_clkbuf_7`) and VSS 1.06% (6.68 mV, `u_shard4/sram_clkbuf_7`) at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is VDD 1.00% (6.30 mV, `FILLER_191_9805`) and VSS 1.03% (6.48 mV, `clkbuf_0_u_ingress__0813_`), within 1.75% (`checks_1_5`). The top's sign-off setup, +56.6 ps on `desc_ready` into `u_outq`, is 0.8 ps short of release 1.1's +57.4 ps, which the project holds as a floor; the same path keeps +7.3 ps of hold at FF, so neither its logic nor its clock can move without taking hold below zero, and the item is listed in signoff/pending (`top_setup`; flat timing gives +54.9 ps against its floor of +47.1 ps). Three targets of the shard are missed and listed in signoff/pending, with no new attempt on this layout: it holds 1,127 hold cells against at most 1,000 (`shard_hold_cells`), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 48 tracks after repair (`shard_overflow`; detailed routing ends clean).
+Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.54% at the virus power against 1.4% (`top_signoff_13`). The sign-off command's analysis draws each shard's 29.8 mW at the middle of its supply pins, which the project records as a tool item in signoff/pending (`rse_top:ir`). The project's own analyses stand in: the whole engine solved flat (`make ir-flat-rse_top`) drops VDD 1.04% (6.56 mV, `u_shard6/sram_clkbuf_7`) and VSS 1.06% (6.68 mV, `u_shard4/sram_clkbuf_7`) at 1.25 times the virus power, within the specification's 3%, and the top's share by the split-pin analysis (`make ir-spread-rse_top`) is VDD 1.00% (6.30 mV, `u_dispatch/rebuffer4509`) and VSS 1.03% (6.48 mV, `clkbuf_0_u_ingress__0813_`), within 1.75% (`checks_1_5`). The top's sign-off setup, +56.6 ps on `desc_ready` into `u_outq`, is 0.8 ps short of release 1.1's +57.4 ps, which the project holds as a floor; the same path keeps +7.3 ps of hold at FF, so neither its logic nor its clock can move without taking hold below zero, and the item is listed in signoff/pending (`top_setup`; flat timing gives +54.9 ps against its floor of +47.1 ps). Three targets of the shard are missed and listed in signoff/pending, with no new attempt on this layout: it holds 1,127 hold cells against at most 1,000 (`shard_hold_cells`), which fails `make targets-rse_shard` and so `make signoff`; it draws 29.79 mW at the virus window, below release 1.2's 29.88 mW but above release 1.1's 29.59 mW (`shard_power`); and its global route still overflows in the channel, by 48 tracks after repair (`shard_overflow`; detailed routing ends clean).
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_20` and `top_route_29` are the build of commit 1947cc3 (routed DEF MD5 0d0bf8b7 and 4344bfee), which later commits of the release do not change, made the same in a scratch build folder at 6 threads and in the project's at 8. `shard_signoff_12` and `top_signoff_13` are the project's own sign-off runs on them with `--record`, which wrote runs/signoff.csv, and `checks_1_5` is `make checks-rse_shard checks-rse_top` on the same build. The release commit is rebuilt from a fresh clone with `make signoff SIGNOFF_ARGS=--record` after it lands, and the run record Release 1.5 sign-off gives the result. Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.4's figures are in brackets; its shard and its changed top are release 1.3's layouts.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_20` and `top_route_29` are the build of commit 1947cc3 (routed DEF MD5 0d0bf8b7 and 4344bfee), which later commits of the release do not change, made the same in a scratch build folder at 6 threads and in the project's at 8. `shard_signoff_12` and `top_signoff_13` are the project's own sign-off runs on them with `--record`, which wrote runs/signoff.csv, and `checks_1_5` is `make checks-rse_shard checks-rse_top` on the same build. `release_1_5_clone`, a fresh clone of the release commit d17dd6d, rebuilt both levels from an empty build folder with `make signoff SIGNOFF_ARGS=--record`: both routed DEFs came out byte for byte, the shard gave SIGNOFF PASS and the top SIGNOFF OPEN on the IR item, runs/signoff.csv stayed as committed, and its own checks gave every figure below again, with `make signoff` exiting 2 on the shard's hold-cell target alone (run record Release 1.5 sign-off). The landing checks passed in a fresh clone of the same commit (`ci_1_5`: 12 passed). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.4's figures are in brackets; its shard and its changed top are release 1.3's layouts.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | SLVT share | at most 28% of cells | shard 11.4% (12.4%), top 6.4% (24.6%) | `make targets-LEVEL` | met |
 | signal layers | shard M1 to M6, top M1 to M7 | within them; M8 and M9 carry only power | sign-off routing check of both levels | met |
 | static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.55% (3.49 mV, `sram_clkbuf_7`), VSS 0.63% (3.96 mV, `sram_clkbuf_7`) | sign-off and `make ir-map-rse_shard` on `shard_route_20` | met (estimate) |
-| static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.00% (6.30 mV, `FILLER_191_9805`), VSS 1.03% (6.48 mV, `clkbuf_0_u_ingress__0813_`) (1.06% and 1.09%); sign-off: VSS 2.54% at the virus power, at a shard's single load node | `make ir-spread-rse_top`; sign-off in `top_signoff_13` | own analysis met; sign-off fails, a tool item in signoff/pending |
+| static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.00% (6.30 mV, `u_dispatch/rebuffer4509`), VSS 1.03% (6.48 mV, `clkbuf_0_u_ingress__0813_`) (1.06% and 1.09%); sign-off: VSS 2.54% at the virus power, at a shard's single load node | `make ir-spread-rse_top`; sign-off in `top_signoff_13` | own analysis met; sign-off fails, a tool item in signoff/pending |
 | static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | solved flat, every shard's own grid and cells with the top's: VDD 1.04% (6.56 mV, `u_shard6/sram_clkbuf_7`), VSS 1.06% (6.68 mV, `u_shard4/sram_clkbuf_7`) (1.08% and 1.08%) | `make ir-flat-rse_top` in `checks_1_5` | met (estimate, own analysis) |
 | DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 51 to 59 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `top_signoff_13` | met |
 | cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,547 per shard and 11,602 top (183,927 in all); routed 25,768 and 23,721 logic cells (28,949 and 26,836 with taps); design area 12,893 um2 a shard (12,887) and 195,076 um2 for the top with its shards (194,943) | sign-off, `make targets-LEVEL`, flow reports of `shard_route_20` and `top_route_29` | recorded |
