@@ -107,7 +107,7 @@ A finding is high where a requirement or target would be missed, medium where it
    * - S2
      - With six leftovers in a stash of eight, an insert was found to fail only after its walk had displaced another key, and after ``MAX_KICKS`` a key in motion sat in a reserved slot.
      - high
-     - A walk starts only with three free slots. An insert that fails changes nothing, and ``MAX_KICKS`` ends with DONE and a leftover.
+     - A walk starts only with two free slots, and the entry that it leaves behind stays in the slot of its last victim. An insert that fails changes nothing, and ``MAX_KICKS`` ends with DONE and a leftover.
      - ``rse_shard_tb`` stash, ``rse_shard_tb`` walk
    * - S3
      - The asynchronous assertion of the synchronized reset reached some flops of a command before the edge and others after it, so a request could stand with its key and opcode reset. ``hdr_ready`` had the same hazard.

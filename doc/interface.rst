@@ -616,7 +616,7 @@ The management side answers ID and PORT_STATUS itself within four ``mgmt_clk`` c
      - CMD_STATUS
      - RO
      - 0
-     - [0] busy; [3:1] outcome of the last command, 0 while one runs; [4] parity error in the word that READ_LOC read; [7:5] shard of the last single command, shown from the command's start. READ_LOC and WRITE_LOC set [7:5] to LOC's shard, also when they end with BAD, and an opcode that ends at once with BAD leaves it as it was. Read [3:1] and [7:5] only when [0] is 0
+     - [0] busy; [3:1] outcome of the last command; while one runs it reads 0, or FULL once a shard has ended a RELOAD with FULL; [4] parity error in the word that READ_LOC read; [7:5] shard of the last single command, shown from the command's start. READ_LOC and WRITE_LOC set [7:5] to LOC's shard, also when they end with BAD, and an opcode that ends at once with BAD leaves it as it was. Read [3:1] and [7:5] only when [0] is 0
    * - 0x0138
      - RESULT_ENTRY
      - RO
@@ -733,9 +733,9 @@ Ordering
    * - requests
      - outcome
    * - a lookup and a relocation of one of its buckets
-     - the lookup finds every entry that was present throughout, if necessary by one retry; its latency does not change. A key that was not present throughout (one stored by WRITE_LOC outside its own buckets, or behind a bucket with a parity error) may be found or missed at any point of the walk, and while a walk moves one copy of a key that WRITE_LOC placed twice, a lookup of that key may return either copy
+     - the lookup finds every entry that was present throughout, if necessary by one retry; its latency does not change. A key that was not present throughout (one stored by WRITE_LOC outside its own buckets, or behind a bucket with a parity error) may be found or missed at any point of the walk, and while a walk moves one copy of a key that WRITE_LOC placed twice, a lookup of that key may return either copy. While a walk moves an entry that failed its parity check, a lookup that reads a bucket holding it, or whose key it holds in the stash, gets class 3, and a lookup of the command's own key may see the table as at any step of the walk
    * - a lookup and an INSERT, DELETE or update of its own key
-     - the lookup sees the table either before or after the command's single change; a header transferred after the command has finished sees the new state, and one transferred before CMD was written sees the old
+     - the lookup sees the table either before or after the command's single change, unless its walk moves an entry that failed its parity check (see the row of a relocation); a header transferred after the command has finished sees the new state, and one transferred before CMD was written sees the old
    * - a lookup and CLEAR
      - during the clear a lookup of a present key may hit or miss; after it every lookup misses
    * - two commands
