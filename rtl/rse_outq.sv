@@ -48,7 +48,6 @@ module rse_outq
   logic [WORD_BITS-1:0] in_word;
   logic head_load;
   logic head_clk;
-  logic pop;
 
   // next state for each value of desc_ready, selected by it at the end
   logic [1:0] head_load_if;
@@ -60,12 +59,12 @@ module rse_outq
   logic [1:0][4:0] body_count_if;
 
   logic [4:0] outstanding;
+  logic [1:0][4:0] outstanding_if;
   logic [5:0] committed;
 
   // The reserved descriptor bits are zero and are not stored.
   assign in_word = {in_desc[DESC_BITS-1:8], in_tag};
 
-  assign pop = head_valid & desc_ready;
   assign body_single = (body_count == 5'd1);
 
   // Queue control. The head is free when it is empty or popped, so both
@@ -180,12 +179,16 @@ module rse_outq
 
   // Headers accepted and not yet popped. The count lags the ingress by one
   // cycle, and the credit assumes a header in every cycle that hdr_ready is
-  // high and no pop, so the queue holds every header that it lets in.
+  // high and no pop, so the queue holds every header that it lets in. Both
+  // counts are worked out from registers, and desc_ready only selects one.
+  assign outstanding_if[0] = outstanding + 5'(accepted);
+  assign outstanding_if[1] = outstanding + 5'(accepted) - 5'(head_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 5'(accepted) - 5'(pop);
+      outstanding <= outstanding_if[desc_ready];
     end
   end
 
