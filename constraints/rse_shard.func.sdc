@@ -29,10 +29,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set row_wire [expr {0.5 * $core_period}]
 
+# Minimum input delay of the lookup and command inputs
+# They come from registers of the top through its buffered wires. On the
+# routed top of top_route_30 their data reached every shard pin at least
+# 44 ps later at FF (117 ps at SS) than the shard's own hold checks needed
+# with a minimum input delay of zero. The shard takes 25 ps of that; the
+# top's hold checks, which read the shard's timing views, and flat timing
+# hold the top to it. Reset, identity and test inputs keep zero.
+set top_launch_min 25
+
 # Lookup link and results
 set lookup_in [get_ports {lk_valid lk_key* lk_next}]
 set_input_delay {*}$outside -max $row_wire $lookup_in
-set_input_delay {*}$outside -min 0 $lookup_in
+set_input_delay {*}$outside -min $top_launch_min $lookup_in
 set lookup_out [get_ports {lk_hold res_*}]
 set_output_delay {*}$outside -max $row_wire $lookup_out
 set_output_delay {*}$outside -min 0 $lookup_out
@@ -40,7 +49,7 @@ set_output_delay {*}$outside -min 0 $lookup_out
 # Commands and responses
 set command_in [get_ports {cmd_valid cmd_op* cmd_key* cmd_func* cmd_vport* cmd_entry_valid cmd_way* cmd_index* cmd_flip* cmd_count*}]
 set_input_delay {*}$outside -max $row_wire $command_in
-set_input_delay {*}$outside -min 0 $command_in
+set_input_delay {*}$outside -min $top_launch_min $command_in
 set command_out [get_ports {cmd_ready rsp_*}]
 set_output_delay {*}$outside -max $row_wire $command_out
 set_output_delay {*}$outside -min 0 $command_out

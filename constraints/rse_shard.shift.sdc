@@ -30,6 +30,12 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $tester [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The lookup and command inputs come from registers of the top in this mode
+# too, and take the functional mode's minimum input delay (25 ps, whose
+# derivation the functional constraints give), since their paths into the
+# port registers are timed here with the scan enable free.
+set_input_delay {*}$outside -min 25 [get_ports {lk_valid lk_key* lk_next cmd_valid cmd_op* cmd_key* cmd_func* cmd_vport* cmd_entry_valid cmd_way* cmd_index* cmd_flip* cmd_count*}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -27,7 +27,7 @@ sdc = ["constraints/rse_shard.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4444]
+input_ns = [0.025, 0.4444]
 output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
@@ -36,7 +36,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.025, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
