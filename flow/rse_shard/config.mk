@@ -104,6 +104,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # detailed route, with hold padding on the extracted routes
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_pad_route.tcl
+# Threshold recovery on the extracted routes, after the padding: SLVT cells
+# with this much setup go back to LVT, and those that then fall under the
+# margin return. The margin lies above the routed shard's worst setup in
+# the flow (75.0 ps), so the swaps leave its worst paths as they are.
+export VT_RECOVER_SLACK = 120
+export VT_RECOVER_MARGIN = 80
 
 # final report, timed at each corner from the extracted wires
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -1,8 +1,10 @@
-# Threshold recovery on the routed top
+# Threshold recovery on a routed level
 
 # The repairs on the placement and global-route estimates leave SLVT cells
 # that the routed slack does not need: 7,255 of 23,714 cells (30.6%) in
-# top_route_25, where the top may hold 28%. Each SLVT cell whose pins keep
+# top_route_25, where the top may hold 28%, and in the shard 2,442 of
+# 25,308 cells, whose power at the virus window stood 0.08 mW above its
+# target (shard_route_22). Each SLVT cell whose pins keep
 # VT_RECOVER_SLACK of setup goes back to its LVT twin, which has the same
 # footprint and pins, so no cell moves and no wire changes. A swapped cell
 # whose pins then fall under VT_RECOVER_MARGIN goes back to SLVT. Cells of
