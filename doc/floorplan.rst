@@ -335,7 +335,7 @@ root by the outline: on this one it chose a ``BUFx8``, which put the
 registers 38 ps later, and the top must then clock its own registers later
 still to meet the shards. The tree reaches the registers at 341 to 357 ps
 at SS after it is built, and the median register of the routed shard at
-360.2 ps (``shard_route_20``). The top's tree has an SLVT ``BUFx16f`` root
+359.4 ps (``shard_route_23``). The top's tree has an SLVT ``BUFx16f`` root
 for the same reason.
 
 The SRAM clock pins are taken off the clock net before the tree is built.
@@ -364,10 +364,14 @@ even from the rules that estimate read the header bits 15 ps and more short
 of their extracted slack (runs record Hold recovery). On the extracted routes
 the shard swaps the threshold of the cells on paths under 75 ps of setup,
 which sign-off reads up to 4.4 ps below the flow on input ports (run record
-Shard routing: a threshold swap on the extracted routes), and the top gives
-SLVT cells with 120 ps of setup back to LVT, clock cells aside, and takes back
-any swap that falls under 60 ps (run record Top routing: the header
-registers' early clock, the port reference and the SLVT share). A threshold
+Shard routing: a threshold swap on the extracted routes), gives each driver
+whose slew comes within 5% of its limit a buffer for all its loads, and
+pads its port registers. Both levels then give SLVT cells with 120 ps of
+setup back to LVT, clock cells aside, and take back any swap that falls
+under 60 ps at the top and under 80 ps in the shard, above the shard's
+worst setup in the flow (run records Top routing: the header registers'
+early clock, the port reference and the SLVT share; Shard minimum input
+delay, slew and thresholds). A threshold
 swap keeps a cell's footprint and pins, so no cell moves and no wire changes.
 
 The registers that capture input ports are clocked one tree stage early.
@@ -381,8 +385,8 @@ top's header registers, the gate's clock input takes the fastest ``BUFx2``
 that brings them within 20 ps. The Barletta-RSE specification, section Clocks, derives the hold need
 of these ports.
 
-At the top, the rule table's SRAM buffer is fed one level up the tree, and
-each shard's clock pin gets delay buffers up to the median arrival of the top
+At the top, the rule table's SRAM buffer is fed one level up the tree if the leaf net's driver is a buffer. The tree builder also uses delay cells as tree buffers, and on ``top_route_32`` one drove the table's leaf net, so the table stayed on its leaf, 68 ps after the registers' median, and flat skew at SS misses its target (run record Top setup: the output queue's count).
+Each shard's clock pin gets delay buffers up to the median arrival of the top
 registers, less the shard's insertion delay. That insertion delay is the
 median clock arrival of the shard's registers at SS, which the routed
 shard's views give beside its timing views; the mean of the timing view's
@@ -420,12 +424,12 @@ Shard routing
 -------------
 
 The shard is routed on M2 to M6, the clock on M4 to M6, with the platform's
-global adjustment of 25% on every layer. Global routing ends 48 tracks over
-the adjusted capacity after its repair (``shard_route_20``), all of them in
+global adjustment of 25% on every layer. Global routing ends 51 tracks over
+the adjusted capacity after its repair (``shard_route_23``), all of them in
 the channel beside the GID macros of ways 1 and 3 and above, where the long
 buses pass the comparators and the SRAM pins escape; the tightest gcells
-(111% of what detailed routing can fill) lie there. M3 is 51% used and M5
-38%. The item is open in signoff/pending. After the last repair, every port that setup repair
+(111% of what detailed routing can fill) lie there. M3 is 50% used and M5
+39%. The item is open in signoff/pending. After the last repair, every port that setup repair
 left joined straight to a gate gets a buffer again, since sign-off wants a
 buffer, an inverter or a register at each port. Detailed routing is clean
 after 6 rounds. The kit has no
@@ -433,7 +437,7 @@ antenna rules, so antenna repair after global and detailed routing finds
 nothing to do. Filler and decap cells of the three Vt fill every row, and no
 metal fill is drawn.
 
-The routed shard comes to 12,893 um2, 53.9% of the core (``shard_route_20``). The picture is drawn
+The routed shard comes to 12,863 um2, 53.8% of the core (``shard_route_23``). The picture is drawn
 from the final DEF by ``make picture-final-rse_shard``.
 
 .. image:: images/rse_shard_routed.png

@@ -106,7 +106,7 @@ Clocks
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree is balanced to within 100 ps across the shards and the top (82.4 ps at SS and 63.8 ps at FF over 52,773 clock pins, ``make flat-skew`` on run ``top_route_20``). The Liberty model gives the insertion delay that your tree must match at ``clk``: 423 to 519 ps at SS and 267 to 339 ps at FF, at the smallest input slew of the tables. The shortest paths are those of the header registers, which are clocked a tree stage early so that the header inputs need less hold padding (Barletta-RSE specification, section Clocks).
+The two clocks are asynchronous to each other and need no phase relation. The block crosses between them itself. Its core clock tree spreads 135.3 ps at SS and 70.4 ps at FF over 53,054 clock pins across the shards and the top (``make flat-skew`` on run ``top_route_32``), against a target of 100 ps that SS misses: the rule table's SRAM is clocked 68 ps after the top registers' median, an open item of the README. The Liberty model gives the insertion delay that your tree must match at ``clk``: 450 to 597 ps at SS and 280 to 359 ps at FF, at the smallest input slew of the tables (``top_route_32``). The shortest paths are those of the header registers, which are clocked a tree stage early so that the header inputs need less hold padding (Barletta-RSE specification, section Clocks).
 
 Resets and sequencing
 ---------------------
@@ -210,25 +210,53 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - worst VDD drop at 1.25 times
      - worst VSS drop at 1.25 times
    * - shard, each
-     - 29.8 mW
-     - 0.55%, 3.49 mV (``sram_clkbuf_7``)
-     - 0.63%, 3.96 mV (``sram_clkbuf_7``)
+     - 29.6 mW
+     - 0.51%, 3.18 mV (``sram_clkbuf_7``)
+     - 0.63%, 3.98 mV (``sram_clkbuf_7``)
    * - top, its own cells and the rule table
-     - 15.3 mW
-     - 1.00%, 6.30 mV (``u_dispatch/rebuffer4509``)
-     - 1.03%, 6.48 mV (``clkbuf_0_u_ingress__0813_``)
+     - 14.9 mW
+     - 1.07%, 6.76 mV (``u_dispatch/load_slew10733``)
+     - 1.07%, 6.75 mV (``clkbuf_leaf_10_u_ingress__0813_``)
    * - block, solved flat
-     - 253.6 mW
-     - 1.04%, 6.56 mV (``u_shard6/sram_clkbuf_7``)
-     - 1.06%, 6.68 mV (``u_shard4/sram_clkbuf_7``)
+     - 251.5 mW
+     - not finished on this layout
+     - not finished on this layout
 
-The shard's figures are from its sign-off (``shard_signoff_12``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_13``), on ``shard_route_20`` and ``top_route_29`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.4 mW in the macros, 19.5 mW in the clock network, 38.6 mW in registers and 31.1 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.54% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
+The shard's figures are from its sign-off (``shard_signoff_13``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_15``), on ``shard_route_23`` and ``top_route_32`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.3 mW in the macros, 19.7 mW in the clock network, 38.2 mW in registers and 29.3 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.52% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
 
 .. image:: images/rse_engine_VSS_ir.png
    :width: 600
    :alt: VSS drop of the whole block at 1.25 times the virus power
 
 The maps of both rails of both levels, and of the block solved flat, are in doc/images (``LEVEL_RAIL_ir.png``, with ``rse_engine`` for the block): blue is no drop and red the level's share, or 3% for the block, white above it, grey no cell, and the worst instance is crossed.
+
+Release 1.6: changes from release 1.5
+-------------------------------------
+
+Release 1.6 lays both levels out anew, so every view is written again. Software sees no change, and ID still reads 0x52534502.
+
+.. list-table:: What the integrator sees change
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.5
+     - release 1.6
+   * - insertion delay at ``clk`` in the Liberty model
+     - 542 to 653 ps at SS, 318 to 405 ps at FF
+     - 450 to 597 ps at SS, 280 to 359 ps at FF
+   * - core skew across the hierarchy
+     - 94.2 ps at SS, 78.7 ps at FF
+     - 135.3 ps at SS, 70.4 ps at FF, over the 100 ps target at SS
+   * - power at the virus load
+     - 253.6 mW
+     - 251.5 mW
+   * - GDS, LEF abstract, netlist, SPEF, Liberty views, ``scan_chains.json``
+     -
+     - written again from the new layouts of both levels; the chains keep their lengths and sense, and their order is new
+   * - pins, outline, power grid, bumps, clocks, port budgets and registers
+     -
+     - unchanged
 
 Release 1.5: changes from release 1.4
 -------------------------------------

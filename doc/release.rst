@@ -1,6 +1,90 @@
 Barletta-RSE releases
 =====================
 
+Release 1.6
+-----------
+
+Release 1.6 of Barletta-RSE is the layout work after release 1.5 (code commit 5d82b7f; the documents follow it). Like releases 1.1 to 1.5 it is released as **not signed off**: the shard passes its whole sign-off and now meets its hold-cell and power targets, and the top passes every sign-off item but its static IR drop, the tool item of release 1.1, with its setup above release 1.1's floor again. Flat skew at SS misses its target (135.3 ps against 100 ps), and the shard's global routing overflow stands; both are in signoff/pending. No fresh clone of the release has been built and signed off.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The output queue works out the next outstanding count for both values of ``desc_ready`` from registers, and ``desc_ready`` only selects one (commit 2652293). Release 1.5's sign-off setup of the top was bound by ``desc_ready`` through the count's carry chain (run record Top setup: the output queue's count).
+- The shard's lookup and command inputs take a minimum input delay of 25 ps in both modes, from the top's measured arrival at the shard pins (Barletta-RSE specification, section Port budgets; commit 9c6c192). The routed shard holds 723 hold cells in place of 1,127.
+- After detailed routing the shard gives each driver within 5% of its slew limit a buffer for its loads, and returns SLVT cells with 120 ps of setup to LVT, with a take-back margin of 80 ps (commit 5d82b7f). The shard draws 29.57 mW at the virus window in place of 29.79 mW (run record Shard minimum input delay, slew and thresholds).
+
+Sign-off runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - verdict
+   * - ``shard_signoff_13``
+     - ``make signoff-rse_shard SIGNOFF_ARGS=--record`` on ``shard_route_23`` (the build of commit 5d82b7f)
+     - ``SIGNOFF PASS rse_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``top_signoff_15``
+     - ``make signoff-rse_top SIGNOFF_ARGS=--record`` on ``top_route_32``, after ``shard_signoff_13``
+     - ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``
+   * - ``top_signoff_14``
+     - ``make signoff`` at commit ad498f2 on release 1.5's layouts, rebuilt byte for byte (``top_route_29``), to try the IR tool item again
+     - ``SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir`` (VSS 2.54%, as in release 1.5)
+   * - ``checks_1_6``
+     - ``make checks-rse_shard checks-rse_top`` on the same build
+     - the shard's checks pass; of the top's, scan flush, the four-state run, targets, the split-pin drop, flat timing, the DRC strip, the virus on the routed netlist and power by group pass and flat skew fails at SS; the flat drop of the engine and the bump check had not finished when these notes were written
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - shard setup SS / hold FF, sign-off
+     - +70.5 / +7.8 ps
+     - +80.9 / +8.0 ps
+   * - shard power at the virus window
+     - 29.79 mW
+     - 29.57 mW
+   * - shard hold cells, SLVT share
+     - 1,127, 11.4%
+     - 723, 6.5%
+   * - shard overflow after repair
+     - 48 tracks
+     - 51 tracks
+   * - top setup SS / hold FF, sign-off
+     - +56.6 / +6.7 ps
+     - +94.2 / +8.4 ps
+   * - flat setup SS / hold FF and SS
+     - +54.9 / +6.9 and +5.0 ps
+     - +75.0 / +7.9 and +22.4 ps
+   * - flat skew SS / FF
+     - 94.2 / 78.7 ps
+     - 135.3 / 70.4 ps
+   * - top hold cells, SLVT share
+     - 1,451, 6.4%
+     - 1,313, 2.5%
+   * - top's own cells, engine power
+     - 15.31 mW, 253.61 mW
+     - 14.89 mW, 251.48 mW
+   * - split-pin drop VDD / VSS at 1.25 times
+     - 1.00 / 1.03%
+     - 1.07 / 1.07%
+   * - flat drop VDD / VSS at 1.25 times
+     - 1.04 / 1.06%
+     - not finished
+   * - sign-off drop of the top (tool item)
+     - 2.54% VSS
+     - 2.52% VSS
+
+Release 1.5's figures are from its release notes below.
+
 Release 1.5
 -----------
 

@@ -703,6 +703,8 @@ The shard's budgets follow from the top's wiring. Every shard input comes from a
 
 Both sums stay under half the period, so each side of the boundary gets half of it: the shard's functional constraints apply 444.45 ps of input and output delay to every port, and its sign-off configuration 0.4444 ns. The shard is then left 419 ps (888.9 ps less 444.45 ps and the 25 ps uncertainty) between its pin and its port register, on either side. Its port registers sit in the south end within about 50 um of the pins and need much less. The shard's inputs are driven by ``BUFx4_ASAP7_75t_L`` in both. The loads differ by purpose: the functional constraints, which the layout flow repairs to, load each output with 16 fF, the top's wire to its first buffer as the placed top showed it, so that the shard sizes its drivers for that wire; sign-off loads 4 fF, the first buffer's pin, since the top buffers each shard output within about 10 um of the pin and times the wire itself. In shift mode the shard's scan ports have 2.5 ns like the top's.
 
+The minimum input delay of the lookup and command inputs is 25 ps in both modes, and that of the reset, identity and test inputs zero. Each lookup and command input comes from a register of the top through its buffered wire. On the routed top of ``top_route_30`` their data reached every shard pin at least 44 ps later at FF, and 117 ps later at SS, than the shard's hold checks needed with a minimum input delay of zero (44.3 ps on ``cmd_way``, 50.4 ps on ``lk_key``). The shard takes 25 ps of that, and the top's hold checks, which read the shard's timing views, and flat timing hold the top to the rest. The routed shard went from 1,127 hold cells to 723 (runs record Shard minimum input delay, slew and thresholds).
+
 Timing targets
 --------------
 

@@ -84,3 +84,12 @@ top_route_24,rse_top,6_final,25.9,0.0,4.6,178 tracks over capacity (376050 in th
 top_route_25,rse_top,6_final,52.0,0.0,3.6,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195075
 top_route_27,rse_top,6_final,51.8,0.0,3.6,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195075
 top_route_29,rse_top,6_final,51.8,0.0,6.2,178 tracks over capacity (376050 in the first routes); 169 after repair,0,195076
+top_route_30,rse_top,6_final,72.7,0.0,10.4,113 tracks over capacity (367154 in the first routes); 78 after repair,0,195091
+shard_route_21,rse_shard,6_final,75.0,0.0,7.9,99 tracks over capacity (51252 in the first routes); 51 after repair,0,12863
+top_route_31,rse_top,6_final,88.9,0.0,9.2,115 tracks over capacity (464171 in the first routes); 136 after repair,0,194889
+shard_route_22,rse_shard,6_final,75.0,0.0,7.9,99 tracks over capacity (51252 in the first routes); 51 after repair,0,12863
+shard_route_24,rse_shard,6_final,74.8,0.0,7.9,101 tracks over capacity (50283 in the first routes); 54 after repair,0,12867
+shard_route_23,rse_shard,6_final,75.0,0.0,7.9,99 tracks over capacity (51252 in the first routes); 51 after repair,0,12863
+shard_route_25,rse_shard,6_final,63.9,0.0,8.8,771 tracks over capacity (51310 in the first routes); 108 after repair,0,12810
+top_route_32,rse_top,6_final,91.2,0.0,10.2,91 tracks over capacity (436874 in the first routes); 49 after repair,0,194910
+top_route_34,rse_top,6_final,30.8,0.0,8.0,62 tracks over capacity (374325 in the first routes); 39 after repair,0,194912
