@@ -119,18 +119,18 @@ rse_shard,bench_virus_way3_fill_pct_min,35.9
 rse_shard,bench_virus_way3_rdata_change_pct_min,65.5
 rse_shard,bench_virus_way3_toggle_pct_min,27
 rse_shard,bench_virus_window_cycles,512
-rse_shard,cell_area_um2,4373.5
+rse_shard,cell_area_um2,4343.7
 rse_shard,core_area_um2,23899.1
 rse_shard,die_area_um2,23899.1
 rse_shard,excepted_endpoints,0
 rse_shard,exceptions,1
-rse_shard,hold_slack_ns,0.0078
+rse_shard,hold_slack_ns,0.007954
 rse_shard,period_ns,0.8889
-rse_shard,power_mw,29.7872
-rse_shard,setup_slack_ns,0.070517
+rse_shard,power_mw,29.5744
+rse_shard,setup_slack_ns,0.080907
 rse_shard,synth_cells,21547
 rse_shard,timed_endpoints,32691
-rse_shard,wire_length_um,399753
+rse_shard,wire_length_um,401628
 rse_top,bench_all_access_pct,100
 rse_top,bench_clear_cycles,6524
 rse_top,bench_cmd_cycles_max,223
