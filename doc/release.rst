@@ -29,6 +29,9 @@ Sign-off runs of the release
    * - ``top_signoff_15``
      - ``make signoff-rse_top SIGNOFF_ARGS=--record`` on ``top_route_32``, after ``shard_signoff_13``
      - ``SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``
+   * - ``top_signoff_16``
+     - the same as ``top_signoff_15``, on the same layout, after its record was lost from the working tree
+     - the same verdict and figures; it wrote the top's rows of runs/signoff.csv
    * - ``top_signoff_14``
      - ``make signoff`` at commit ad498f2 on release 1.5's layouts, rebuilt byte for byte (``top_route_29``), to try the IR tool item again
      - ``SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir`` (VSS 2.54%, as in release 1.5)

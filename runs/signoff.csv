@@ -251,19 +251,19 @@ rse_top,bench_virus_way3_fill_pct_min,35.9
 rse_top,bench_virus_way3_rdata_change_pct_min,65.5
 rse_top,bench_virus_way3_toggle_pct_min,27
 rse_top,bench_virus_window_cycles,512
-rse_top,cell_area_um2,3441.29
+rse_top,cell_area_um2,3275.27
 rse_top,core_area_um2,33815.8
 rse_top,die_area_um2,246075
 rse_top,excepted_endpoints,556
 rse_top,exceptions,19
-rse_top,hold_slack_ns,0.006664
+rse_top,hold_slack_ns,0.008392
 rse_top,max_delays_ns,23.3889
 rse_top,period_ns,0.8889
-rse_top,power_mw,253.608
-rse_top,setup_slack_ns,0.056625
-rse_top,synth_cells,11602
+rse_top,power_mw,251.488
+rse_top,setup_slack_ns,0.094198
+rse_top,synth_cells,11616
 rse_top,timed_endpoints,27735
-rse_top,wire_length_um,733196
+rse_top,wire_length_um,768492
 rse_top_not_steered_drop,bench_all_access_pct,100
 rse_top_not_steered_drop,bench_clear_cycles,6524
 rse_top_not_steered_drop,bench_cmd_cycles_max,223

@@ -14,7 +14,7 @@ Open: the top is not signed off, so the design is not signed off. Its sign-off e
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_23` and `top_route_32` are the build of commit 5d82b7f (routed DEF MD5 63d6b3ac and 623e1e33), which later commits of the release do not change; both came out the same in two build folders, and the top again after an unkept trial had been built in the same folder. `shard_signoff_13` and `top_signoff_15` are the project's own sign-off runs on them with `--record`. The shard's rows of runs/signoff.csv are `shard_signoff_13`'s; the top's still hold release 1.5's figures, since the file that `top_signoff_15` wrote was lost from the working tree before it was committed, and its second run with `--record` on the same layout had not ended when this was committed. The top's figures here are those of `top_signoff_15`. Finally, `checks_1_6` is `make checks-rse_shard checks-rse_top` on the same build. `top_signoff_14` is release 1.5's top (`top_route_29`, rebuilt byte for byte on this machine at commit ad498f2 with `make signoff`), whose figures equal release 1.5's. No fresh clone of this release has been built and signed off yet. The landing checks passed in a fresh clone of commit 99c2075 with an emptied environment (`ci_1_6`: 12 passed). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.5's figures are in brackets.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_23` and `top_route_32` are the build of commit 5d82b7f (routed DEF MD5 63d6b3ac and 623e1e33), which later commits of the release do not change; both came out the same in two build folders, and the top again after an unkept trial had been built in the same folder. `shard_signoff_13` and `top_signoff_15` are the project's own sign-off runs on them with `--record`. The file that `top_signoff_15` wrote was lost from the working tree before it was committed; `top_signoff_16`, the same sign-off with `--record` on the same layout, gave the same verdict and figures and wrote the top's rows of runs/signoff.csv. `checks_1_6` is `make checks-rse_shard checks-rse_top` on the same build. `top_signoff_14` is release 1.5's top (`top_route_29`, rebuilt byte for byte on this machine at commit ad498f2 with `make signoff`), whose figures equal release 1.5's. No fresh clone of this release has been built and signed off yet. The landing checks passed in a fresh clone of commit 99c2075 with an emptied environment (`ci_1_6`: 12 passed). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.5's figures are in brackets.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
