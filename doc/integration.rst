@@ -219,8 +219,8 @@ The block meets a static IR drop of 3% per rail (19 mV of 0.63 V) from the bumps
      - 1.07%, 6.75 mV (``clkbuf_leaf_10_u_ingress__0813_``)
    * - block, solved flat
      - 251.5 mW
-     - not finished on this layout
-     - not finished on this layout
+     - 1.08%, 6.81 mV (``u_dispatch/load_slew10733``)
+     - 1.08%, 6.80 mV (``u_dispatch/rebuffer4835``)
 
 The shard's figures are from its sign-off (``shard_signoff_13``) and ``make ir-map-rse_shard``, and the top's power from its sign-off (``top_signoff_15``), on ``shard_route_23`` and ``top_route_32`` with the virus of random entries. The top's drop is from ``make ir-spread-rse_top``, which feeds each shard's current into its supply pins where the shard's own grid meets them. The block's drop is from ``make ir-flat-rse_top``, which solves the top's grid and every shard's own grid and cells as one network from the bumps, each instance at its own level's power. By group the block draws 164.3 mW in the macros, 19.7 mW in the clock network, 38.2 mW in registers and 29.3 mW in other logic (``make power-groups-rse_top``). The sign-off command's own analysis of the top draws each shard's current at one point and gives 2.52% on VSS at the virus power; that item is open (see the README). The SRAMs' power is the specification's full-access figure charged at every clock edge, so every figure here is an estimate (run records Power virus and Static drop on the random-entry virus).
 

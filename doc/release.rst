@@ -37,7 +37,7 @@ Sign-off runs of the release
      - ``SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir`` (VSS 2.54%, as in release 1.5)
    * - ``checks_1_6``
      - ``make checks-rse_shard checks-rse_top`` on the same build
-     - the shard's checks pass; of the top's, scan flush, the four-state run, targets, the split-pin drop, flat timing, the DRC strip, the virus on the routed netlist and power by group pass and flat skew fails at SS; the flat drop of the engine and the bump check had not finished when these notes were written
+     - the shard's checks pass; of the top's, scan flush, the four-state run, targets, the split-pin drop, flat timing, the DRC strip, the virus on the routed netlist and power by group pass and flat skew fails at SS; the flat drop of the engine and the bump check pass
 
 Figures
 ~~~~~~~
@@ -81,7 +81,7 @@ Figures
      - 1.07 / 1.07%
    * - flat drop VDD / VSS at 1.25 times
      - 1.04 / 1.06%
-     - not finished
+     - 1.08 / 1.08%
    * - sign-off drop of the top (tool item)
      - 2.54% VSS
      - 2.52% VSS

@@ -8,9 +8,9 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 Release 1.6 is the work on top of release 1.5 (commit d17dd6d) that this README describes; it is released as not signed off. The shard takes a minimum input delay of 25 ps on its lookup and command inputs, measured from the top's arrival at its pins, mends slew and gives back unneeded SLVT thresholds after routing, and the top's output queue works out both next values of its outstanding count from registers. The shard gives SIGNOFF PASS (`shard_signoff_13`) and now meets every implementation target but its global-routing overflow; the top gives SIGNOFF OPEN on the IR tool item alone (`top_signoff_15`), with its setup above release 1.1's floor again. Flat skew at SS fails (135.3 ps against 100 ps), so `make signoff` exits 2. Releases 1.5 (commit d17dd6d), 1.4 (commit 48d658c), 1.3 (commit 193c1d1), 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst.
 
-Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL, constraints by mode with the scan enable timed in the shift mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus. The shard (`shard_route_23`) is signed off: SIGNOFF PASS (`shard_signoff_13`), with setup +80.9 ps at SS, hold +8.0 ps at FF and 29.57 mW at the virus window, and its own checks pass, 723 hold cells among them. On the top (`top_route_32`) every sign-off check but one passes (`top_signoff_15`: setup +94.2 ps, hold +8.4 ps), and so do flat timing at SS and FF in both modes (setup +75.0 ps, hold +7.9 ps at FF and +22.4 ps at SS), the top's targets (1,313 hold cells, 2.5% SLVT), the split-pin drop and the DRC of the cut spacing along the shards' south edge over its whole length (`checks_1_6`).
+Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL, constraints by mode with the scan enable timed in the shift mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus. The shard (`shard_route_23`) is signed off: SIGNOFF PASS (`shard_signoff_13`), with setup +80.9 ps at SS, hold +8.0 ps at FF and 29.57 mW at the virus window, and its own checks pass, 723 hold cells among them. On the top (`top_route_32`) every sign-off check but one passes (`top_signoff_15`: setup +94.2 ps, hold +8.4 ps), and so do flat timing at SS and FF in both modes (setup +75.0 ps, hold +7.9 ps at FF and +22.4 ps at SS), the top's targets (1,313 hold cells, 2.5% SLVT), the split-pin drop the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat (`checks_1_6`).
 
-Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.52% at the virus power against 1.4% (`top_signoff_15`). The sign-off command's analysis draws each shard's current at the middle of its supply pins, which the project records as a tool item in signoff/pending (`rse_top:ir`); it was tried again this session on release 1.5's top rebuilt (`top_signoff_14`, 2.54% as before) and on the new top. The project's own analyses stand in: the top's share by the split-pin analysis (`make ir-spread-rse_top`) is VDD 1.07% (6.76 mV, `u_dispatch/load_slew10733`) and VSS 1.07% (6.75 mV, `clkbuf_leaf_10_u_ingress__0813_`) at 1.25 times the virus power, within 1.75% (`checks_1_6`); the whole engine solved flat (`make ir-flat-rse_top`) had not finished on `top_route_32` when this was written (release 1.5's layout: VDD 1.04% and VSS 1.06%). Core skew across the hierarchy at SS is 135.3 ps against 100 ps (`make flat-skew` on `top_route_32`; 70.4 ps at FF): the rule table's SRAM is clocked 68 ps after the top registers' median, since the tree builder drove its leaf net with a delay cell and the SRAM's feed only moves above a buffer; two attempts are recorded and the item is listed in signoff/pending (`top_flat_skew`). The shard's global route still overflows in the channel, by 51 tracks after repair (`shard_overflow`; detailed routing ends clean).
+Open: the top is not signed off, so the design is not signed off. Its sign-off ends SIGNOFF OPEN on the static IR drop of VSS alone, 2.52% at the virus power against 1.4% (`top_signoff_15`). The sign-off command's analysis draws each shard's current at the middle of its supply pins, which the project records as a tool item in signoff/pending (`rse_top:ir`); it was tried again this session on release 1.5's top rebuilt (`top_signoff_14`, 2.54% as before) and on the new top. The project's own analyses stand in: the top's share by the split-pin analysis (`make ir-spread-rse_top`) is VDD 1.07% (6.76 mV, `u_dispatch/load_slew10733`) and VSS 1.07% (6.75 mV, `clkbuf_leaf_10_u_ingress__0813_`) at 1.25 times the virus power, within 1.75% (`checks_1_6`); the whole engine solved flat (`make ir-flat-rse_top`) drops VDD 1.08% (6.81 mV, `u_dispatch/load_slew10733`) and VSS 1.08% (6.80 mV, `u_dispatch/rebuffer4835`) at 1.25 times the virus power, within the specification's 3% (`checks_1_6`). Core skew across the hierarchy at SS is 135.3 ps against 100 ps (`make flat-skew` on `top_route_32`; 70.4 ps at FF): the rule table's SRAM is clocked 68 ps after the top registers' median, since the tree builder drove its leaf net with a delay cell and the SRAM's feed only moves above a buffer; two attempts are recorded and the item is listed in signoff/pending (`top_flat_skew`). The shard's global route still overflows in the channel, by 51 tracks after repair (`shard_overflow`; detailed routing ends clean).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | shard utilization | 54% (within one point) | 53.8% of 23,899 um2 (53.9%) | `make targets-rse_shard` on `shard_route_23` | met |
 | outline | shard 4.5:1, every pin on the south edge, at most 24,400 um2; top at most 250,000 um2 | shard 72.792 x 328.32 um, 4.51:1, 23,899 um2, 593 pins on the south edge; die 642.276 x 383.13 um, 246,075 um2 (the same) | `make targets-LEVEL`, sign-off `size` of both levels | met |
 | channels between shards | at most 10 um | 7.992 um (7.992 um) at a pitch of 80.784 um | `make targets-rse_top` on `top_route_32` | met |
-| bumps | 50 um checkerboard, all on the die | 104 (52 VDD, 52 VSS), 420 VDD and 447 VSS feed points | `make bump-check-rse_top`, not run to the end on `top_route_32` when this was written (the die, grid and bumps are release 1.5's) | open: not run on this layout |
+| bumps | 50 um checkerboard, all on the die | 104 (52 VDD, 52 VSS), 420 VDD and 447 VSS feed points, equal to the routed top's | `make bump-check-rse_top` on `top_route_32` | met |
 | hold cells | at most 1,000 a shard and 2,000 at the top | shard 723 (1,127), top 1,313 (1,451) | `make targets-LEVEL`, `make hold-census-LEVEL` | met |
 | core clock, shard | 1.125 GHz at SS, 0.63 V, 100 C; setup no lower than release 1.1's +64.5 ps | setup +80.9 ps (+70.5) at SS, hold +8.0 ps (+7.8) at FF, both modes | `shard_signoff_13` on `shard_route_23` | met; SIGNOFF PASS |
 | core clock, top | 1.125 GHz; setup no lower than release 1.1's +57.4 ps, flat +47.1 ps | sign-off with the shard views: setup +94.2 ps (+56.6) at SS, hold +8.4 ps (+6.7) at FF; flat with the eight shards: setup +75.0 ps (+54.9) at SS, hold +7.9 ps (+6.9) at FF and +22.4 ps (+5.0) at SS, both modes | `top_signoff_15` and `make flat-timing` on `top_route_32` | met |
@@ -37,7 +37,7 @@ Each figure names the run that made it. The runs are listed in runs/runs.csv (la
 | signal layers | shard M1 to M6, top M1 to M7 | within them; M8 and M9 carry only power | sign-off routing check of both levels | met |
 | static IR drop, shard | 1.25% per rail at 1.25 times virus power (its share of 3%) | VDD 0.51% (3.18 mV, `sram_clkbuf_7`), VSS 0.63% (3.98 mV, `sram_clkbuf_7`) | sign-off and `make ir-map-rse_shard` on `shard_route_23` | met (estimate) |
 | static IR drop, top | 1.75% per rail at 1.25 times virus power | split-pin analysis: VDD 1.07% (6.76 mV, `u_dispatch/load_slew10733`), VSS 1.07% (6.75 mV, `clkbuf_leaf_10_u_ingress__0813_`) (1.00% and 1.03%); sign-off: VSS 2.52% at the virus power, at a shard's single load node | `make ir-spread-rse_top`; sign-off in `top_signoff_15` | own analysis met; sign-off fails, a tool item in signoff/pending |
-| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | not finished on `top_route_32` when this was written; release 1.5's layout gave VDD 1.04% and VSS 1.06% | `make ir-flat-rse_top` in `checks_1_6` | open: not run to the end on this layout |
+| static IR drop, both levels | 3% (19 mV) per rail at 1.25 times virus power | solved flat, every shard's own grid and cells with the top's: VDD 1.08% (6.81 mV, `u_dispatch/load_slew10733`), VSS 1.08% (6.80 mV, `u_dispatch/rebuffer4835`) (1.04% and 1.06%) | `make ir-flat-rse_top` in `checks_1_6` | met (estimate, own analysis) |
 | DRC along the shards' south edge | no marker | no cut spacing marker in the whole strip y = 51 to 59 um; none in sign-off's 507 windows | `make drc-strip-rse_top` and `top_signoff_15` | met |
 | cells | first estimate about 24,000 per shard, 14,000 top, 206,000 in all | synthesis 21,547 per shard and 11,616 top (183,992 in all); routed 25,308 and 22,094 logic cells (28,489 and 25,209 with taps); design area 12,863 um2 a shard (12,893) and 194,910 um2 for the top with its shards (195,076) | sign-off, `make targets-LEVEL`, flow reports of `shard_route_23` and `top_route_32` | recorded |
 | shard global routing | no overflow | 51 tracks over the adjusted capacity after repair, 99 after the maze passes (48 and 98), all in the channel; detailed routing with no violation | `shard_route_23` | missed, in signoff/pending |
