@@ -833,6 +833,53 @@ package rse_tb_env_pkg;
       if (model.op_count != 16'(count)) reg_write(ADDR_COUNT, count);
     endtask
 
+    // Read KEY, ENTRY, LOC and COUNT back against the operands that the model
+    // holds from the writes: each field as written, every other bit 0
+    task expect_operands(string what);
+      for (int n = 0; n < 4; n++)
+        reg_expect(ADDR_KEY0 + 16'(4 * n), model.op_key[32 * n +: 32], $sformatf("KEY%0d %s", n, what));
+      reg_expect(ADDR_KEY0 + 16, {8'h0, model.op_key[151:128]}, $sformatf("KEY4 %s", what));
+      reg_expect(ADDR_ENTRY, {11'h0, model.op_entry}, $sformatf("ENTRY %s", what));
+      reg_expect(ADDR_LOC, {17'h0, model.op_loc}, $sformatf("LOC %s", what));
+      reg_expect(ADDR_COUNT, {16'h0, model.op_count}, $sformatf("COUNT %s", what));
+    endtask
+
+    // Write every operand register with one value, or with a random value
+    // each where random is set
+    task write_operands(bit [31:0] value, bit random);
+      for (int n = 0; n < 5; n++) reg_write(ADDR_KEY0 + 16'(4 * n), random ? $urandom : value);
+      reg_write(ADDR_ENTRY, random ? $urandom : value);
+      reg_write(ADDR_LOC, random ? $urandom : value);
+      reg_write(ADDR_COUNT, random ? $urandom : value);
+    endtask
+
+    // Write the operand registers with all ones, with random values and with
+    // all zeros, read each back, and put the operands back as they were
+    task operand_readback();
+      key_t key;
+      bit [20:0] entry;
+      bit [14:0] loc;
+      bit [15:0] count;
+      key = model.op_key;
+      entry = model.op_entry;
+      loc = model.op_loc;
+      count = model.op_count;
+      expect_operands("as last written");
+      write_operands(32'hFFFF_FFFF, 0);
+      expect_operands("after a write of all ones");
+      for (int n = 0; n < 4; n++) begin
+        write_operands(0, 1);
+        expect_operands("after a random write");
+      end
+      write_operands(32'h0, 0);
+      expect_operands("after a write of zeros");
+      set_key(key);
+      reg_write(ADDR_ENTRY, {11'h0, entry});
+      reg_write(ADDR_LOC, {17'h0, loc});
+      reg_write(ADDR_COUNT, {16'h0, count});
+      expect_operands("put back");
+    endtask
+
     // Write CMD; the model takes the command when the request starts
     task issue_command(input int op, input bit [1:0] flip = 0);
       reg_write(ADDR_CMD, {22'h0, flip, 4'h0, 4'(op)});
@@ -2583,6 +2630,9 @@ package rse_tb_env_pkg;
       reg_expect(ADDR_ID, ENGINE_ID, "ID after a write");
       reg_expect(ADDR_CMD, 0, "CMD read");
 
+      note("phase operand registers read back");
+      operand_readback();
+
       note("phase walks of 16 moves leave keys in the stash");
       for (int n = 4; n < STASH_SLOTS + 3; n++) begin
         insert_key(same[n], 8'h71, 12'(16 + n));
@@ -2650,7 +2700,9 @@ package rse_tb_env_pkg;
       set_key(same[0]);
       set_entry(8'h00, 12'h000, 0);
       set_count(3);
+      expect_operands("rewritten while a RELOAD runs");
       complete_command(OP_RELOAD);
+      expect_operands("after the RELOAD");
       table_report("after the RELOAD");
       keys.delete();
       for (int n = 0; n < 16; n++) keys.push_back(range_key(reload_base, $urandom % 520));
