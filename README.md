@@ -6,7 +6,7 @@ Barletta-RSE is the receive GID steering engine of a container RoCE NIC. It take
 
 ## State
 
-Release 1.6 is the work on top of release 1.5 (commit d17dd6d) that this README describes; it is released as not signed off. The shard takes a minimum input delay of 25 ps on its lookup and command inputs, measured from the top's arrival at its pins, mends slew and gives back unneeded SLVT thresholds after routing, and the top's output queue works out both next values of its outstanding count from registers. The shard gives SIGNOFF PASS (`shard_signoff_13`) and now meets every implementation target but its global-routing overflow; the top gives SIGNOFF OPEN on the IR tool item alone (`top_signoff_15`), with its setup above release 1.1's floor again. Flat skew at SS fails (135.3 ps against 100 ps), so `make signoff` exits 2. Releases 1.5 (commit d17dd6d), 1.4 (commit 48d658c), 1.3 (commit 193c1d1), 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst.
+Release 1.6 is the work on top of release 1.5 (commit d17dd6d) that this README describes; it is released as not signed off. The shard takes a minimum input delay of 25 ps on its lookup and command inputs, measured from the top's arrival at its pins, mends slew and gives back unneeded SLVT thresholds after routing, and the top's output queue works out both next values of its outstanding count from registers. The shard gives SIGNOFF PASS (`shard_signoff_13`) and now meets every implementation target but its global-routing overflow; the top gives SIGNOFF OPEN on the IR tool item alone (`top_signoff_15`), with its setup above release 1.1's floor again. Flat skew at SS fails (135.3 ps against 100 ps), so `make signoff` exits 2. Since the release, the top's bench reads KEY, ENTRY, LOC and COUNT back against the reference model after writes of all ones, random values and zeros, and while and after a RELOAD runs (`+test=stash_parity`, commit 2cb928e); no RTL, constraint or layout changed, so every layout figure below stands. Releases 1.5 (commit d17dd6d), 1.4 (commit 48d658c), 1.3 (commit 193c1d1), 1.2 (commit e5d3d6e), 1.1 (commit 71f569b) and 1.0 (commit bf663e9) were all released as not signed off; the notes of every release are in doc/release.rst.
 
 Closed: the specification, interface and design review (doc/), the two protocol models (`make model`), the reference model and both testbenches with coverage and mutants, the whole RTL, constraints by mode with the scan enable timed in the shift mode, both levels routed to GDS with their hand-off views (`make handoff`), and the power virus. The shard (`shard_route_23`) is signed off: SIGNOFF PASS (`shard_signoff_13`), with setup +80.9 ps at SS, hold +8.0 ps at FF and 29.57 mW at the virus window, and its own checks pass, 723 hold cells among them. On the top (`top_route_32`) every sign-off check but one passes (`top_signoff_15`: setup +94.2 ps, hold +8.4 ps), and so do flat timing at SS and FF in both modes (setup +75.0 ps, hold +7.9 ps at FF and +22.4 ps at SS), the top's targets (1,313 hold cells, 2.5% SLVT), the split-pin drop the DRC of the cut spacing along the shards' south edge over its whole length, the bump feed points against the routed top, and the engine's static drop solved flat (`checks_1_6`).
 
@@ -14,7 +14,7 @@ Open: the top is not signed off, so the design is not signed off. Its sign-off e
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_23` and `top_route_32` are the build of commit 5d82b7f (routed DEF MD5 63d6b3ac and 623e1e33), which later commits of the release do not change; both came out the same in two build folders, and the top again after an unkept trial had been built in the same folder. `shard_signoff_13` and `top_signoff_15` are the project's own sign-off runs on them with `--record`. The file that `top_signoff_15` wrote was lost from the working tree before it was committed; `top_signoff_16`, the same sign-off with `--record` on the same layout, gave the same verdict and figures and wrote the top's rows of runs/signoff.csv. `checks_1_6` is `make checks-rse_shard checks-rse_top` on the same build. `top_signoff_14` is release 1.5's top (`top_route_29`, rebuilt byte for byte on this machine at commit ad498f2 with `make signoff`), whose figures equal release 1.5's. No fresh clone of this release has been built and signed off yet. The landing checks passed in a fresh clone of commit 99c2075 with an emptied environment (`ci_1_6`: 12 passed). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.5's figures are in brackets.
+Each figure names the run that made it. The runs are listed in runs/runs.csv (layout) and runs/signoff.csv (the figures that sign-off recorded), with a record in runs/ for each run that decided something. The layouts `shard_route_23` and `top_route_32` are the build of commit 5d82b7f (routed DEF MD5 63d6b3ac and 623e1e33), which later commits of the release do not change; both came out the same in two build folders, and the top again after an unkept trial had been built in the same folder. `shard_signoff_13` and `top_signoff_15` are the project's own sign-off runs on them with `--record`. The file that `top_signoff_15` wrote was lost from the working tree before it was committed; `top_signoff_16`, the same sign-off with `--record` on the same layout, gave the same verdict and figures and wrote the top's rows of runs/signoff.csv. `checks_1_6` is `make checks-rse_shard checks-rse_top` on the same build. `top_signoff_14` is release 1.5's top (`top_route_29`, rebuilt byte for byte on this machine at commit ad498f2 with `make signoff`), whose figures equal release 1.5's. No fresh clone of this release has been built and signed off yet. The landing checks passed in a fresh clone of commit 99c2075 with an emptied environment (`ci_1_6`: 12 passed), and again in a fresh clone of commit 2cb928e, which adds the operand registers' read-back to the top's bench (`ci_operands`: 12 passed). Sign-off is the installed `signoff` command; its figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, from extracted wires with 5% OCV. Power and IR figures rest on SRAM views whose power is scaled to the specification's figures, and every path that touches an SRAM is timed on its typical-only view derated by 10%, so those figures are estimates. Release 1.5's figures are in brackets.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
